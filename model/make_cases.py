@@ -1,0 +1,354 @@
+#!/usr/bin/env python3
+"""Writes the testbench cases in tests/cases from fixed seeds"""
+
+import argparse
+import random
+import sys
+from pathlib import Path
+
+# the repository root, so the script runs from anywhere
+sys.path.insert(0, str(Path(__file__).resolve().parents[1]))
+
+from model import errors
+from model import sector
+from model import vectors
+from model.errors import CORRECTED, FAILED, MISCORRECTED
+from model.stream import Stream, TYPE_PROFILE, header_word, profile_word, sector_words
+
+DESIGN_RATE = 1e-3
+EVEN_ROWS = range(0, sector.ROWS, 2)
+ODD_ROWS = range(1, sector.ROWS, 2)
+
+MIXED_PROFILES = [(32, 48, 48), (64, 32, 32), (48, 48, 32), (40, 44, 44)]
+LATER_PROFILES = [(64, 48, 16), (48, 64, 16), (48, 48, 32), (64, 32, 32)]
+
+# error patterns by the fate of their row at t = 2, 3, 4, 5
+PASSES_T2 = {2: CORRECTED}
+FAILS_T2 = {2: FAILED, 3: CORRECTED}
+FAILS_T3 = {2: FAILED, 3: FAILED, 4: CORRECTED}
+FAILS_T4 = {2: FAILED, 3: FAILED, 4: FAILED, 5: CORRECTED}
+FAILS_T5 = {2: FAILED, 3: FAILED, 4: FAILED, 5: FAILED}
+MISCORRECTS_T2 = {2: MISCORRECTED, 3: CORRECTED}
+MISCORRECTS_T2_FAILS_T3 = {2: MISCORRECTED, 3: FAILED, 4: CORRECTED}
+MISCORRECTS_T2_T3 = {2: MISCORRECTED, 3: MISCORRECTED, 4: CORRECTED}
+MISCORRECTS_T3 = {2: FAILED, 3: MISCORRECTED, 4: CORRECTED}
+
+
+def load_profiles(stream, profiles):
+    for index, redundancy in enumerate(profiles):
+        stream.add_profile(index, redundancy)
+
+
+def encoded(rng, redundancy):
+    return sector.encode_sector(redundancy, rng.randbytes(sector.PAYLOAD_BYTES))
+
+
+def light_errors(rng, rows, count, errors_per_row=1):
+    return {row: errors.random_pattern(rng, errors_per_row) for row in rng.sample(list(rows), count)}
+
+
+def targeted(rng, groups):
+    """Masks for (rows, errors per row, wanted behaviour) groups"""
+    masks = {}
+    for rows, count, wanted in groups:
+        for row in rows:
+            masks[row] = errors.draw_pattern(rng, count, wanted)
+    return masks
+
+
+def sector_with(rng, redundancy, masks):
+    return errors.apply(encoded(rng, redundancy), masks)
+
+
+def random_sector(rng, redundancy, rate):
+    return errors.apply(encoded(rng, redundancy), errors.random_errors(rng, rate))
+
+
+# Cases
+
+def workload():
+    rng = random.Random(1001)
+    stream = Stream()
+    load_profiles(stream, MIXED_PROFILES)
+    for number, index in enumerate([0, 1, 2, 3, 1, 0, 3, 2, 2, 3, 0, 1]):
+        stream.add_sector(index, 0x1000 + number, random_sector(rng, MIXED_PROFILES[index], DESIGN_RATE))
+    return stream
+
+
+def later48():
+    rng = random.Random(1002)
+    stream = Stream()
+    load_profiles(stream, LATER_PROFILES)
+
+    # failures at t = 3 and t = 4 chosen so that every outer decode is within capacity
+    plans = [
+        (0, [(32, 4, FAILS_T3), (16, 5, FAILS_T4)]),
+        (1, [(32, 4, FAILS_T3), (16, 5, FAILS_T4)]),
+        (2, [(16, 4, FAILS_T3), (32, 5, FAILS_T4)]),
+        (3, [(16, 3, FAILS_T2), (32, 5, FAILS_T4)]),
+    ]
+    for number, (index, plan) in enumerate(plans):
+        failed = rng.sample(list(EVEN_ROWS), 48)
+        groups = []
+        for size, count, wanted in plan:
+            groups.append((failed[:size], count, wanted))
+            failed = failed[size:]
+        masks = targeted(rng, groups)
+        masks.update(light_errors(rng, ODD_ROWS, 12))
+        stream.add_sector(index, 0x2000 + number, sector_with(rng, LATER_PROFILES[index], masks))
+    return stream
+
+
+def miscorrect():
+    rng = random.Random(1003)
+    stream = Stream()
+    load_profiles(stream, MIXED_PROFILES)
+
+    # Miscorrected rows stay at row 16 or later, so a cut-through sector has not sent them
+    # when its A1 check fails, and the outcome is never a late miscorrection.
+    plans = [
+        (0, [([40], 3, MISCORRECTS_T2)]),
+        (1, [([20], 3, MISCORRECTS_T2), ([50], 4, MISCORRECTS_T2_FAILS_T3), ([90], 4, MISCORRECTS_T2_T3)]),
+        (2, [([70], 4, MISCORRECTS_T3)]),
+        (3, [([17, 33, 65, 97, 113, 126], 3, MISCORRECTS_T2), (range(18, 118, 10), 3, FAILS_T2),
+             ([44, 100], 4, MISCORRECTS_T3)]),
+    ]
+    for number, (index, plan) in enumerate(plans):
+        masks = light_errors(rng, range(16, sector.ROWS), 10)
+        masks.update(targeted(rng, plan))
+        stream.add_sector(index, 0x3000 + number, sector_with(rng, MIXED_PROFILES[index], masks))
+    return stream
+
+
+def cutthrough():
+    rng = random.Random(1004)
+    stream = Stream()
+    load_profiles(stream, MIXED_PROFILES)
+
+    heavy = targeted(rng, [(rng.sample(list(EVEN_ROWS), 48), 3, FAILS_T2)])
+    stream.add_sector(1, 0x4000, sector_with(rng, MIXED_PROFILES[1], heavy))
+    stream.add_sector(0, 0x4001, encoded(rng, MIXED_PROFILES[0]))
+
+    late = light_errors(rng, range(120), 12)
+    late.update(targeted(rng, [([127], 3, FAILS_T2)]))
+    stream.add_sector(2, 0x4002, sector_with(rng, MIXED_PROFILES[2], late))
+
+    for number in range(3):
+        stream.add_sector(number, 0x4003 + number, encoded(rng, MIXED_PROFILES[number]))
+    stream.add_sector(3, 0x4006, sector_with(rng, MIXED_PROFILES[3], light_errors(rng, range(128), 20, 2)))
+    return stream
+
+
+def outer_failure(rng, redundancy, erasures, miscorrections):
+    """A sector whose A1 decode fails with erasures and errors beyond its capacity"""
+    while True:
+        rows = rng.sample(range(sector.ROWS), erasures + miscorrections)
+        masks = targeted(rng, [(rows[:erasures], 3, FAILS_T2), (rows[erasures:], 3, MISCORRECTS_T2)])
+        received = sector_with(rng, redundancy, masks)
+        if not sector.decode_sector(received, redundancy).stages[0].ok:
+            return received
+
+
+def uncorrectable():
+    rng = random.Random(1005)
+    profiles = [(32, 48, 48), (64, 32, 32), (48, 48, 32), (64, 64, 0)]
+    stream = Stream()
+    load_profiles(stream, profiles)
+
+    # more erasures than r1, and 40 single-error rows to saturate the corrected bits
+    masks = targeted(rng, [(rng.sample(list(EVEN_ROWS), 40), 3, FAILS_T2)])
+    masks.update(light_errors(rng, ODD_ROWS, 40))
+    stream.add_sector(0, 0x5000, sector_with(rng, profiles[0], masks))
+
+    stream.add_sector(0, 0x5001, outer_failure(rng, profiles[0], 12, 11))
+
+    masks = targeted(rng, [(rng.sample(range(sector.ROWS), 40), 4, FAILS_T3)])
+    stream.add_sector(1, 0x5002, sector_with(rng, profiles[1], masks))
+
+    masks = targeted(rng, [([77], 7, FAILS_T5), ([5], 3, FAILS_T2)])
+    stream.add_sector(2, 0x5003, sector_with(rng, profiles[2], masks))
+
+    # r3 = 0 leaves stage 4 nothing to recover a row with
+    masks = targeted(rng, [([60], 5, FAILS_T4)])
+    stream.add_sector(3, 0x5004, sector_with(rng, profiles[3], masks))
+
+    # r1 = 0 passes a sector without erasures and fails one with a single erasure
+    stream.add_profile(3, (0, 64, 64))
+    stream.add_sector(3, 0x5005, sector_with(rng, (0, 64, 64), light_errors(rng, range(128), 10, 2)))
+    masks = light_errors(rng, range(128), 10)
+    masks.update(targeted(rng, [([99], 3, FAILS_T2)]))
+    stream.add_sector(3, 0x5006, sector_with(rng, (0, 64, 64), masks))
+    return stream
+
+
+def invalid():
+    rng = random.Random(1006)
+    stream = Stream()
+    stream.add_profile(0, MIXED_PROFILES[0])
+    stream.add_profile(1, MIXED_PROFILES[1])
+    stream.add_sector(0, 0x6000, random_sector(rng, MIXED_PROFILES[0], 2e-3))
+    stream.add_sector(3, 0x6001, random_sector(rng, MIXED_PROFILES[3], 2e-3))
+    stream.add_profile(2, (64, 64, 1), tag=0x6002)
+    stream.add_sector(2, 0x6003, random_sector(rng, MIXED_PROFILES[2], 2e-3))
+    stream.add_sector(1, 0x6004, random_sector(rng, MIXED_PROFILES[1], 2e-3))
+    stream.add_profile(2, MIXED_PROFILES[2])
+    stream.add_sector(2, 0x6005, random_sector(rng, MIXED_PROFILES[2], 2e-3))
+    return stream
+
+
+def malformed():
+    rng = random.Random(1007)
+    stream = Stream()
+
+    # ignored header and profile bits set
+    stream.add_profile(0, MIXED_PROFILES[0], ignored_header=0x2A5, ignored_word=0xA5808080)
+    for index in (1, 2, 3):
+        stream.add_profile(index, MIXED_PROFILES[index])
+    stream.add_sector(0, 0x7000, random_sector(rng, MIXED_PROFILES[0], 2e-3), ignored=0x3FF)
+
+    # wrong lengths
+    rows = random_sector(rng, MIXED_PROFILES[1], 2e-3)
+    stream.add(sector_words(1, 0x7001, rows)[:301])
+    stream.add(sector_words(1, 0x7002, rows) + [0x12345678])
+    stream.add(sector_words(1, 0x7003, rows)[:1])
+
+    # unknown types
+    stream.add([header_word(3, 2, 0x7004)] + [rng.getrandbits(32) for _ in range(4)])
+    stream.add([header_word(0, 0, 0x7005)])
+    stream.add([header_word(15, 3, 0x7006)] + sector_words(3, 0, rows)[1:])
+
+    # profile loads of the wrong length
+    stream.add([header_word(TYPE_PROFILE, 1, 0x7007)])
+    stream.add([header_word(TYPE_PROFILE, 1, 0x7008), profile_word((64, 32, 32)), profile_word((64, 32, 32))])
+
+    # illegal r values, after which profile 1 keeps its old value
+    stream.add_profile(1, (65, 63, 0), tag=0x7009)
+    stream.add_profile(1, (40, 40, 40), tag=0x700A)
+    stream.add_profile(1, (0, 0, 0), tag=0x700B)
+    stream.add_sector(1, 0x700C, random_sector(rng, MIXED_PROFILES[1], 2e-3))
+
+    # a sector cut short, then a profile load
+    stream.add(sector_words(2, 0x700D, random_sector(rng, MIXED_PROFILES[2], 2e-3))[:100])
+    stream.add_profile(2, (64, 48, 16))
+    stream.add_sector(2, 0x700E, random_sector(rng, (64, 48, 16), 2e-3))
+
+    # a profile load right behind a sector that still decodes with the old profile
+    masks = targeted(rng, [(rng.sample(range(sector.ROWS), 8), 4, FAILS_T3)])
+    stream.add_sector(3, 0x700F, sector_with(rng, MIXED_PROFILES[3], masks))
+    stream.add_profile(3, (44, 40, 44))
+    stream.add_sector(3, 0x7010, random_sector(rng, (44, 40, 44), 2e-3))
+    return stream
+
+
+def stalls():
+    rng = random.Random(1008)
+    stream = Stream()
+    load_profiles(stream, MIXED_PROFILES)
+    stream.add_sector(0, 0x8000, sector_with(rng, MIXED_PROFILES[0], light_errors(rng, range(128), 30, 2)))
+    masks = light_errors(rng, ODD_ROWS, 20)
+    masks.update(targeted(rng, [(rng.sample(list(EVEN_ROWS), 6), 3, FAILS_T2)]))
+    stream.add_sector(1, 0x8001, sector_with(rng, MIXED_PROFILES[1], masks))
+    stream.add_sector(2, 0x8002, random_sector(rng, MIXED_PROFILES[2], 2e-3))
+    masks = targeted(rng, [([30, 64], 3, MISCORRECTS_T2), ([90], 4, FAILS_T3)])
+    stream.add_sector(3, 0x8003, sector_with(rng, MIXED_PROFILES[3], masks))
+    return stream
+
+
+def reset_case(seed, tag_base):
+    # every sector follows its own profile load, so a core reset costs only the packets in flight
+    rng = random.Random(seed)
+    stream = Stream()
+    plans = [
+        (0, {}),
+        (1, light_errors(rng, range(128), 16)),
+        (2, targeted(rng, [(rng.sample(range(sector.ROWS), 4), 3, FAILS_T2)])),
+        (3, {}),
+        (1, light_errors(rng, range(128), 8, 2)),
+    ]
+    for number, (index, masks) in enumerate(plans):
+        stream.add_profile(index, MIXED_PROFILES[index])
+        stream.add_sector(index, tag_base + number, sector_with(rng, MIXED_PROFILES[index], masks))
+    return stream
+
+
+def reset_ch():
+    return reset_case(1009, 0x9000)
+
+
+def reset_core():
+    return reset_case(1010, 0xA000)
+
+
+CASES = {
+    "workload": workload,
+    "later48": later48,
+    "miscorrect": miscorrect,
+    "cutthrough": cutthrough,
+    "uncorrectable": uncorrectable,
+    "invalid": invalid,
+    "malformed": malformed,
+    "stalls": stalls,
+    "reset_ch": reset_ch,
+    "reset_core": reset_core,
+}
+
+
+# Statistics
+
+def print_sectors(name, stream):
+    print(f"case {name}")
+    print("  tag   profile       stage1  stage2      stage3      stage4      last  outcome          bits")
+    for packet in stream.packets:
+        record = packet.record
+        if record is None or record.result is None:
+            continue
+        result = record.result
+        status = sector.Status.from_word(record.status)
+        columns = []
+        for stage in result.stages:
+            text = f"{stage.erasures}+{stage.errors}" + ("" if stage.ok else " fail")
+            columns.append(f"{text:<11}")
+        columns += [" " * 11] * (3 - len(columns))
+        print(f"  {status.tag:04x}  {str(result.redundancy):<12}  {len(result.stage1_failed):<6}  {' '.join(columns)} "
+              f"{result.last_stage:<4}  {sector.OUTCOME_NAMES[result.outcome]:<15}  {result.corrected_bits}")
+
+
+def monte_carlo(sectors, rate, seed=2024):
+    rng = random.Random(seed)
+    stage1 = []
+    later = {2: 0, 3: 0, 4: 0}
+    stage_rows = 0
+    uncorrectable_count = 0
+    for number in range(sectors):
+        redundancy = MIXED_PROFILES[number % len(MIXED_PROFILES)]
+        result = sector.decode_sector(random_sector(rng, redundancy, rate), redundancy)
+        stage1.append(len(result.stage1_failed))
+        later[result.last_stage] += 1
+        stage_rows = max([stage_rows] + [stage.rows for stage in result.stages])
+        uncorrectable_count += result.outcome == sector.UNCORRECTABLE
+    print(f"  rate {rate:.0e}: stage-1 failures per sector mean {sum(stage1) / sectors:.3f} max {max(stage1)}, "
+          f"last stage 2/3/4 in {later[2]}/{later[3]}/{later[4]} sectors, "
+          f"largest later stage {stage_rows} rows, uncorrectable {uncorrectable_count}")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--output", type=Path, default=Path(__file__).resolve().parents[1] / "tests" / "cases")
+    parser.add_argument("--statistics", type=int, metavar="SECTORS", default=0,
+                        help="print each case's decoding and a random run of this many sectors")
+    arguments = parser.parse_args()
+
+    streams = {name: build() for name, build in CASES.items()}
+    for name, stream in streams.items():
+        vectors.write_case(arguments.output, name, stream)
+
+    if arguments.statistics:
+        for name, stream in streams.items():
+            print_sectors(name, stream)
+        print(f"{arguments.statistics} random sectors over the four workload profiles")
+        for rate in (DESIGN_RATE, 2 * DESIGN_RATE, 4 * DESIGN_RATE):
+            monte_carlo(arguments.statistics, rate)
+
+
+if __name__ == "__main__":
+    main()
