@@ -153,12 +153,12 @@ A profile is committed when the packet ends with ``in_last`` on its second word 
 
 A sector has 609 words, the header and 608 words that carry the 128 rows of 19 bytes each, in row order, packed with no padding. Row byte j (0 to 18) of row i is stream byte 19i + j of the sector's data words. The sector takes a copy of the profile that its header selects when the header is accepted, so a later profile load never changes a sector in flight.
 
-A packet of any other length, or with an unknown type, or a profile load with illegal r values, is malformed. Its words are dropped up to and including its ``in_last``, and it produces a malformed-packet record.
+A packet of any other length, or with an unknown type, or a profile load with illegal r values, is malformed. Its words are dropped up to and including its ``in_last``, and it produces a malformed-packet record. A sector header that carries ``in_last`` is malformed. A sector that runs past 609 words is reported when its 609th word arrives without ``in_last``, and a profile load when its second word arrives without it.
 
 Output records
 --------------
 
-Every packet except a committed profile load produces exactly one record on the output port, and records leave in the order in which their packets arrived.
+Every packet except a committed profile load produces exactly one record on the output port, unless a reset discards it (see Resets), and records leave in the order in which their packets arrived.
 
 .. list-table::
    :header-rows: 1
@@ -257,7 +257,7 @@ Each reset is asserted asynchronously and released through a synchronizer in its
    * - Reset
      - Effect
    * - ``ch_rst_n`` alone
-     - The sector being loaded is abandoned and leaves as a reset-abort record with its tag. Profiles, older sectors and their records are kept. The input expects a header as the next word.
+     - A sector whose header the block has already taken from its input FIFO is abandoned and leaves as a reset-abort record with its tag. Words still in the FIFO are discarded, so a packet that had only reached the FIFO leaves no record. A profile load that the reset cuts short leaves no record and changes no profile. Profiles, older sectors and their records are kept. The input expects a header as the next word.
    * - ``core_rst_n`` alone
      - Every sector in flight and every profile is discarded, and no record of them leaves. If the channel was inside a packet when the reset came, the input drops the words up to and including that packet's ``in_last``.
    * - both

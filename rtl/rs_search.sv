@@ -1,0 +1,248 @@
+// Root search and Forney values over the 128 rows in row order. The solver loads Psi and Omega
+// reversed (aligned to r and r - 1) with lane i already scaled to X^i of row 0, and each row
+// multiplies lane i by alpha^-i. Both sums then carry the same power of X, so the value is the
+// Omega sum over the sum of the Psi lanes of opposite parity to r, which hold the odd
+// coefficients. A first pass counts the roots two rows per cycle, and a second pass after the
+// status sends the values.
+module rs_search
+  import shrew_gf_pkg::*;
+(
+  input  logic                clk,
+  input  logic                rst_n,
+
+  input  logic                start,
+  input  logic [127:0]        fold_erasures,
+  input  logic                parity_odd,
+
+  input  logic                bank_write_psi,
+  input  logic                bank_write_omega,
+  input  logic [64:0][7:0]    bank_data,
+  input  logic                count_start,
+  output logic                count_done,
+  output logic [7:0]          root_count,
+  input  logic                emit_start,
+  output logic                emit_done,
+
+  output logic                sol_valid,
+  input  logic                sol_ready,
+  output logic [6:0]          sol_row,
+  output logic [7:0]          sol_value,
+  output logic                sol_error
+);
+
+  logic [64:0][7:0]  psi_bank;
+  logic [63:0][7:0]  omega_bank;
+  logic [127:0]      erasures;
+
+  logic              counting;
+  logic              count_valid;
+  logic              count_last;
+  logic              scanning;
+  logic              draining;
+  logic [6:0]        row;
+  logic              stall;
+  logic              step;
+
+  assign stall = sol_valid & ~sol_ready;
+  assign step = scanning & ~stall;
+
+  // Banks
+  logic [64:0][7:0] psi_stepped;
+
+  for (genvar i = 0; i <= 64; i++) begin : g_psi
+    logic [7:0] stepped_twice;
+
+    rs_alpha_multiplier #(.EXPONENT(-i)) u_step (
+      .value   (psi_bank[i]),
+      .product (psi_stepped[i])
+    );
+
+    rs_alpha_multiplier #(.EXPONENT(-2 * i)) u_step_twice (
+      .value   (psi_bank[i]),
+      .product (stepped_twice)
+    );
+
+    always_ff @(posedge clk) begin
+      if (bank_write_psi) begin
+        psi_bank[i] <= bank_data[i];
+      end else if (counting) begin
+        psi_bank[i] <= stepped_twice;
+      end else if (step) begin
+        psi_bank[i] <= psi_stepped[i];
+      end
+    end
+  end
+
+  for (genvar i = 0; i < 64; i++) begin : g_omega
+    logic [7:0] stepped;
+
+    rs_alpha_multiplier #(.EXPONENT(-i)) u_step (
+      .value   (omega_bank[i]),
+      .product (stepped)
+    );
+
+    always_ff @(posedge clk) begin
+      if (bank_write_omega) begin
+        omega_bank[i] <= bank_data[i];
+      end else if (step) begin
+        omega_bank[i] <= stepped;
+      end
+    end
+  end
+
+  // Bank sums
+  logic [7:0] psi_even;
+  logic [7:0] psi_odd_lanes;
+  logic [7:0] psi_odd;
+  logic [7:0] psi_next;
+  logic [7:0] omega_value;
+
+  always_comb begin
+    psi_even = 8'h00;
+    psi_odd_lanes = 8'h00;
+    psi_next = 8'h00;
+    omega_value = 8'h00;
+    for (int i = 0; i <= 64; i++) begin
+      if (i % 2 == 1) begin
+        psi_odd_lanes = psi_odd_lanes ^ psi_bank[i];
+      end else begin
+        psi_even = psi_even ^ psi_bank[i];
+      end
+      psi_next = psi_next ^ psi_stepped[i];
+    end
+    for (int i = 0; i < 64; i++) begin
+      omega_value = omega_value ^ omega_bank[i];
+    end
+  end
+
+  logic is_root;
+
+  assign is_root = (psi_even == psi_odd_lanes);
+  assign psi_odd = parity_odd ? psi_even : psi_odd_lanes;
+
+  // Sums of the counting pass, registered before the compare
+  logic [7:0] count_even;
+  logic [7:0] count_odd;
+  logic [7:0] count_next;
+  logic       count_root;
+  logic       count_root_next;
+
+  always_ff @(posedge clk) begin
+    count_even <= psi_even;
+    count_odd <= psi_odd_lanes;
+    count_next <= psi_next;
+  end
+
+  assign count_root = (count_even == count_odd);
+  assign count_root_next = (count_next == 8'h00);
+
+  // Erasure map copy, shifted out one row per scanned row
+  always_ff @(posedge clk) begin
+    if (start) begin
+      erasures <= fold_erasures;
+    end else if (step) begin
+      erasures <= {1'b0, erasures[127:1]};
+    end
+  end
+
+  // Pipeline of three stages, which stalls as a whole while sol_ready is low
+  logic       first_valid;
+  logic [6:0] first_row;
+  logic [7:0] first_odd;
+  logic [7:0] first_omega;
+  logic       first_erased;
+
+  logic       second_valid;
+  logic [6:0] second_row;
+  logic [7:0] second_inverse;
+  logic [7:0] second_numerator;
+  logic       second_erased;
+
+  logic [7:0] odd_inverse;
+
+  rs_inverse u_inverse (
+    .value   (first_odd),
+    .inverse (odd_inverse)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!stall) begin
+      first_row <= row;
+      first_odd <= psi_odd;
+      first_omega <= omega_value;
+      first_erased <= erasures[0];
+
+      second_row <= first_row;
+      second_inverse <= odd_inverse;
+      second_numerator <= first_omega;
+      second_erased <= first_erased;
+
+      sol_row <= second_row;
+      sol_value <= gf_mul(second_numerator, second_inverse);
+      sol_error <= ~second_erased;
+    end
+  end
+
+  // Control
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      counting <= 1'b0;
+      count_valid <= 1'b0;
+      count_last <= 1'b0;
+      scanning <= 1'b0;
+      draining <= 1'b0;
+      row <= '0;
+      root_count <= '0;
+      count_done <= 1'b0;
+      emit_done <= 1'b0;
+      first_valid <= 1'b0;
+      second_valid <= 1'b0;
+      sol_valid <= 1'b0;
+    end else begin
+      emit_done <= 1'b0;
+
+      count_valid <= counting;
+      count_last <= counting && row == 7'd63;
+      count_done <= count_last;
+      if (count_start) begin
+        counting <= 1'b1;
+        row <= '0;
+        root_count <= '0;
+      end else begin
+        if (count_valid) begin
+          root_count <= root_count + {7'd0, count_root} + {7'd0, count_root_next};
+        end
+        if (counting) begin
+          row <= row + 7'd1;
+          if (row == 7'd63) begin
+            counting <= 1'b0;
+          end
+        end
+      end
+
+      if (emit_start) begin
+        scanning <= 1'b1;
+        draining <= 1'b1;
+        row <= '0;
+      end else if (step) begin
+        row <= row + 7'd1;
+        if (row == 7'd127) begin
+          scanning <= 1'b0;
+        end
+      end
+
+      if (!stall) begin
+        first_valid <= scanning & is_root;
+        second_valid <= first_valid;
+        sol_valid <= second_valid;
+      end
+
+      // Done once the last row has left the pipeline and its output, if any, is taken
+      if (draining && !scanning && !first_valid && !second_valid && !stall) begin
+        draining <= 1'b0;
+        emit_done <= 1'b1;
+      end
+    end
+  end
+
+endmodule
