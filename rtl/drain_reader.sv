@@ -95,6 +95,9 @@ module drain_reader (
       if (!rst_n) begin
         dr_req_valid[lane] <= 1'b0;
         skid_valid[lane]   <= 1'b0;
+      end else if (clear) begin
+        dr_req_valid[lane] <= 1'b0;
+        skid_valid[lane]   <= 1'b0;
       end else if (grant || !dr_req_valid[lane]) begin
         dr_req_valid[lane] <= skid_valid[lane] | load[lane];
         skid_valid[lane]   <= 1'b0;

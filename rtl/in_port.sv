@@ -26,6 +26,7 @@ module in_port (
   output logic [6:0]  sec_start_r2,
   output logic [6:0]  sec_start_r3,
   output logic        sec_start_lone,
+  output logic        sec_last_valid,
   output logic        sec_end_valid,
   output logic [1:0]  sec_end_kind,
 
@@ -128,6 +129,7 @@ module in_port (
     .sec_start_r2     (sec_start_r2),
     .sec_start_r3     (sec_start_r3),
     .sec_start_lone   (sec_start_lone),
+    .sec_last_valid   (sec_last_valid),
     .sec_end_valid    (sec_end_valid),
     .sec_end_kind     (sec_end_kind)
   );

@@ -3,13 +3,15 @@
 // symbol unit forms each row's S5, S7 and S9 on the way, and the aligner packs data bytes and
 // information symbols into 512 payload words. The status word follows with out_last and
 // enters the status FIFO in the same cycle. Reads are issued only against free output FIFO
-// entries, so the host may stall at any time without a word being lost.
+// entries, so the host may stall at any time without a word being lost. A record may be fetched
+// ahead of drain_release, which then lets its first word out in the next cycle.
 module out_port (
   input  logic        clk,
   input  logic        rst_n,
 
   // record from the sequencer
   input  logic        drain_valid,
+  input  logic        drain_release,
   input  logic [1:0]  drain_buffer,
   input  logic        drain_payload,
   input  logic        drain_prof_ok,
@@ -48,6 +50,10 @@ module out_port (
 
   logic             active;
   logic             start;
+  logic             abandon;
+  logic [1:0]       flush_count;
+  logic             record_clear;
+  logic             status_capture;
   logic             payload;
   logic             prof_ok;
   logic [2:0][7:0]  symbol_limit;
@@ -86,23 +92,37 @@ module out_port (
 
   // Record control. The cycle in which drain_done is high is skipped, because the
   // sequencer still shows the finished record then.
-  assign start = drain_valid & ~active & ~drain_done;
+  assign start = drain_valid & ~active & ~drain_done & (flush_count == 2'd0);
+
+  // A record that loses drain_valid before its release is abandoned. Reads already granted
+  // return up to three cycles later, so the clear is held until the last of them has landed.
+  assign abandon      = active & ~drain_valid;
+  assign record_clear = drain_done | abandon | (flush_count != 2'd0);
+
+  // The status word may come while a record still waits out a flush, and is kept for it.
+  assign status_capture = status_valid & (active | drain_valid) & ~drain_done;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       active         <= 1'b0;
       drain_done     <= 1'b0;
       status_pending <= 1'b0;
+      flush_count    <= '0;
     end else begin
       drain_done <= status_push;
       if (start) begin
         active <= 1'b1;
-      end else if (status_push) begin
+      end else if (status_push || abandon) begin
         active <= 1'b0;
       end
-      if (status_push) begin
+      if (abandon) begin
+        flush_count <= 2'd3;
+      end else if (flush_count != 2'd0) begin
+        flush_count <= flush_count - 2'd1;
+      end
+      if (status_push || abandon) begin
         status_pending <= 1'b0;
-      end else if (status_valid && (active || start)) begin
+      end else if (status_capture) begin
         status_pending <= 1'b1;
       end
     end
@@ -117,7 +137,7 @@ module out_port (
       symbol_limit[1] <= 8'd128 - {1'b0, drain_r2};
       symbol_limit[2] <= 8'd128 - {1'b0, drain_r3};
     end
-    if (status_valid && !status_pending && (active || start)) begin
+    if (status_capture && !status_pending) begin
       status_held <= status_word;
     end
   end
@@ -129,7 +149,7 @@ module out_port (
     .clk            (clk),
     .rst_n          (rst_n),
     .enable         (reader_enable),
-    .clear          (drain_done),
+    .clear          (record_clear),
     .drain_limit    (drain_limit),
     .drain_pause    (drain_pause),
     .slot_free      (slot_free),
@@ -152,6 +172,7 @@ module out_port (
   outer_symbol_unit u_outer_symbol_unit (
     .clk             (clk),
     .rst_n           (rst_n),
+    .clear           (record_clear),
     .lane0_valid     (dr_rd_valid[0]),
     .lane0_word      (return_word0),
     .lane0_parity    (return_parity0),
@@ -170,6 +191,7 @@ module out_port (
   output_fifo u_output_fifo (
     .clk          (clk),
     .rst_n        (rst_n),
+    .clear        (record_clear),
     .reserve      (slot_reserve),
     .free         (slot_free),
     .lane0_write  (dr_rd_valid[0] & (return_word0 != 3'd4)),
@@ -190,7 +212,7 @@ module out_port (
     .clk            (clk),
     .rst_n          (rst_n),
     .enable         (active & payload),
-    .clear          (drain_done),
+    .clear          (record_clear),
     .prof_ok        (prof_ok),
     .symbol_limit   (symbol_limit),
     .head           (head),
@@ -223,8 +245,8 @@ module out_port (
   );
 
   // Output register with one skid entry. New words are pushed only while the skid entry is
-  // empty, so out_ready steers just these registers.
-  assign push_ok   = ~skid_valid;
+  // empty, so out_ready steers just these registers, and only once the record is released.
+  assign push_ok   = ~skid_valid & drain_release;
   assign head_free = ~out_valid | out_ready;
 
   always_ff @(posedge clk or negedge rst_n) begin

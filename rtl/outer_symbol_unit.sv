@@ -8,6 +8,7 @@ module outer_symbol_unit
 (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             clear,
 
   input  logic             lane0_valid,
   input  logic [2:0]       lane0_word,
@@ -103,7 +104,7 @@ module outer_symbol_unit
         busy[parity]       <= 1'b0;
         lane0_done[parity] <= 1'b0;
         lane1_done[parity] <= 1'b0;
-      end else if (release_symbols[parity]) begin
+      end else if (clear || release_symbols[parity]) begin
         busy[parity]       <= 1'b0;
         lane0_done[parity] <= 1'b0;
         lane1_done[parity] <= 1'b0;

@@ -109,9 +109,11 @@ module output_aligner (
       carry_count <= '0;
     end else begin
       if (clear) begin
-        row        <= '0;
-        word       <= '0;
-        pad_count  <= '0;
+        row         <= '0;
+        word        <= '0;
+        pad_count   <= '0;
+        carry_data  <= '0;
+        carry_count <= '0;
       end else begin
         if (pop) begin
           word <= row_end ? 2'd0 : word + 2'd1;
@@ -122,9 +124,9 @@ module output_aligner (
         if (accept && padding) begin
           pad_count <= pad_count + 7'd1;
         end
+        carry_data  <= push ? combined[127:32] : combined[95:0];
+        carry_count <= 4'(total_count - (push ? 5'd4 : 5'd0));
       end
-      carry_data  <= push ? combined[127:32] : combined[95:0];
-      carry_count <= 4'(total_count - (push ? 5'd4 : 5'd0));
     end
   end
 

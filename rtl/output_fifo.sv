@@ -6,6 +6,7 @@
 module output_fifo (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        clear,
 
   input  logic [7:0]  reserve,
   output logic [7:0]  free,
@@ -49,6 +50,9 @@ module output_fifo (
   // entry state
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      busy   <= '0;
+      filled <= '0;
+    end else if (clear) begin
       busy   <= '0;
       filled <= '0;
     end else begin

@@ -2,7 +2,9 @@
 // A header selects a profile load (two words) or a sector (609 words), and
 // other types or wrong lengths become malformed-packet records that are
 // dropped up to their in_last. A sector takes a snapshot of its profile at the
-// header and holds its rows back until sec_start_ready.
+// header and holds its rows back until sec_start_ready. The last word of a
+// sector of the right length is flagged at once, ahead of the aligner and
+// sec_end, so that a clean sector can start to leave early.
 module packet_parser (
   input  logic        clk,
   input  logic        rst_n,
@@ -29,6 +31,7 @@ module packet_parser (
   output logic [6:0]  sec_start_r2,
   output logic [6:0]  sec_start_r3,
   output logic        sec_start_lone,
+  output logic        sec_last_valid,
   output logic        sec_end_valid,
   output logic [1:0]  sec_end_kind
 );
@@ -122,6 +125,7 @@ module packet_parser (
     if (!rst_n) begin
       state <= HEADER;
       sec_start_valid <= 1'b0;
+      sec_last_valid <= 1'b0;
       sec_end_valid <= 1'b0;
       sec_end_kind <= KIND_COMPLETE;
       sec_start_lone <= 1'b0;
@@ -130,6 +134,7 @@ module packet_parser (
       drop_after <= 1'b0;
       profile_valid <= '0;
     end else begin
+      sec_last_valid <= 1'b0;
       sec_end_valid <= 1'b0;
       case (state)
         HEADER: begin
@@ -181,6 +186,7 @@ module packet_parser (
             if (word_last) begin
               state <= FINISH;
               end_kind <= (data_count == LAST_DATA_WORD) ? KIND_COMPLETE : KIND_MALFORMED;
+              sec_last_valid <= data_count == LAST_DATA_WORD;
             end else if (data_count == LAST_DATA_WORD) begin
               state <= FINISH;
               end_kind <= KIND_MALFORMED;

@@ -56,10 +56,10 @@ module sequencer_job_builder (
   logic [6:0]  slot_row [2];
   logic [1:0]  slot_kind [2];
   logic [1:0]  slot_level [2];
-  logic [39:0] slot_syn [2];
-  logic [23:0] slot_symbols [2];
+  logic [4:0][7:0] slot_syn [2];
+  logic [2:0][7:0] slot_symbols [2];
   logic [2:0]  slot_undo_count [2];
-  logic [39:0] slot_undo [2];
+  logic [4:0][7:0] slot_undo [2];
   logic        fill_slot;
   logic        out_slot;
 
@@ -181,7 +181,8 @@ module sequencer_job_builder (
   end
 
   // Slot fill: bytes 0..4 are the syndromes of a waiting or erased row; an error row has a1..a3 in bytes
-  // 0..2, which are also its settled symbols, and its flips from byte 3
+  // 0..2, which are also its settled symbols, and its flips from byte 3. Byte lanes are written by element
+  // index because Yosys turns a computed +: write into a negative part-select that Verilator reads wrongly.
   always_ff @(posedge clk) begin
     if (accept) begin
       slot_store[fill_slot] <= request_store;
@@ -194,25 +195,24 @@ module sequencer_job_builder (
       slot_undo_count[fill_slot] <= request_kind == KIND_ERROR ? request_count : 3'd0;
       slot_symbols[fill_slot] <= 24'd0;
       if (request_kind != KIND_FETCH) begin
-        slot_symbols[fill_slot][8 * (int'(request_level) - 1) +: 8] <= request_symbol;
+        slot_symbols[fill_slot][request_level - 2'd1] <= request_symbol;
       end
     end
 
     if (line_valid[3]) begin
       if (slot_kind[return_slot] == KIND_ERROR) begin
         if (return_byte < 3'd3) begin
-          slot_syn[return_slot][8 * (return_byte + 3'd2) +: 8] <= read_data;
+          slot_syn[return_slot][return_byte + 3'd2] <= read_data;
           if ({1'b0, return_byte} < {2'b0, slot_level[return_slot]} - 3'd1) begin
-            slot_symbols[return_slot][8 * return_byte +: 8] <= read_data;
+            slot_symbols[return_slot][return_byte] <= read_data;
           end else if ({1'b0, return_byte} == {2'b0, slot_level[return_slot]} - 3'd1) begin
-            slot_symbols[return_slot][8 * return_byte +: 8] <= slot_symbols[return_slot][8 * return_byte +: 8]
-                                                              ^ read_data;
+            slot_symbols[return_slot][return_byte] <= slot_symbols[return_slot][return_byte] ^ read_data;
           end
         end else begin
-          slot_undo[return_slot][8 * (return_byte - 3'd3) +: 8] <= read_data;
+          slot_undo[return_slot][return_byte - 3'd3] <= read_data;
         end
       end else begin
-        slot_syn[return_slot][8 * return_byte +: 8] <= read_data;
+        slot_syn[return_slot][return_byte] <= read_data;
       end
     end
   end

@@ -42,7 +42,7 @@ module sequencer_syndrome_prefetch (
   logic        entry_valid [DEPTH];
   logic        entry_complete [DEPTH];
   logic [6:0]  entry_row [DEPTH];
-  logic [39:0] entry_syn [DEPTH];
+  logic [4:0][7:0] entry_syn [DEPTH];
   logic [INDEX_BITS-1:0] head;
   logic [INDEX_BITS-1:0] tail;
   logic [INDEX_BITS:0]   count;
@@ -147,8 +147,10 @@ module sequencer_syndrome_prefetch (
       line_byte[stage] <= line_byte[stage - 1];
       line_last[stage] <= line_last[stage - 1];
     end
+    // Byte lanes are written by element index because Yosys turns a computed +: write into a negative
+    // part-select that Verilator reads wrongly.
     if (line_valid[3]) begin
-      entry_syn[line_entry[3]][8 * line_byte[3] +: 8] <= read_data;
+      entry_syn[line_entry[3]][line_byte[3]] <= read_data;
     end
   end
 

@@ -42,6 +42,7 @@ module shrew_gcd #(
   logic [6:0]  sec_start_r2;
   logic [6:0]  sec_start_r3;
   logic        sec_start_lone;
+  logic        sec_last_valid;
   logic        sec_end_valid;
   logic [1:0]  sec_end_kind;
   logic        rw_valid;
@@ -100,6 +101,7 @@ module shrew_gcd #(
 
   // drain
   logic        drain_valid;
+  logic        drain_release;
   logic [1:0]  drain_buffer;
   logic        drain_payload;
   logic        drain_prof_ok;
@@ -176,6 +178,7 @@ module shrew_gcd #(
     .sec_start_r2      (sec_start_r2),
     .sec_start_r3      (sec_start_r3),
     .sec_start_lone    (sec_start_lone),
+    .sec_last_valid    (sec_last_valid),
     .sec_end_valid     (sec_end_valid),
     .sec_end_kind      (sec_end_kind),
     .rw_valid          (rw_valid),
@@ -265,6 +268,7 @@ module shrew_gcd #(
     .sec_start_r2      (sec_start_r2),
     .sec_start_r3      (sec_start_r3),
     .sec_start_lone    (sec_start_lone),
+    .sec_last_valid    (sec_last_valid),
     .sec_end_valid     (sec_end_valid),
     .sec_end_kind      (sec_end_kind),
     .syn_valid         (syn_valid),
@@ -303,6 +307,7 @@ module shrew_gcd #(
     .sol_error         (sol_error),
     .sol_done          (sol_done),
     .drain_valid       (drain_valid),
+    .drain_release     (drain_release),
     .drain_buffer      (drain_buffer),
     .drain_payload     (drain_payload),
     .drain_prof_ok     (drain_prof_ok),
@@ -473,6 +478,7 @@ module shrew_gcd #(
     .clk           (core_clk),
     .rst_n         (core_rst_sync_n),
     .drain_valid   (drain_valid),
+    .drain_release (drain_release),
     .drain_buffer  (drain_buffer),
     .drain_payload (drain_payload),
     .drain_prof_ok (drain_prof_ok),

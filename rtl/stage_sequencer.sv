@@ -3,7 +3,8 @@
 // Stage 1 rows go from the syndrome generator to the engines through a small queue, or wait in the store and
 // are fetched later, while the fold feeder folds the passed rows into the A1 syndromes. Each later stage hands
 // the recovered symbols' rows back to the engines and folds the next level as the rows settle. The drain of
-// a record starts when its last stage ends, or at once when a clean sector arrives at an idle output.
+// a record starts when its last stage ends, or while a sector loads at an idle output, held back until its
+// last word has arrived with no row failed.
 module stage_sequencer #(
   parameter int ENGINES = 2
 ) (
@@ -20,6 +21,7 @@ module stage_sequencer #(
   input  logic [6:0]               sec_start_r2,
   input  logic [6:0]               sec_start_r3,
   input  logic                     sec_start_lone,
+  input  logic                     sec_last_valid,
   input  logic                     sec_end_valid,
   input  logic [1:0]               sec_end_kind,
 
@@ -66,6 +68,7 @@ module stage_sequencer #(
 
   // output port
   output logic                     drain_valid,
+  output logic                     drain_release,
   output logic [1:0]               drain_buffer,
   output logic                     drain_payload,
   output logic                     drain_prof_ok,
@@ -244,8 +247,13 @@ module stage_sequencer #(
   logic [1:0]  head;
   logic        head_store;
   logic        head_eligible;
-  logic        cut_now;
+  logic        head_loaded;
+  logic        prefetch_ok;
+  logic        release_now;
+  logic        drain_drop;
   logic        drain_active_next;
+  logic        drain_release_next;
+  logic        cut_set [2];
 
   // Submodule wiring
 
@@ -818,7 +826,7 @@ module stage_sequencer #(
         // stage 1 failures stop a cut-through drain
         if (result_taken && result_store == 1'(store) && !result_pass && result_stage1) begin
           context_stage1_failed[store] <= 1'b1;
-          if (context_cut[store]) begin
+          if (context_cut[store] || cut_set[store]) begin
             context_pause[store] <= 1'b1;
           end
         end
@@ -873,7 +881,7 @@ module stage_sequencer #(
         end
 
         if (feeder_solved && feeder_owner == 1'(store)) begin
-          if (context_cut[store] && feeder_level == 2'd1) begin
+          if ((context_cut[store] || cut_set[store]) && feeder_level == 2'd1) begin
             context_check_wait[store] <= CHECK_CYCLES;
           end
           context_phase[store] <= STATUS;
@@ -910,6 +918,10 @@ module stage_sequencer #(
           context_phase[store] <= FINISH;
         end
 
+        if (cut_set[store]) begin
+          context_cut[store] <= 1'b1;
+        end
+
         if (context_release[store]) begin
           context_phase[store] <= FREE;
           context_dead[store] <= 1'b0;
@@ -919,11 +931,9 @@ module stage_sequencer #(
         end
       end
 
-      // sector end
-      if (end_fire && end_kind_record == RECORD_DECODE) begin
-        if (sec_end_kind == 2'd0) begin
-          context_cut[end_context] <= cut_now;
-        end else if (context_phase[end_context] == LOAD) begin
+      // sector cut short
+      if (end_fire && end_kind_record == RECORD_DECODE && sec_end_kind != 2'd0) begin
+        if (context_phase[end_context] == LOAD) begin
           context_phase[end_context] <= DEAD;
         end else begin
           context_dead[end_context] <= 1'b1;
@@ -1181,27 +1191,39 @@ module stage_sequencer #(
 
   // Drain of the oldest record
 
-
   assign head = record_head;
   assign head_store = record_store[head];
-  // a clean sector that arrives at an idle output starts to leave in the cycle after its last word
-  assign cut_now = end_fire & sec_end_kind == 2'd0 & end_kind_record == RECORD_DECODE & load_record == head
-                   & ~context_stage1_failed[end_context] & ~drain_active;
-  assign head_eligible = record_count != 3'd0
-                         & (record_finished[head] | cut_now
-                            | (record_kind[head] == RECORD_DECODE & context_cut[head_store]
-                               & context_record[head_store] == head & context_phase[head_store] != FREE));
-  assign drain_active_next = drain_active ? ~drain_done : head_eligible;
+
+  // A decoded sector at the head starts its drain while it loads, and the output port fetches its first words
+  // but sends nothing before drain_release. We raise the release one cycle after sec_last_valid if no row has
+  // failed stage 1 by then. A failure before that drops drain_valid for a cycle, which clears the output port,
+  // and the sector then waits for its last stage.
+  assign prefetch_ok = record_count != 3'd0 & record_kind[head] == RECORD_DECODE & context_record[head_store] == head
+                       & context_phase[head_store] == LOAD & ~context_stage1_failed[head_store];
+  assign head_loaded = ~loading | load_record != head | sec_last_valid;
+  assign release_now = drain_active & ~drain_release & prefetch_ok & head_loaded;
+  assign drain_drop = drain_active & ~drain_release & ~prefetch_ok;
+  assign head_eligible = record_count != 3'd0 & (record_finished[head] | prefetch_ok);
+  assign drain_active_next = drain_active ? ~drain_done & ~drain_drop : head_eligible;
+  assign drain_release_next = drain_active_next & (drain_release | release_now | record_finished[head]);
+
+  always_comb begin
+    for (int store = 0; store < 2; store++) begin
+      cut_set[store] = release_now & head_store == 1'(store);
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       drain_active <= 1'b0;
       drain_valid <= 1'b0;
+      drain_release <= 1'b0;
       drain_pause <= 1'b0;
       status_valid <= 1'b0;
     end else begin
       drain_active <= drain_active_next;
       drain_valid <= drain_active_next;
+      drain_release <= drain_release_next;
       drain_pause <= drain_active_next & ~record_finished[head] & context_pause[head_store];
       status_valid <= drain_active_next & record_finished[head];
     end
