@@ -1,0 +1,56 @@
+# Settings shared by both modes
+
+# port drivers and loads
+set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
+set_load 0.010 [all_outputs]
+
+# slew limit
+# The SRAM views limit address and mask pins to 0.04 ns, which no driver
+# meets at the slow corner. Those pins are held to this limit instead, and
+# the flow's copy of the views holds them to 0.5 ns.
+set_max_transition 1.5 [current_design]
+
+# on-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+# The SRAMs have a typical view only.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */sky130_sram_*]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */sky130_sram_*]
+
+# clock domain crossings
+# Every crossing is bounded to one period of the receiving clock, without
+# clock latency, and has no hold check since the clocks are unrelated.
+set core_period [get_property [get_clocks core_clk] period]
+set channel_period [get_property [get_clocks ch_clk] period]
+
+# Gray write pointer: one bit changes per push, so a late bit delays the count by a cycle at most
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks ch_clk] -to [get_pins *u_sync_write_pointer*meta*/D]
+# Gray write pointer, unrelated clocks
+set_false_path -hold -from [get_clocks ch_clk] -to [get_pins *u_sync_write_pointer*meta*/D]
+
+# Gray read pointer: one bit changes per pop, so a late bit delays the count by a cycle at most
+set_max_delay $channel_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_pins *u_sync_read_pointer*meta*/D]
+# Gray read pointer, unrelated clocks
+set_false_path -hold -from [get_clocks core_clk] -to [get_pins *u_sync_read_pointer*meta*/D]
+
+# Read side open: a level that is set once after reset
+set_max_delay $channel_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_pins *u_sync_read_open*meta*/D]
+# Read side open, unrelated clocks
+set_false_path -hold -from [get_clocks core_clk] -to [get_pins *u_sync_read_open*meta*/D]
+
+# FIFO words: the read side takes an entry only after the synchronized write pointer covers it, so the word is stable by then
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks ch_clk] -to [get_pins *u_async_fifo*read_word*/D]
+# FIFO words, unrelated clocks
+set_false_path -hold -from [get_clocks ch_clk] -to [get_pins *u_async_fifo*read_word*/D]
+
+# resets
+# The reset pins are asynchronous to both clocks. Assertion acts at once and
+# release passes a synchronizer, so the wire to each core_clk register is
+# bounded to a period of core_clk.
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {core_rst_n ch_rst_n}] -to [get_clocks core_clk]
+# Likewise for the ch_clk registers, with a period of ch_clk
+set_max_delay $channel_period -ignore_clock_latency -from [get_ports {core_rst_n ch_rst_n}] -to [get_clocks ch_clk]
+# Reset release is synchronized, so no removal check applies at the pins.
+set_false_path -hold -from [get_ports {core_rst_n ch_rst_n}]

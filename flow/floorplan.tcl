@@ -1,0 +1,184 @@
+# Floorplan
+source flow/settings.tcl
+
+read_db $build/1_scan.odb
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# outline
+# Utilization counts the scan-inserted cells and the macros over the core
+# less the part of the keep-out that lies in it. With width r*H, margin m
+# and keep-out side k*H, that area is (r*H - 2m)(H - 2m) - (k*H - m)^2.
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set r $aspect_ratio
+set k $keepout_fraction
+set m $core_margin
+set target [expr {($cell_area + $macro_area) / $utilization}]
+set a [expr {$r - $k * $k}]
+set b [expr {-2.0 * $m * ($r + 1.0 - $k)}]
+set c [expr {3.0 * $m * $m - $target}]
+set height [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
+
+# The height is a whole number of rows and the width a whole number of sites.
+set row_height 2.72
+set site_width 0.46
+set height [expr {ceil($height / $row_height) * $row_height}]
+set width [expr {round($r * $height / $site_width) * $site_width}]
+initialize_floorplan -site unithd -die_area [list 0 0 $width $height] \
+  -core_area [list $m $m [expr {$width - $m}] [expr {$height - $m}]]
+source $platform/make_tracks.tcl
+
+set core [$block getCoreArea]
+set core_x0 [expr {[$core xMin] / double($dbu)}]
+set core_y0 [expr {[$core yMin] / double($dbu)}]
+set core_x1 [expr {[$core xMax] / double($dbu)}]
+set core_y1 [expr {[$core yMax] / double($dbu)}]
+set keepout [expr {$k * $height}]
+set core_free [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0) \
+  - ($keepout - $core_x0) * ($core_y1 - $height + $keepout)}]
+puts [format "floorplan: cells %.0f um2, macros %.0f um2, die %.2f x %.2f um, keep-out %.2f um" \
+  $cell_area $macro_area $width $height $keepout]
+puts [format "floorplan: utilization %.2f%%" [expr {100.0 * ($cell_area + $macro_area) / $core_free}]]
+
+# keep-out
+# The monitor's square holds no cells, macros, wires or straps.
+set keepout_x0 0
+set keepout_y0 [expr {round(($height - $keepout) * $dbu)}]
+set keepout_x1 [expr {round($keepout * $dbu)}]
+set keepout_y1 [expr {round($height * $dbu)}]
+odb::dbBlockage_create $block $keepout_x0 $keepout_y0 $keepout_x1 $keepout_y1
+foreach layer [[ord::get_db_tech] getLayers] {
+  if {[$layer getType] eq "ROUTING"} {
+    odb::dbObstruction_create $block $layer $keepout_x0 $keepout_y0 $keepout_x1 $keepout_y1
+  }
+}
+
+# Rows whose cells or upper rail reach into the keep-out start east of it.
+# pdngen cuts a rail at the keep-out, which would leave such a row unfed.
+set rail_reach [expr {round($rail_width * $dbu / 2)}]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMax] + $rail_reach <= $keepout_y0} {
+    continue
+  }
+  set site [$row getSite]
+  set pitch [$site getWidth]
+  set sites [expr {($keepout_x1 - [$box xMin] + $pitch - 1) / $pitch}]
+  set name [$row getName]
+  set orient [$row getOrient]
+  odb::dbRow_destroy $row
+  odb::dbRow_create $block $name $site [expr {[$box xMin] + $sites * $pitch}] [$box yMin] \
+    $orient HORIZONTAL [expr {([$box xMax] - [$box xMin]) / $pitch - $sites}] $pitch
+}
+
+# macros
+# Banks stand in a north row (R0) and a south row (MX), so that the port-0
+# pins of every bank face the central band. The syndrome stores use both
+# ports and stand in the band toward the west, with logic on every side.
+# Macro tops sit 0.8 um above a multiple of 6.9 um, the offset that let
+# such rows route, and x is on the site grid.
+proc snap {value pitch offset direction} {
+  expr {$offset + $pitch * [tcl::mathfunc::$direction [expr {($value - $offset) / $pitch}]]}
+}
+
+set db [ord::get_db]
+set banks {}
+set stores {}
+foreach inst [$block getInsts] {
+  switch [[$inst getMaster] getName] \
+    $bank_master {lappend banks [$inst getName]} \
+    $store_master {lappend stores [$inst getName]}
+}
+set banks [lsort -dictionary $banks]
+set stores [lsort -dictionary $stores]
+set bank_width [expr {[[$db findMaster $bank_master] getWidth] / double($dbu)}]
+set bank_height [expr {[[$db findMaster $bank_master] getHeight] / double($dbu)}]
+set store_width [expr {[[$db findMaster $store_master] getWidth] / double($dbu)}]
+set store_height [expr {[[$db findMaster $store_master] getHeight] / double($dbu)}]
+set east_limit [expr {(1.0 - $east_reserve) * $width}]
+
+set top [snap [expr {$core_y0 + $macro_setback + $bank_height}] $macro_row_pitch $macro_row_offset ceil]
+set south_y [expr {$top - $bank_height}]
+set x [snap [expr {$core_x0 + $macro_setback}] $site_width $core_x0 ceil]
+foreach name [lrange $banks 0 2] {
+  place_macro -macro_name $name -location [list $x $south_y] -orientation MX -exact
+  set south_end [expr {$x + $bank_width}]
+  set x [snap [expr {$south_end + $macro_spacing}] $site_width $core_x0 ceil]
+}
+
+set top [snap [expr {$core_y1 - $macro_setback}] $macro_row_pitch $macro_row_offset floor]
+set north_y [expr {$top - $bank_height}]
+set x [snap [expr {$keepout + $macro_spacing}] $site_width $core_x0 ceil]
+foreach name [lrange $banks 3 5] {
+  place_macro -macro_name $name -location [list $x $north_y] -orientation R0 -exact
+  set north_end [expr {$x + $bank_width}]
+  set x [snap [expr {$north_end + $macro_spacing}] $site_width $core_x0 ceil]
+}
+
+set band_y0 [expr {$south_y + $bank_height}]
+set band_y1 $north_y
+set top [snap [expr {($band_y0 + $band_y1 + $store_height) / 2}] $macro_row_pitch $macro_row_offset round]
+set store_y [expr {$top - $store_height}]
+set x [snap [expr {$core_x0 + $store_offset * ($core_x1 - $core_x0)}] $site_width $core_x0 ceil]
+foreach name $stores {
+  place_macro -macro_name $name -location [list $x $store_y] -orientation R0 -exact
+  set x [snap [expr {$x + $store_width + $store_spacing}] $site_width $core_x0 ceil]
+}
+
+if {$south_end > $east_limit || $north_end > $east_limit} {
+  error "floorplan: a bank row ends east of [format %.1f $east_limit] um"
+}
+
+# channel mouths
+# The placer would fill the channels between banks with logic, which
+# then blocks their mouths for the wires to the band.
+create_blockage -soft -region [list $keepout $north_y [expr {$keepout + $macro_spacing}] [expr {$north_y + $bank_height}]]
+foreach row [list [lrange $banks 0 2] [lrange $banks 3 5]] {
+  foreach west [lrange $row 0 end-1] east [lrange $row 1 end] {
+    set west_box [[$block findInst $west] getBBox]
+    set east_box [[$block findInst $east] getBBox]
+    create_blockage -soft -region [list \
+      [expr {[$west_box xMax] / double($dbu)}] [expr {[$west_box yMin] / double($dbu)}] \
+      [expr {[$east_box xMin] / double($dbu)}] [expr {[$east_box yMax] / double($dbu)}]]
+  }
+}
+
+# pins
+# Channel input on the west and host DMA output on the east, both level
+# with the band. Status on the north and clocks, resets and scan on the
+# south, in the open stretch east of each bank row and clear of the east
+# strip that revision B gives up.
+set sides {west {} east {} north {} south {}}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  switch -glob $name {
+    in_* {dict lappend sides west $name}
+    out_* {dict lappend sides east $name}
+    stat_* {dict lappend sides north $name}
+    default {dict lappend sides south $name}
+  }
+}
+set band [format "%.2f-%.2f" [expr {$band_y0 + $pin_clearance}] [expr {$band_y1 - $pin_clearance}]]
+set_io_pin_constraint -region left:$band -group -order -pin_names [lsort -dictionary [dict get $sides west]]
+set_io_pin_constraint -region right:$band -group -order -pin_names [lsort -dictionary [dict get $sides east]]
+set_io_pin_constraint -group -order -pin_names [lsort -dictionary [dict get $sides north]] \
+  -region [format "top:%.2f-%.2f" [expr {$north_end + $pin_clearance}] [expr {$east_limit - $pin_clearance}]]
+set_io_pin_constraint -group -order -pin_names [lsort -dictionary [dict get $sides south]] \
+  -region [format "bottom:%.2f-%.2f" [expr {$south_end + $pin_clearance}] [expr {$east_limit - $pin_clearance}]]
+place_pins -hor_layers met3 -ver_layers met2
+
+# taps
+tapcell -distance $tap_distance -tapcell_master sky130_fd_sc_hd__tapvpwrvgnd_1 \
+  -halo_width_x 2 -halo_width_y 2
+
+write_db $build/2_floorplan.odb
