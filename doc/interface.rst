@@ -230,7 +230,7 @@ Every status word also enters a four-entry status FIFO that is offered on ``stat
 Timing
 ------
 
-The input accepts one word in every ``ch_clk`` cycle while sectors need at most one later stage. A sector that needs more can hold ``in_ready`` low while it decodes. Every figure below assumes two row engines and counts ``core_clk`` cycles.
+The input accepts one word in every ``ch_clk`` cycle while sectors need at most one later stage. A sector that needs more can hold ``in_ready`` low while it decodes. The figures below count ``core_clk`` cycles and are stated for two row engines. The stage figures scale with 2 / ENGINES, and the block is built with one engine, so its stage limits are 1,920 and 1,000 cycles. The start limit does not scale.
 
 .. list-table::
    :header-rows: 1
@@ -244,7 +244,7 @@ The input accepts one word in every ``ch_clk`` cycle while sectors need at most 
    * - First ``out_valid`` after the last input handshake of a sector whose rows all pass stage 1, with the output idle
      - 12
 
-The output is idle when every earlier record has left and ``out_ready`` is 1. A sector whose rows all pass stage 1 starts to leave as soon as its last word has arrived (cut-through). If its A1 check then fails, or a row that is still being decoded fails, the output pauses after the row in flight, the sector goes through its later stages, and the output resumes. Any other sector starts to leave when its last stage ends.
+The output is idle when every earlier record has left and ``out_ready`` is 1. A sector whose rows all pass stage 1 starts to leave as soon as its last word has arrived (cut-through). If its A1 check then fails, or a row that is still being decoded fails, the output pauses after the row in flight, the sector goes through its later stages, and the output resumes. A dozen rows or so can have left by then. Any other sector starts to leave when its last stage ends.
 
 Resets
 ------

@@ -160,11 +160,44 @@ Pipeline
 
 A sector lives in three phases on three rotating sector buffers: load, decode and drain. While it loads, the byte aligner writes its rows into a free buffer and the syndrome generator completes one row every 7.9 core cycles at the full input rate (19 bytes at 4 bytes per ``ch_clk`` cycle is 4.75 cycles of 20 ns, or 95 ns). A row with S1 and S3 both zero passes at once. Any other row goes from the generator to a free row engine, so stage 1 runs during the load and ends a few rows after the last word. The sequencer folds each row's a1 into the A1 syndromes in row order as rows pass, so the A1 check is known shortly after the last word.
 
-A row engine decodes a row in two steps. The solver takes t cycles, one iteration each, and the Chien search takes 10 cycles (152 positions at 16 per cycle). The correction writer then reads and rewrites each touched row word. An engine finishes a row about every 11 to 14 cycles, so two engines take a row about every 7 cycles, against the worst-case arrival of one row every 7.9 cycles.
+A row engine decodes a row in three overlapping steps. The solver takes t cycles, one iteration each, after the undo positions have been folded into the syndromes. The Chien search takes 11 cycles (152 positions at 16 per cycle, plus one for the root list), and the correction writer then reads and rewrites each touched row word. An engine finishes a stage-1 row every 11 cycles in steady state and a mix of later-stage rows about every 12.5.
+
+The number of engines was set after the first synthesis to the value whose total comes nearest the planned 36,000 cells. Unit by unit the design counts about 65,200 cells with one engine, 73,500 with two and 81,800 with three, so ``ENGINES`` is 1. One engine takes a failing row every 11 cycles, which is enough for stage 1 as long as fewer than about two rows in three fail (rows arrive every 7.9 cycles). At the design-point raw bit error rate of 1e-3 about one row in seven has an error at all, and 0.05 rows per sector fail stage 1. With one engine the stage limits are 1,920 and 1,000 cycles.
 
 When the last word arrives and no row has failed, the sector starts to leave at once (cut-through). ``out_valid`` waits only for a registered flag that the last word has arrived with no failure. The drain reads rows in order and does not pass a row that is not final. If the A1 check then fails, or a row still in an engine fails, the drain pauses after the row it is in, the sector goes through its later stages, and the drain resumes. A row that a later stage would change after it has left is not changed, and the status word reports a late miscorrection. A sector that is not cut through leaves when its last stage ends. Sectors leave in arrival order.
 
 Later-stage rows of the older sector have priority on the engines over stage-1 rows of the loading sector, whose syndromes then wait in the store.
+
+Port schedule of a later stage
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Port 1 of the store takes every read, and port 0 every write. In a later stage with 48 failed rows, each job reads the five syndrome bytes of its row (240 reads), and the fold of the next level reads the symbol of each of the 80 rows that are not decoded again. A row decoded again hands its new symbol to the fold from the store writer, with no read. Reads are served in the order fold, job builder, prefetch, and the prefetch keeps four rows ahead, starting during the RS decoder's lead. A row that fails again costs one write, and one that passes three writes plus its flip count, so port 0 is never the bottleneck. Corrections of the row words go to both banks of the buffer, because every row spreads over both.
+
+The stage time is the RS decoder's lead to its first recovered symbol, then the longer of the engine time and the read time, then the last row's tail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part (48 failed rows, r = 64)
+     - One engine
+     - Two engines
+   * - RS lead (solve to first symbol)
+     - about 118
+     - about 118
+   * - engine time (48 x 11 or 48 x 11 / 2)
+     - 528
+     - 264
+   * - store reads (320 on port 1)
+     - 320
+     - 320
+   * - tail of the last row
+     - about 30
+     - about 30
+   * - sum
+     - about 676
+     - about 468
+
+The measured later stages agree with the sum (673 cycles with one engine in the testbench's later48 run, and 430 with two).
 
 Memories
 --------
@@ -197,7 +230,7 @@ A syndrome store holds an eight-byte record per row at address 8i. A store belon
    * - passed
      - a1, a2, a3, then the flip positions p0 to p4 (only as many as the row's flip count)
    * - failed or waiting
-     - received S1, S3, S5, S7, S9, then the recovered a1, a2, a3
+     - received S1 and S3, then S5, S7 and S9 with each outer symbol settled so far added in (S5 + a1 once a1 is known, and so on); bytes 5 to 7 are not used
 
 The flip count of every row (0 to 5) and its state are kept in registers of the sequencer, so a clean row costs three store writes and a row corrected at stage 1 at most five.
 
