@@ -3,7 +3,7 @@
 // multiplies lane i by alpha^-i. Both sums then carry the same power of X, so the value is the
 // Omega sum over the sum of the Psi lanes of opposite parity to r, which hold the odd
 // coefficients. A first pass counts the roots two rows per cycle, and a second pass after the
-// status sends the values.
+// status sends the values. Both passes register the bank sums before the compare.
 module rs_search
   import shrew_gf_pkg::*;
 (
@@ -37,6 +37,8 @@ module rs_search
   logic              counting;
   logic              count_valid;
   logic              count_last;
+  logic              count_next_valid;
+  logic              count_next_last;
   logic              scanning;
   logic              draining;
   logic [6:0]        row;
@@ -94,13 +96,11 @@ module rs_search
   logic [7:0] psi_even;
   logic [7:0] psi_odd_lanes;
   logic [7:0] psi_odd;
-  logic [7:0] psi_next;
   logic [7:0] omega_value;
 
   always_comb begin
     psi_even = 8'h00;
     psi_odd_lanes = 8'h00;
-    psi_next = 8'h00;
     omega_value = 8'h00;
     for (int i = 0; i <= 64; i++) begin
       if (i % 2 == 1) begin
@@ -108,33 +108,64 @@ module rs_search
       end else begin
         psi_even = psi_even ^ psi_bank[i];
       end
-      psi_next = psi_next ^ psi_stepped[i];
     end
     for (int i = 0; i < 64; i++) begin
       omega_value = omega_value ^ omega_bank[i];
     end
   end
 
-  logic is_root;
+  // Sum of the lanes stepped once, for the second row of a counting step, in groups of eight
+  // lanes with a register stage of their own
+  logic [8:0][7:0] next_partial;
+  logic [8:0][7:0] next_group;
+  logic [7:0]      psi_next;
 
-  assign is_root = (psi_even == psi_odd_lanes);
-  assign psi_odd = parity_odd ? psi_even : psi_odd_lanes;
-
-  // Sums of the counting pass, registered before the compare
-  logic [7:0] count_even;
-  logic [7:0] count_odd;
-  logic [7:0] count_next;
-  logic       count_root;
-  logic       count_root_next;
-
-  always_ff @(posedge clk) begin
-    count_even <= psi_even;
-    count_odd <= psi_odd_lanes;
-    count_next <= psi_next;
+  always_comb begin
+    next_partial = '0;
+    for (int i = 0; i <= 64; i++) begin
+      next_partial[i / 8] = next_partial[i / 8] ^ psi_stepped[i];
+    end
   end
 
-  assign count_root = (count_even == count_odd);
-  assign count_root_next = (count_next == 8'h00);
+  always_ff @(posedge clk) begin
+    if (!stall) begin
+      next_group <= next_partial;
+    end
+  end
+
+  always_comb begin
+    psi_next = 8'h00;
+    for (int g = 0; g < 9; g++) begin
+      psi_next = psi_next ^ next_group[g];
+    end
+  end
+
+  // Sums of both passes, registered before the compare
+  logic       sum_valid;
+  logic [6:0] sum_row;
+  logic       sum_erased;
+  logic [7:0] sum_even;
+  logic [7:0] sum_odd_lanes;
+  logic [7:0] sum_next;
+  logic [7:0] sum_omega;
+
+  always_ff @(posedge clk) begin
+    if (!stall) begin
+      sum_row <= row;
+      sum_erased <= erasures[0];
+      sum_even <= psi_even;
+      sum_odd_lanes <= psi_odd_lanes;
+      sum_next <= psi_next;
+      sum_omega <= omega_value;
+    end
+  end
+
+  logic is_root;
+  logic is_root_next;
+
+  assign is_root = (sum_even == sum_odd_lanes);
+  assign is_root_next = (sum_next == 8'h00);
+  assign psi_odd = parity_odd ? sum_even : sum_odd_lanes;
 
   // Erasure map copy, shifted out one row per scanned row
   always_ff @(posedge clk) begin
@@ -145,7 +176,7 @@ module rs_search
     end
   end
 
-  // Pipeline of three stages, which stalls as a whole while sol_ready is low
+  // Pipeline of four stages, which stalls as a whole while sol_ready is low
   logic       first_valid;
   logic [6:0] first_row;
   logic [7:0] first_odd;
@@ -167,10 +198,10 @@ module rs_search
 
   always_ff @(posedge clk) begin
     if (!stall) begin
-      first_row <= row;
+      first_row <= sum_row;
       first_odd <= psi_odd;
-      first_omega <= omega_value;
-      first_erased <= erasures[0];
+      first_omega <= sum_omega;
+      first_erased <= sum_erased;
 
       second_row <= first_row;
       second_inverse <= odd_inverse;
@@ -178,7 +209,7 @@ module rs_search
       second_erased <= first_erased;
 
       sol_row <= second_row;
-      sol_value <= gf_mul(second_numerator, second_inverse);
+      sol_value <= gf_reduce(gf_clmul(second_numerator, second_inverse));
       sol_error <= ~second_erased;
     end
   end
@@ -189,12 +220,15 @@ module rs_search
       counting <= 1'b0;
       count_valid <= 1'b0;
       count_last <= 1'b0;
+      count_next_valid <= 1'b0;
+      count_next_last <= 1'b0;
       scanning <= 1'b0;
       draining <= 1'b0;
       row <= '0;
       root_count <= '0;
       count_done <= 1'b0;
       emit_done <= 1'b0;
+      sum_valid <= 1'b0;
       first_valid <= 1'b0;
       second_valid <= 1'b0;
       sol_valid <= 1'b0;
@@ -203,14 +237,17 @@ module rs_search
 
       count_valid <= counting;
       count_last <= counting && row == 7'd63;
-      count_done <= count_last;
+      count_next_valid <= count_valid;
+      count_next_last <= count_last;
+      count_done <= count_next_last;
       if (count_start) begin
         counting <= 1'b1;
         row <= '0;
         root_count <= '0;
       end else begin
-        if (count_valid) begin
-          root_count <= root_count + {7'd0, count_root} + {7'd0, count_root_next};
+        if (count_valid || count_next_valid) begin
+          root_count <= root_count + {7'd0, count_valid & is_root}
+                        + {7'd0, count_next_valid & is_root_next};
         end
         if (counting) begin
           row <= row + 7'd1;
@@ -232,13 +269,14 @@ module rs_search
       end
 
       if (!stall) begin
-        first_valid <= scanning & is_root;
+        sum_valid <= scanning;
+        first_valid <= sum_valid & is_root;
         second_valid <= first_valid;
         sol_valid <= second_valid;
       end
 
       // Done once the last row has left the pipeline and its output, if any, is taken
-      if (draining && !scanning && !first_valid && !second_valid && !stall) begin
+      if (draining && !scanning && !sum_valid && !first_valid && !second_valid && !stall) begin
         draining <= 1'b0;
         emit_done <= 1'b1;
       end

@@ -91,15 +91,15 @@ module rs_solver
 
   localparam logic [519:0] ROW_ZERO = build_row_zero();
 
-  logic mode_update;
-  logic mode_shifted;
-  logic mode_scale;
-  logic mode_scale_omega;
-
-  assign mode_update = (state == BM_UPDATE);
-  assign mode_shifted = (state == BM_DOT);
-  assign mode_scale = (state == LOAD_PSI) || (state == RELOAD_PSI) || (state == RELOAD_OMEGA);
-  assign mode_scale_omega = (state == RELOAD_OMEGA);
+  // Operand selects, registered copies of the state decode. They are set from every transition
+  // into their states, so the decode stays out of the multiplier paths. This must follow any
+  // change to the transitions in the control block below.
+  logic select_update;
+  logic select_shifted;
+  logic select_scale;
+  logic select_scale_omega;
+  logic select_psi;
+  logic select_plain;
 
   logic [64:0][7:0]  operand_a;
   logic [64:0][7:0]  operand_b;
@@ -121,18 +121,13 @@ module rs_solver
       assign syndrome_above = 8'h00;
     end
 
-    always_comb begin
-      if (mode_update) begin
-        operand_a[i] = correction;
-        operand_b[i] = support_lane;
-      end else if (mode_scale) begin
-        operand_a[i] = mode_scale_omega ? omega_lane : psi[i];
-        operand_b[i] = ROW_ZERO[8 * i +: 8];
-      end else begin
-        operand_a[i] = psi[i];
-        operand_b[i] = mode_shifted ? syndrome_above : syndrome[i];
-      end
-    end
+    assign operand_a[i] = ({8{select_update}} & correction)
+                        | ({8{select_scale_omega}} & omega_lane)
+                        | ({8{select_psi}} & psi[i]);
+    assign operand_b[i] = ({8{select_update}} & support_lane)
+                        | ({8{select_scale}} & ROW_ZERO[8 * i +: 8])
+                        | ({8{select_shifted}} & syndrome_above)
+                        | ({8{select_plain}} & syndrome[i]);
 
     assign wide[i] = gf_clmul(operand_a[i], operand_b[i]);
     assign product[i] = gf_reduce(wide[i]);
@@ -159,9 +154,12 @@ module rs_solver
 
   assign dot = gf_reduce(partial_sum);
 
-  assign bank_write_psi = (state == LOAD_PSI) || (state == RELOAD_PSI);
-  assign bank_write_omega = (state == RELOAD_OMEGA);
-  assign bank_data = product;
+  // Bank data and write strobes are registered on the way to the search. The writes then land a
+  // cycle after the scale states, which is still before the search acts on a count or emit start.
+  always_ff @(posedge clk) begin
+    bank_data <= product;
+  end
+
   assign parity_odd = parity[0];
 
   // Berlekamp-Massey step decisions. We use the Massey form with the inverse of the discrepancy
@@ -173,7 +171,7 @@ module rs_solver
   logic [7:0] discrepancy_next;
 
   assign branch = (discrepancy != 8'h00) && (balance >= 0);
-  assign discrepancy_next = dot ^ gf_mul(correction, support_dot);
+  assign discrepancy_next = dot ^ gf_reduce(gf_clmul(correction, support_dot));
 
   rs_inverse u_inverse (
     .value   (discrepancy),
@@ -216,13 +214,52 @@ module rs_solver
   assign lambda_found = span - lowest_lane;
   assign capacity_fail = {1'b0, span} > {lowest_lane, 1'b0};
 
-  // Syndromes below r, for the error-free shortcut
-  logic syndromes_live;
+  // Operand selects for the next state
+  logic enter_update;
+  logic enter_shifted;
+  logic enter_scale_psi;
+  logic enter_scale_omega;
+
+  assign enter_update = (state == BM_DOT);
+  assign enter_shifted = (state == BM_SUM) || (state == BM_UPDATE && remaining != 7'd1);
+  assign enter_scale_psi = (state == BM_CHECK && !capacity_fail)
+                           || (state == STATUS && sol_ok && psi_degree != 7'd0);
+  assign enter_scale_omega = (state == RELOAD_PSI);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      select_update <= 1'b0;
+      select_shifted <= 1'b0;
+      select_scale <= 1'b0;
+      select_scale_omega <= 1'b0;
+      select_psi <= 1'b1;
+      select_plain <= 1'b1;
+    end else begin
+      select_update <= enter_update;
+      select_shifted <= enter_shifted;
+      select_scale <= enter_scale_psi | enter_scale_omega;
+      select_scale_omega <= enter_scale_omega;
+      select_psi <= ~(enter_update | enter_scale_omega);
+      select_plain <= ~(enter_update | enter_shifted | enter_scale_psi | enter_scale_omega);
+    end
+  end
+
+  // Syndromes below r, for the error-free shortcut, with the lane mask decoded at the start
+  logic [63:0] parity_lanes;
+  logic        syndromes_live;
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      for (int i = 0; i < 64; i++) begin
+        parity_lanes[i] <= (7'(i) < fold_parity_count);
+      end
+    end
+  end
 
   always_comb begin
     syndromes_live = 1'b0;
     for (int i = 0; i < 64; i++) begin
-      if (i < 32'(parity) && syndrome[i] != 8'h00) begin
+      if (parity_lanes[i] && syndrome[i] != 8'h00) begin
         syndromes_live = 1'b1;
       end
     end
@@ -300,12 +337,16 @@ module rs_solver
       sol_ok <= 1'b0;
       sol_clean <= 1'b0;
       sol_done <= 1'b0;
+      bank_write_psi <= 1'b0;
+      bank_write_omega <= 1'b0;
     end else begin
       count_start <= 1'b0;
       emit_start <= 1'b0;
       sol_status_valid <= 1'b0;
       sol_done <= 1'b0;
       omega_write <= (state == OMEGA);
+      bank_write_psi <= (state == LOAD_PSI) || (state == RELOAD_PSI);
+      bank_write_omega <= (state == RELOAD_OMEGA);
       if (count_done) begin
         count_seen <= 1'b1;
       end
@@ -352,7 +393,7 @@ module rs_solver
         end
 
         BM_DOT: begin
-          correction <= gf_mul(discrepancy, gamma_inverse);
+          correction <= gf_reduce(gf_clmul(discrepancy, gamma_inverse));
           branch_taken <= branch;
           if (branch) begin
             gamma_inverse <= discrepancy_inverse;
