@@ -21,6 +21,7 @@ ODD_ROWS = range(1, sector.ROWS, 2)
 
 MIXED_PROFILES = [(32, 48, 48), (64, 32, 32), (48, 48, 32), (40, 44, 44)]
 LATER_PROFILES = [(64, 48, 16), (48, 64, 16), (48, 48, 32), (64, 32, 32)]
+ODD_PROFILES = [(43, 43, 42), (33, 47, 48), (45, 41, 42), (41, 44, 43)]
 
 # error patterns by the fate of their row at t = 2, 3, 4, 5
 PASSES_T2 = {2: CORRECTED}
@@ -243,14 +244,14 @@ def malformed():
 def stalls():
     rng = random.Random(1008)
     stream = Stream()
-    load_profiles(stream, MIXED_PROFILES)
-    stream.add_sector(0, 0x8000, sector_with(rng, MIXED_PROFILES[0], light_errors(rng, range(128), 30, 2)))
+    load_profiles(stream, ODD_PROFILES)
+    stream.add_sector(0, 0x8000, sector_with(rng, ODD_PROFILES[0], light_errors(rng, range(128), 30, 2)))
     masks = light_errors(rng, ODD_ROWS, 20)
     masks.update(targeted(rng, [(rng.sample(list(EVEN_ROWS), 6), 3, FAILS_T2)]))
-    stream.add_sector(1, 0x8001, sector_with(rng, MIXED_PROFILES[1], masks))
-    stream.add_sector(2, 0x8002, random_sector(rng, MIXED_PROFILES[2], 2e-3))
+    stream.add_sector(1, 0x8001, sector_with(rng, ODD_PROFILES[1], masks))
+    stream.add_sector(2, 0x8002, random_sector(rng, ODD_PROFILES[2], 2e-3))
     masks = targeted(rng, [([30, 64], 3, MISCORRECTS_T2), ([90], 4, FAILS_T3)])
-    stream.add_sector(3, 0x8003, sector_with(rng, MIXED_PROFILES[3], masks))
+    stream.add_sector(3, 0x8003, sector_with(rng, ODD_PROFILES[3], masks))
     return stream
 
 

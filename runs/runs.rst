@@ -62,7 +62,7 @@ One line per run that decided something. Timing is at ss_100C_1v60 with the func
      - 0.845 mm2 of cells, 3,297 x 2,198 um die
      - trial placement
    * - R5
-     - this commit
+     - 4ab822c
      - testbench, mutants, unit timing without wires
      - n/a
      - n/a
