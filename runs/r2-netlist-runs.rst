@@ -23,4 +23,4 @@ After the fix the mutant check passes (run on commit 39d74f5):
    PASS  bench        16 of 16 items passed, 80 s
    PASS  mutants      2 of 2 items passed, 447 s
 
-Survivors, each of which still needs a better test: four of the 30 drawn over all modules (an in-flight counter of the sequencer, the prefetch count, the FIFO's read-open flag that is never reset, one bit of a row-status lookup) and six of the 20 in control logic (two stage-sequencer conditions, the RS solver's parity of r, which no profile with an odd r exercises, the output port's active flag and the correction writer's flip count on a failed row).
+Survivors, each of which still needs a better test: four of the 30 drawn over all modules (an in-flight counter of the sequencer, the prefetch count, the FIFO's read-open flag that is never reset, one bit of a row-status lookup) and six of the 20 in control logic (two stage-sequencer conditions, the RS solver's parity of r, which survives even the stall case's profiles with odd r values, the output port's active flag and the correction writer's flip count on a failed row).

@@ -35,7 +35,7 @@ Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the design revi
 Open:
 - Timing. The RS decoder's search and solver and the stage sequencer have paths of 17 to 20 ns that need pipeline registers, and the row engine, correction writer and output port paths are 2 to 3 ns long. The engine loop (DR-12) is still 1.6 ns negative.
 - Size. The RS decoder is about four times its planned 9,000 cells, and the placer reports a routability estimate of 1.26, mostly from its 64-lane arrays.
-- The mutant survivors listed in run R2 need better tests. No profile with an odd r is tested yet.
+- The mutant survivors listed in run R2 need better tests. The stall case now runs profiles with odd r values, and the two mutants of the RS solver's parity register still survive it.
 - `later_stage_cycles` and `stage1_cycles` are measured from the ports, as a mean per stage and an upper bound, because stage ends cannot be seen there.
 - Routing, clock trees, hold, the shift mode, power and IR drop, DRC and LVS, the hand-off views and revision B.
 
