@@ -4,6 +4,8 @@ Shrew-GCD is the hard-decision decoder of a generalized concatenated BCH/Reed-So
 
 ![Placed design](doc/layout.png)
 
+Cell and macro outlines of the trial placement (run R4), drawn by `scripts/layout_picture.py` through `make picture`. The six sector-buffer banks stand in a north and a south row, the two syndrome stores in the central band, and the keep-out at the northwest corner.
+
 ## Status
 
 This is the trial netlist of revision A: the specification, reference model, full RTL, testbench, constraints and the flow through global placement. Nothing is routed and nothing is signed off. Testbench figures come from commit `39d74f5` (run R3), placement figures from run R4 on the same RTL but one sequencer edit, both recorded in `runs/`.
