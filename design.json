@@ -21,6 +21,7 @@
     "rtl/reset_sync.sv",
     "rtl/row_engine.sv",
     "rtl/rs_alpha_multiplier.sv",
+    "rtl/rs_check.sv",
     "rtl/rs_decoder.sv",
     "rtl/rs_fold.sv",
     "rtl/rs_inverse.sv",
@@ -36,6 +37,7 @@
     "rtl/stage_sequencer.sv",
     "rtl/status_fifo.sv",
     "rtl/sync_2ff.sv",
+    "rtl/sync_chain.sv",
     "rtl/syndrome_gen.sv",
     "rtl/syndrome_store.sv"
   ],

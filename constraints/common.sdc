@@ -35,10 +35,15 @@ set_max_delay $channel_period -ignore_clock_latency -from [get_clocks core_clk] 
 # Gray read pointer, unrelated clocks
 set_false_path -hold -from [get_clocks core_clk] -to [get_pins *u_sync_read_pointer*meta*/D]
 
-# Read side open: a level that is set once after reset
-set_max_delay $channel_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_pins *u_sync_read_open*meta*/D]
-# Read side open, unrelated clocks
-set_false_path -hold -from [get_clocks core_clk] -to [get_pins *u_sync_read_open*meta*/D]
+# Write flag: a level that changes again only after the read side has answered
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks ch_clk] -to [get_pins *u_sync_write_flag*meta*/D]
+# Write flag, unrelated clocks
+set_false_path -hold -from [get_clocks ch_clk] -to [get_pins *u_sync_write_flag*meta*/D]
+
+# Read state: Gray steps that wait for the write side, and a jump to IDLE that the write side filters
+set_max_delay $channel_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_pins *u_sync_read_state*meta*/D]
+# Read state, unrelated clocks
+set_false_path -hold -from [get_clocks core_clk] -to [get_pins *u_sync_read_state*meta*/D]
 
 # FIFO words: the read side takes an entry only after the synchronized write pointer covers it, so the word is stable by then
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks ch_clk] -to [get_pins *u_async_fifo*read_word*/D]

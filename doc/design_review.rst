@@ -1,7 +1,7 @@
 Shrew-GCD design review
 =======================
 
-The plan was reviewed before any design work, on the requirements and the plan alone. Each finding below was shown with a failing case, and the plan now carries its fix. No requirement was eased. The last column names the testbench run (``+test=NAME``) or flow run that covers the finding.
+The plan was reviewed before any design work, on the requirements and the plan alone, which gave DR-1 to DR-14. A second reading of the plan after the RTL was written gave DR-15 and DR-16, and the reference model's work on DR-15 exposed DR-17. Each finding below was shown with a failing case, and the plan now carries its fix. No requirement was eased. The last column names the testbench run (``+test=NAME``) or flow run that covers the finding.
 
 .. list-table::
    :header-rows: 1
@@ -15,8 +15,8 @@ The plan was reviewed before any design work, on the requirements and the plan a
    * - DR-1
      - A row with 3 errors is miscorrected at t = 2 (about 18% of rows with 3 to 5 errors). No row fails, so without an outer check the sector would leave as corrected with wrong bits. A t = 3 miscorrection at stage 2 has the same hole.
      - serious
-     - Every sector gets the A1 check and decode after stage 1, and a stage follows whenever the one before it re-decoded a row. What stage 4 leaves is the stated residual risk.
-     - ``miscorrect``: a 3-error row miscorrected at t = 2, and a t = 3 miscorrection at stage 2, payload and status checked
+     - Every sector gets the A1, A2 and A3 checks during stage 1 and the A1 decode after it. Stages 3 and 4 follow as a pair when stage 2 re-decoded a row or the A2 or A3 check is not clean. What stage 4 leaves is the stated residual risk.
+     - ``miscorrect``: a 3-error row miscorrected at t = 2, a t = 3 miscorrection at stage 2, and rows that stage 1 moves onto codewords of C1 and C2, payload and status checked
    * - DR-2
      - A miscorrected row decoded again on top of its wrong flips carries 5 to 7 errors, so most 4- and 5-error rows end uncorrectable.
      - serious
@@ -82,3 +82,18 @@ The plan was reviewed before any design work, on the requirements and the plan a
      - minor
      - The FIFO is 16 x 33.
      - packet boundaries checked in every testbench run
+   * - DR-15
+     - A row with five errors inside a weight-7 codeword of C1 is completed to that codeword at stage 1, so S1, S3 and a1 are right and only a2 and a3 are wrong. No row fails and A1 is clean, so the sector ended after stage 2 as corrected with seven wrong bits (about 1 in 1,600 five-error rows). A row decoded again at t = 3 can likewise land on a codeword of C2.
+     - serious
+     - Stage 1 also checks A2 and A3. Stages 3 and 4 run as a pair when stage 2 decoded a row again or either check is not clean, so A3 is decoded after every row change.
+     - ``miscorrect``: a five-error row completed to a C1 codeword (corrected at stage 4) and a seven-error row completed to a C2 codeword (uncorrectable)
+   * - DR-16
+     - Either reset pin cleared both sides of the input FIFO asynchronously. A channel reset alone changed the read pointer, the head word and the pointer synchronizers inside the setup window of the running parser, and a core reset alone dropped ``in_ready`` asynchronously to the running channel.
+     - serious
+     - Every register is reset only by its own domain's reset. The other domain's reset reaches a FIFO side through a flag handshake, which first blocks that side and then clears its pointer synchronously. The pointers cross through four stages, two more than the flags, so a pointer caught in a jump is never used.
+     - ``reset_ch`` and ``reset_core``, the FIFO unit test with random reset phases and a metastability model, and the reset-domain check on the netlist
+   * - DR-17
+     - The row solver keeps six coefficients and drops terms above degree 5. A row with two errors and a wrong a3 then keeps its degree-2 locator at t = 5 and passes with the wrong flips, so stage 4 found the row of DR-15 in error but delivered it unchanged.
+     - serious
+     - The solver records every nonzero term that it drops, and a row whose locator lost one fails.
+     - ``miscorrect``: the seven-error row ends uncorrectable, and a model test of rows that lose a term

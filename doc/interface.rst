@@ -203,7 +203,7 @@ Status word
      - Meaning
    * - 0
      - clean
-     - no row needed a correction and the A1 check was clean
+     - no row needed a correction and the stage-1 checks of A1, A2 and A3 were clean
    * - 1
      - corrected
      - every row passed, with at least one correction
@@ -244,12 +244,12 @@ The input accepts one word in every ``ch_clk`` cycle while sectors need at most 
    * - First ``out_valid`` after the last input handshake of a sector whose rows all pass stage 1, with the output idle
      - 12
 
-The output is idle when every earlier record has left and ``out_ready`` is 1. A sector whose rows all pass stage 1 starts to leave as soon as its last word has arrived (cut-through). If its A1 check then fails, or a row that is still being decoded fails, the output pauses after the row in flight, the sector goes through its later stages, and the output resumes. A dozen rows or so can have left by then. Any other sector starts to leave when its last stage ends.
+The output is idle when every earlier record has left and ``out_ready`` is 1. A sector whose rows all pass stage 1 starts to leave as soon as its last word has arrived (cut-through). If one of its outer checks then fails, or a row that is still being decoded fails, the output pauses after the row in flight, the sector goes through its later stages, and the output resumes. A dozen rows or so can have left by then. Any other sector starts to leave when its last stage ends.
 
 Resets
 ------
 
-Each reset is asserted asynchronously and released through a synchronizer in its own clock domain. Either reset asserts both sides of the input FIFO at once. ``in_ready`` stays 0 until both sides are out of reset, and ``out_valid`` and ``stat_valid`` are 0 while the core is in reset, so no port accepts a transfer while the logic behind it is in reset.
+Each reset is asserted asynchronously, released through a synchronizer in its own clock domain, and resets only the registers of that domain. The other domain learns of it through a handshake across the input FIFO, which is described in the plan (Shrew-GCD plan, section Clocks, resets and modes). ``in_ready`` falls with ``ch_rst_n``. After ``core_rst_n`` is asserted it falls on a ``ch_clk`` edge, at the latest on the fourth rising edge, and words accepted before then are discarded with the packet they belong to. After either reset ``in_ready`` rises again only when both sides have reopened the FIFO. ``out_valid`` and ``stat_valid`` are 0 while the core is in reset.
 
 .. list-table::
    :header-rows: 1
@@ -259,7 +259,7 @@ Each reset is asserted asynchronously and released through a synchronizer in its
    * - ``ch_rst_n`` alone
      - A sector whose header the block has already taken from its input FIFO is abandoned and leaves as a reset-abort record with its tag. Words still in the FIFO are discarded, so a packet that had only reached the FIFO leaves no record. A profile load that the reset cuts short leaves no record and changes no profile. Profiles, older sectors and their records are kept. The input expects a header as the next word.
    * - ``core_rst_n`` alone
-     - Every sector in flight and every profile is discarded, and no record of them leaves. If the channel was inside a packet when the reset came, the input drops the words up to and including that packet's ``in_last``.
+     - Every sector in flight and every profile is discarded, and no record of them leaves. If the channel is inside a packet when ``in_ready`` falls, the input drops the words up to and including that packet's ``in_last``.
    * - both
      - Everything is discarded, and the input expects a header as the next word.
 

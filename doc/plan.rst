@@ -47,7 +47,9 @@ Decoding
 
 Decoding runs in up to four stages. The model and the RTL follow the steps below exactly, also beyond the correction capability, so that they agree bit for bit on every input.
 
-Stage 1 decodes every row at t = 2 from S1 and S3. Stage 2 decodes A1 for every sector. The symbol of a passed row is its a1, and a failed row is an erasure. A passed row whose a1 disagrees with the decoded codeword is an error, which is a stage-1 miscorrection. Each erased row is decoded again at t = 3 with its missing syndrome recovered from the decoded symbol. Each error row first has its stage-1 flips undone in the buffer and is then decoded from its received syndromes at t = 3. Stages 3 and 4 repeat this with A2 and A3, but only if the stage before them decoded at least one row again. A stage whose outer decode fails ends the sector as uncorrectable. Stage 4 (t = 5) has no outer check left, and a miscorrection there is the residual risk of the code.
+Stage 1 decodes every row at t = 2 from S1 and S3, and it also checks A1, A2 and A3. The check of A_l forms the syndromes T_1 to T_r (step 1 of the outer decoding below) from a_l of every passed row, taking 0 for a failed row. The check is clean if they are all zero, which is always so for r = 0. Stage 2 decodes A1 for every sector. The symbol of a passed row is its a1, and a failed row is an erasure. A passed row whose a1 disagrees with the decoded codeword is an error, which is a stage-1 miscorrection. Each erased row is decoded again at t = 3 with its missing syndrome recovered from the decoded symbol. Each error row first has its stage-1 flips undone in the buffer and is then decoded from its received syndromes at t = 3.
+
+Stages 3 and 4 repeat this with A2 and A3. They run together, stage 4 always after stage 3, when stage 2 decoded at least one row again or when the stage-1 check of A2 or A3 is not clean. Otherwise the sector ends after stage 2. The A2 and A3 checks are needed because stage 1 can complete a codeword of C1 or C2. A row with five errors inside a weight-7 codeword of C1 gets the other two bits flipped, so its a1 is right and only a2 (and usually a3) shows the miscorrection. Seven errors inside a weight-9 codeword of C2 leave only a3 wrong. A stage whose outer decode fails ends the sector as uncorrectable. Stage 4 (t = 5) has no outer check left, and a miscorrection there is the residual risk of the code.
 
 Row decoding
 ~~~~~~~~~~~~
@@ -66,7 +68,9 @@ A row is decoded at t (2 to 5) from its error syndromes E1, E3, ..., E(2t-1). Fo
            b = x^2 * b, k = k + 2
        lambda = next
 
-The Chien search tests every position p from 0 to 151, and p is a root if lambda(alpha^-p) = 0. The row passes if the degree of lambda is between 1 and t and the number of roots equals that degree. The roots are then the flipped bits. Otherwise the row fails.
+The solver also records when it drops a nonzero term. Lambda loses a term when delta is nonzero and b has a nonzero coefficient of degree 5 or has lost a term before. B loses a term when x^2 * b drops a nonzero coefficient, or when it takes x * lambda while lambda has a nonzero coefficient of degree 5 or has lost a term. Such a locator would have a degree above 5, so the row cannot be decoded at any t. Without this rule a row whose last discrepancy comes from S9 alone (two errors plus a wrong a3) would keep its degree-2 locator and pass with the wrong flips.
+
+The Chien search tests every position p from 0 to 151, and p is a root if lambda(alpha^-p) = 0. The row passes if lambda has lost no term, its degree is between 1 and t and the number of roots equals that degree. The roots are then the flipped bits. Otherwise the row fails.
 
 Outer decoding
 ~~~~~~~~~~~~~~
@@ -101,15 +105,15 @@ Stages and outcome
      - erased and error rows of A1
      - 3
    * - 3
-     - stage 2 decoded a row
+     - stage 2 decoded a row, or the stage-1 check of A2 or A3 is not clean
      - erased and error rows of A2
      - 4
    * - 4
-     - stage 3 decoded a row
+     - stage 3 ran and its outer decode succeeded
      - erased and error rows of A3
      - 5
 
-The symbols a1 to a_(l-1) of a row decoded at stage l + 1 are those that the earlier outer decodes settled. The corrected bit count is the number of bits in which the delivered rows differ from the received rows, and the rows still failed are those that failed their last decode. The outcome is clean if no row was corrected and the A1 check found no erasure and no error, corrected if every row passed, and uncorrectable if a row still fails or an outer decode failed. The status word is specified in the interface document.
+The symbols a1 to a_(l-1) of a row decoded at stage l + 1 are those that the earlier outer decodes settled. The corrected bit count is the number of bits in which the delivered rows differ from the received rows, and the rows still failed are those that failed their last decode. The outcome is clean if no row needed a correction and the stage-1 checks of A1, A2 and A3 were clean, corrected if every row passed, and uncorrectable if a row still fails or an outer decode failed. The status word is specified in the interface document.
 
 Data flow
 ---------
@@ -158,13 +162,13 @@ The number of row engines is the parameter ``ENGINES`` (1 to 3). The stage cycle
 Pipeline
 --------
 
-A sector lives in three phases on three rotating sector buffers: load, decode and drain. While it loads, the byte aligner writes its rows into a free buffer and the syndrome generator completes one row every 7.9 core cycles at the full input rate (19 bytes at 4 bytes per ``ch_clk`` cycle is 4.75 cycles of 20 ns, or 95 ns). A row with S1 and S3 both zero passes at once. Any other row goes from the generator to a free row engine, so stage 1 runs during the load and ends a few rows after the last word. The sequencer folds each row's a1 into the A1 syndromes in row order as rows pass, so the A1 check is known shortly after the last word.
+A sector lives in three phases on three rotating sector buffers: load, decode and drain. While it loads, the byte aligner writes its rows into a free buffer and the syndrome generator completes one row every 7.9 core cycles at the full input rate (19 bytes at 4 bytes per ``ch_clk`` cycle is 4.75 cycles of 20 ns, or 95 ns). A row with S1 and S3 both zero passes at once. Any other row goes from the generator to a free row engine, so stage 1 runs during the load and ends a few rows after the last word. The sequencer folds a1, a2 and a3 of each row into the syndromes of A1, A2 and A3 in row order as rows pass, so all three checks are known shortly after the last word.
 
-A row engine decodes a row in three overlapping steps. The solver takes t cycles, one iteration each, after the undo positions have been folded into the syndromes. The Chien search takes 11 cycles (152 positions at 16 per cycle, plus one for the root list), and the correction writer then reads and rewrites each touched row word. An engine finishes a stage-1 row every 11 cycles in steady state and a mix of later-stage rows about every 12.5.
+A row engine decodes a row in three overlapping steps. The solver takes t cycles, one iteration each, after the undo positions have been folded into the syndromes. Beside the locator it keeps the discrepancy sums of the current and previous locators, so an iteration is one multiply and add. The Chien search takes 11 cycles (152 positions at 16 per cycle, plus one for the root list), and the correction writer then reads and rewrites each touched row word. The engine registers read data on arrival, so they reach the writer four cycles after the grant. An engine finishes a stage-1 row every 11 cycles in steady state and a mix of later-stage rows about every 12.
 
 The number of engines was set after the first synthesis to the value whose total comes nearest the planned 36,000 cells. Unit by unit the design counts about 65,200 cells with one engine, 73,500 with two and 81,800 with three, so ``ENGINES`` is 1. One engine takes a failing row every 11 cycles, which is enough for stage 1 as long as fewer than about two rows in three fail (rows arrive every 7.9 cycles). At the design-point raw bit error rate of 1e-3 about one row in seven has an error at all, and 0.05 rows per sector fail stage 1. With one engine the stage limits are 1,920 and 1,000 cycles.
 
-When the last word arrives and no row has failed, the sector starts to leave at once (cut-through). ``out_valid`` waits only for a registered flag that the last word has arrived with no failure. The drain reads rows in order and does not pass a row that is not final. If the A1 check then fails, or a row still in an engine fails, the drain pauses after the row it is in, the sector goes through its later stages, and the drain resumes. A row that a later stage would change after it has left is not changed, and the status word reports a late miscorrection. A sector that is not cut through leaves when its last stage ends. Sectors leave in arrival order.
+When the last word arrives and no row has failed, the sector starts to leave at once (cut-through). ``out_valid`` waits only for a registered flag that the last word has arrived with no failure. The drain reads rows in order and does not pass a row that is not final. If one of the three checks is then not clean, or a row still in an engine fails, the drain pauses after the row it is in, the sector goes through its later stages, and the drain resumes. A row that a later stage would change after it has left is not changed, and the status word reports a late miscorrection. A sector that is not cut through leaves when its last stage ends. Sectors leave in arrival order.
 
 Later-stage rows of the older sector have priority on the engines over stage-1 rows of the loading sector, whose syndromes then wait in the store.
 
@@ -252,9 +256,54 @@ Clocks, resets and modes
      - 20.0 ns (50 MHz)
      - input skid register, FIFO write side
 
-The two clocks are asynchronous. The only crossings are the FIFO's Gray-coded pointers, its word storage (read only where the synchronized write pointer shows it written), the reset synchronizers, and one flag that tells the channel side that the core side is out of reset. Each crossing is bounded in the constraints by one period of the destination clock.
+The two clocks are asynchronous. The only crossings are the FIFO's Gray-coded pointers, its word storage (read only where the synchronized write pointer shows it written), the reset synchronizers, and the two handshake flags of the FIFO described below. Each crossing is bounded in the constraints by one period of the destination clock.
 
-Each domain has its own active-low reset, asserted asynchronously and released through a two-flop synchronizer. Either reset asserts both sides of the FIFO. The interface document gives what each reset alone does at the ports.
+Each domain has its own active-low reset, asserted asynchronously and released through a two-flop synchronizer. A register is reset only by the reset of its own domain, so the two sides of the FIFO learn of each other's resets through a handshake. The write side passes ``write_flag`` to ``core_clk`` and the read side passes ``read_state`` to ``ch_clk``, each through a two-flop synchronizer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Side
+     - State
+     - Flag
+     - Entered
+     - FIFO use
+   * - write
+     - CLOSED
+     - ``write_flag`` 0
+     - on a channel reset, when ``read_state`` leaves OPEN, or when it shows IDLE in READY
+     - none, write pointer 0
+   * - write
+     - READY
+     - ``write_flag`` 1
+     - when ACK is seen on two cycles in a row
+     - none
+   * - write
+     - LIVE
+     - ``write_flag`` 1
+     - four cycles after OPEN is seen
+     - words accepted
+   * - read
+     - IDLE
+     - ``read_state`` 00
+     - on a core reset
+     - none, read pointer 0
+   * - read
+     - ACK
+     - ``read_state`` 01
+     - when ``write_flag`` is seen at 0
+     - none, read pointer 0
+   * - read
+     - OPEN
+     - ``read_state`` 11
+     - four cycles after ``write_flag`` is seen at 1
+     - words read
+
+A channel reset takes the write side to CLOSED. When the read side sees ``write_flag`` fall, it goes from OPEN to ACK at once, drops its head word, clears its pointer and gives the parser a one-cycle ``read_abort``. The parser then abandons the packet it is loading and expects a header. A core reset takes the read side to IDLE. When the write side sees ``read_state`` leave OPEN, it goes to CLOSED at once, lowers ``in_ready``, clears its pointer and the skid register, and the port starts to drop the rest of an interrupted packet. Either way the FIFO then reopens in the same order as at power-up, along the table from IDLE to LIVE.
+
+The pointers pass through four-flop synchronizers, two more than the flags. A pointer that jumps to 0 under a reset can be captured with any mix of old and new bits, and the longer chain makes sure that the receiving side has blocked the FIFO on the flag at least one cycle before such a value can be used. The four-cycle wait before opening lets the cleared pointers settle in the same way. A core reset moves ``read_state`` from 11 to 00 in one step, so the write side can see 01 or 10 for one cycle on the way. It treats 10 like 00, and it takes ACK only when it sees it on two cycles in a row.
+
+The interface document gives what each reset alone does at the ports.
 
 Two modes are signed off. In the functional mode both clocks run at speed. In the scan shift mode both clocks run at 20 MHz (50 ns), and ``scan_en`` and ``test_mode`` are 1. The design is full scan with eight chains. Chain 0 holds the ``ch_clk`` registers and chains 1 to 7 the ``core_clk`` registers, balanced. Chains are stitched by placement, and none ends on a synchronizer's first stage. Clock gates (``sky130_fd_sc_hd__sdlclkp`` behind the ``clock_gate`` wrapper) gate each row engine and the RS decoder, with ``scan_en`` as their test enable. In test mode the reset synchronizers pass the reset pins straight through, and the SRAMs are deselected while ``scan_en`` is 1.
 

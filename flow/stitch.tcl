@@ -70,7 +70,7 @@ foreach chain $chains {
   for {set end [expr {[llength $order] - 1}]} {$end > 0} {incr end -1} {
     set inst [lindex $order $end]
     set q [[$inst findITerm Q] getNet]
-    if {![regexp {/meta[^/]*$} [$inst getName]] && [llength [$q getBTerms]] == 0} {
+    if {![regexp {[./]meta[^./]*$} [$inst getName]] && [llength [$q getBTerms]] == 0} {
       break
     }
   }

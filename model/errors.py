@@ -48,6 +48,18 @@ def draw_pattern(rng, count, wanted, attempts=100000):
     raise RuntimeError(f"no {count}-error pattern with {wanted}")
 
 
+def codeword_pattern(rng, t, attempts=100000):
+    """Codeword of weight 2t + 1 in the row code of capacity t (C1 for t = 3, C2 for t = 4)"""
+    # t + 1 random positions that a decode at t miscorrects, together with its t flips
+    for _ in range(attempts):
+        start = random_pattern(rng, t + 1)
+        ok, positions = row_code.decode_row(list(row_code.syndromes(start)[:t]), t)
+        pattern = start ^ row_code.flip_mask(positions)
+        if ok and bin(pattern).count("1") == 2 * t + 1 and not any(row_code.syndromes(pattern)[:t]):
+            return pattern
+    raise RuntimeError(f"no weight-{2 * t + 1} codeword found")
+
+
 def apply(rows, masks):
     received = list(rows)
     for row, mask in masks.items():

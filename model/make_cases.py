@@ -10,6 +10,7 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parents[1]))
 
 from model import errors
+from model import row_code
 from model import sector
 from model import vectors
 from model.errors import CORRECTED, FAILED, MISCORRECTED
@@ -33,6 +34,10 @@ MISCORRECTS_T2 = {2: MISCORRECTED, 3: CORRECTED}
 MISCORRECTS_T2_FAILS_T3 = {2: MISCORRECTED, 3: FAILED, 4: CORRECTED}
 MISCORRECTS_T2_T3 = {2: MISCORRECTED, 3: MISCORRECTED, 4: CORRECTED}
 MISCORRECTS_T3 = {2: FAILED, 3: MISCORRECTED, 4: CORRECTED}
+
+# behaviour of the received pattern inside a row code codeword, from its received syndromes
+C1_ROW_FAILS_T4 = {4: FAILED, 5: CORRECTED}
+C2_ROW_FAILS_T5 = {5: FAILED}
 
 
 def load_profiles(stream, profiles):
@@ -63,6 +68,29 @@ def sector_with(rng, redundancy, masks):
 
 def random_sector(rng, redundancy, rate):
     return errors.apply(encoded(rng, redundancy), errors.random_errors(rng, rate))
+
+
+def codeword_errors(rng, t, count, wanted, attempts=1000):
+    """count errors inside a codeword of weight 2t + 1, and the flips that complete it at t = 2"""
+    for _ in range(attempts):
+        codeword = errors.codeword_pattern(rng, t)
+        positions = [position for position in range(row_code.ROW_BITS) if codeword >> position & 1]
+        pattern = row_code.flip_mask(rng.sample(positions, count))
+        if all(errors.behaviour(pattern, level) == result for level, result in wanted.items()):
+            return pattern, codeword ^ pattern
+    raise RuntimeError(f"no {count} errors in a weight-{2 * t + 1} codeword with {wanted}")
+
+
+def check_codeword_sector(received, redundancy, row, flips, level):
+    """Raises unless stage 1 completes the codeword and only the check of A_level fails"""
+    ok, positions = row_code.decode_row(list(row_code.syndromes(received[row])[:2]), 2)
+    if not ok or row_code.flip_mask(positions) != flips:
+        raise RuntimeError(f"row {row} is not moved onto a codeword at stage 1")
+    result = sector.decode_sector(received, redundancy)
+    if result.stage1_failed or not all(result.checks[:level - 1]) or result.checks[level - 1]:
+        raise RuntimeError(f"stage-1 checks {result.checks} do not single out A{level}")
+    if result.stages[0].rows or result.last_stage != 4:
+        raise RuntimeError("the A1 decode finds a row, or stages 3 and 4 do not run")
 
 
 # Cases
@@ -118,6 +146,20 @@ def miscorrect():
         masks = light_errors(rng, range(16, sector.ROWS), 10)
         masks.update(targeted(rng, plan))
         stream.add_sector(index, 0x3000 + number, sector_with(rng, MIXED_PROFILES[index], masks))
+
+    # A row that stage 1 moves onto a wrong row by a C1 or C2 codeword keeps a1 right, so only the
+    # A2 or A3 check of stage 1 can start stages 3 and 4. Seven errors are beyond t = 5, so the A3 row
+    # fails its decode at stage 4 and that sector ends uncorrectable.
+    codeword_plans = [
+        (1011, 0, 60, 3, 5, C1_ROW_FAILS_T4, 2),
+        (1012, 1, 100, 4, 7, C2_ROW_FAILS_T5, 3),
+    ]
+    for number, (seed, index, row, t, count, wanted, level) in enumerate(codeword_plans, 4):
+        rng = random.Random(seed)
+        pattern, flips = codeword_errors(rng, t, count, wanted)
+        received = sector_with(rng, MIXED_PROFILES[index], {row: pattern})
+        check_codeword_sector(received, MIXED_PROFILES[index], row, flips, level)
+        stream.add_sector(index, 0x3000 + number, received)
     return stream
 
 

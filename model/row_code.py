@@ -128,6 +128,8 @@ def locator(error_syndromes, t):
     b = [1] + [0] * (LOCATOR_SIZE - 1)
     gamma = 1
     k = 0
+    lam_lost = False
+    b_lost = False
     for r in range(t):
         d = 0
         for j in range(LOCATOR_SIZE):
@@ -139,15 +141,20 @@ def locator(error_syndromes, t):
         for j in range(1, LOCATOR_SIZE):
             updated.append(gf.mul(gamma, lam[j]) ^ gf.mul(d, b[j - 1]))
 
+        # terms above degree 5 that the six coefficients cannot hold
+        updated_lost = lam_lost or (d != 0 and (b_lost or b[LOCATOR_SIZE - 1] != 0))
         if d != 0 and k >= 0:
+            b_lost = lam_lost or lam[LOCATOR_SIZE - 1] != 0
             b = [0] + lam[:LOCATOR_SIZE - 1]
             gamma = d
             k = -k
         else:
+            b_lost = b_lost or any(b[LOCATOR_SIZE - 2:])
             b = [0, 0] + b[:LOCATOR_SIZE - 2]
             k += 2
         lam = updated
-    return lam
+        lam_lost = updated_lost
+    return lam, lam_lost
 
 
 def chien_roots(lam):
@@ -167,10 +174,10 @@ def decode_row(error_syndromes, t):
     """(passed, flip positions) from E1, E3, ..., E(2t-1)"""
     if not any(error_syndromes[:t]):
         return True, ()
-    lam = locator(error_syndromes, t)
+    lam, lost = locator(error_syndromes, t)
     degree = gf.degree(lam)
     roots = chien_roots(lam)
-    if 1 <= degree <= t and len(roots) == degree:
+    if not lost and 1 <= degree <= t and len(roots) == degree:
         return True, tuple(roots)
     return False, ()
 

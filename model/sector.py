@@ -103,6 +103,7 @@ class SectorResult:
     redundancy: tuple = ()
     stage1_failed: list = field(default_factory=list)
     stages: list = field(default_factory=list)
+    checks: list = field(default_factory=list)
 
 
 def error_syndromes(received, symbols, t):
@@ -111,6 +112,15 @@ def error_syndromes(received, symbols, t):
     for level in range(1, t - 1):
         values.append(received[level + 1] ^ symbols[level - 1])
     return values
+
+
+def outer_checks(rows, passed, redundancy):
+    """Clean flag of A1, A2 and A3 over the symbols of the passed rows"""
+    clean = []
+    for level, parity in enumerate(redundancy, 1):
+        symbols = [row_code.outer_symbol(rows[row], level) if passed[row] else 0 for row in range(ROWS)]
+        clean.append(not any(outer_code.syndromes(symbols, parity)))
+    return clean
 
 
 def decode_sector(received_rows, redundancy, rows_sent=0):
@@ -130,11 +140,11 @@ def decode_sector(received_rows, redundancy, rows_sent=0):
             rows[row] = received_rows[row] ^ flips[row]
     stage1_rows = list(rows)
     stage1_failed = [row for row in range(ROWS) if not passed[row]]
+    checks = outer_checks(rows, passed, redundancy)
 
     # later stages
     stages = []
     outer_failed = False
-    a1_clean = False
     for level in range(1, LEVELS + 1):
         stage = Stage(level + 1)
         stages.append(stage)
@@ -148,8 +158,6 @@ def decode_sector(received_rows, redundancy, rows_sent=0):
             outer_failed = True
             break
         stage.errors = len(result.errors)
-        if level == 1:
-            a1_clean = result.clean
 
         for row in range(ROWS):
             settled[row][level - 1] = result.decoded[row]
@@ -168,7 +176,9 @@ def decode_sector(received_rows, redundancy, rows_sent=0):
                 flips[row] = 0
             rows[row] = received_rows[row] ^ flips[row]
 
-        if stage.redecoded == 0:
+        # Stages 3 and 4 run as a pair, also when only the A2 or A3 check failed, because a row
+        # that stage 1 moved by a C1 or C2 codeword leaves A1 clean.
+        if level == 1 and stage.redecoded == 0 and all(checks[1:]):
             break
 
     # rows already sent stay as they were
@@ -185,12 +195,12 @@ def decode_sector(received_rows, redundancy, rows_sent=0):
         outcome = UNCORRECTABLE
     elif late:
         outcome = LATE_MISCORRECTION
-    elif a1_clean and corrected_bits == 0:
+    elif all(checks) and corrected_bits == 0:
         outcome = CLEAN
     else:
         outcome = CORRECTED
     return SectorResult(delivered, outcome, 1 + len(stages), corrected_bits, failed_rows,
-                        tuple(redundancy), stage1_failed, stages)
+                        tuple(redundancy), stage1_failed, stages, checks)
 
 
 # Status word

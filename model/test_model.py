@@ -5,6 +5,7 @@ import shutil
 import tempfile
 import unittest
 from pathlib import Path
+from unittest import mock
 
 from model import errors
 from model import gf
@@ -97,7 +98,7 @@ class RowCodeTest(unittest.TestCase):
 
     def test_locator_has_six_coefficients_for_every_t(self):
         for t in range(2, 6):
-            lam = row_code.locator([1] + [0] * (t - 1), t)
+            lam, _ = row_code.locator([1] + [0] * (t - 1), t)
             self.assertEqual(len(lam), row_code.LOCATOR_SIZE)
 
 
@@ -191,7 +192,7 @@ class SectorTest(unittest.TestCase):
         self.assertEqual(result.stage1_failed, [])
         self.assertEqual(result.stages[0].errors, 1)
         self.assertEqual(result.outcome, sector.CORRECTED)
-        self.assertEqual(result.last_stage, 3)
+        self.assertEqual(result.last_stage, 4)
         self.assertEqual(result.rows, rows)
 
     def test_dr1_t3_miscorrection_caught_by_a2_check(self):
@@ -203,6 +204,64 @@ class SectorTest(unittest.TestCase):
         self.assertEqual([(stage.erasures, stage.errors) for stage in result.stages], [(1, 0), (0, 1), (0, 0)])
         self.assertEqual(result.outcome, sector.CORRECTED)
         self.assertEqual(result.rows, rows)
+
+    def codeword_row_sector(self, seed, redundancy, row, t, count, wanted):
+        rng = random.Random(seed)
+        rows = sector.encode_sector(redundancy, random_payload(rng))
+        pattern, flips = make_cases.codeword_errors(rng, t, count, wanted)
+        return rows, pattern ^ flips, errors.apply(rows, {row: pattern})
+
+    def test_a2_check_catches_c1_codeword_row(self):
+        redundancy = (32, 48, 48)
+        rows, _, received = self.codeword_row_sector(17, redundancy, 60, 3, 5, make_cases.C1_ROW_FAILS_T4)
+        result = sector.decode_sector(received, redundancy)
+        self.assertEqual(result.stage1_failed, [])
+        self.assertEqual(result.checks[:2], [True, False])
+        self.assertEqual([(stage.erasures, stage.errors) for stage in result.stages], [(0, 0), (0, 1), (1, 0)])
+        self.assertEqual([stage.passed for stage in result.stages], [0, 0, 1])
+        self.assertEqual(result.outcome, sector.CORRECTED)
+        self.assertEqual(result.last_stage, 4)
+        self.assertEqual(result.corrected_bits, 5)
+        self.assertEqual(result.rows, rows)
+
+    def test_a1_check_alone_misses_c1_codeword_row(self):
+        redundancy = (32, 48, 48)
+        rows, codeword, received = self.codeword_row_sector(17, redundancy, 60, 3, 5, make_cases.C1_ROW_FAILS_T4)
+        outer_checks = sector.outer_checks
+
+        def a1_check_only(*arguments):
+            return outer_checks(*arguments)[:1] + [True, True]
+
+        with mock.patch.object(sector, "outer_checks", a1_check_only):
+            result = sector.decode_sector(received, redundancy)
+        self.assertEqual(result.last_stage, 2)
+        self.assertEqual(result.outcome, sector.CORRECTED)
+        self.assertEqual(result.rows[60], rows[60] ^ codeword)
+        self.assertEqual(bin(codeword).count("1"), 7)
+        self.assertNotEqual(sector.payload_of(result.rows, redundancy), sector.payload_of(rows, redundancy))
+
+    def test_a3_check_runs_stage_4_for_c2_codeword_row(self):
+        # Seven errors are beyond t = 5, so stage 4 finds the row in error and fails it.
+        redundancy = (64, 32, 32)
+        rows, codeword, received = self.codeword_row_sector(18, redundancy, 100, 4, 7,
+                                                            make_cases.C2_ROW_FAILS_T5)
+        result = sector.decode_sector(received, redundancy)
+        self.assertEqual(result.stage1_failed, [])
+        self.assertEqual(result.checks, [True, True, False])
+        self.assertEqual([(stage.erasures, stage.errors) for stage in result.stages], [(0, 0), (0, 0), (0, 1)])
+        self.assertEqual([stage.passed for stage in result.stages], [0, 0, 0])
+        self.assertEqual(result.last_stage, 4)
+        self.assertEqual(result.outcome, sector.UNCORRECTABLE)
+        self.assertEqual(bin(codeword).count("1"), 9)
+
+    def test_locator_fails_when_a_term_is_lost(self):
+        # Two errors plus a wrong E9: the last discrepancy would raise the locator above degree 5.
+        rng = random.Random(19)
+        for _ in range(20):
+            codeword = errors.codeword_pattern(rng, 4)
+            positions = [position for position in range(row_code.ROW_BITS) if codeword >> position & 1]
+            pattern = row_code.flip_mask(rng.sample(positions, 7))
+            self.assertEqual(errors.behaviour(pattern, 5), FAILED)
 
     def test_dr2_undo_before_redecode(self):
         rng = random.Random(13)
@@ -362,11 +421,15 @@ class CaseTest(unittest.TestCase):
 
     def test_miscorrect(self):
         results = self.results("miscorrect")
-        self.assertEqual([result.outcome for result in results], [sector.CORRECTED] * 4)
-        self.assertEqual([result.last_stage for result in results], [3, 4, 4, 4])
+        self.assertEqual([result.outcome for result in results], [sector.CORRECTED] * 5 + [sector.UNCORRECTABLE])
+        self.assertEqual([result.last_stage for result in results], [4] * 6)
         self.assertEqual(results[0].stage1_failed, [])
         self.assertEqual([stage.errors for stage in results[1].stages], [3, 1, 0])
         self.assertEqual([stage.errors for stage in results[2].stages], [0, 1, 0])
+        self.assertEqual(results[4].checks[:2], [True, False])
+        self.assertEqual([(stage.erasures, stage.errors) for stage in results[4].stages], [(0, 0), (0, 1), (1, 0)])
+        self.assertEqual(results[5].checks, [True, True, False])
+        self.assertEqual([(stage.erasures, stage.errors) for stage in results[5].stages], [(0, 0), (0, 0), (0, 1)])
 
     def test_cut_through_sectors_never_change_early_rows(self):
         for name, stream in self.streams.items():

@@ -2,7 +2,8 @@
 // Each bank grants one access per cycle: the input write first, then the engines in round
 // robin, then the drain lane that reads it. Every macro input comes from a register here,
 // and every read is captured beside the macro, so read data reach the requester in a
-// register three cycles after the grant. The stores are used by the sequencer alone.
+// register three cycles after the grant. The owner of each capture is kept one-hot, so a
+// return is a plain AND-OR of the captures. The stores are used by the sequencer alone.
 module bank_switch #(
   parameter int ENGINES = 2
 ) (
@@ -70,8 +71,8 @@ module bank_switch #(
 
   logic [ENGINES-1:0]     engine_grant [6];
   logic [5:0]             drain_grant;
-  logic [5:0]             read_valid;
-  logic [OWNER_WIDTH-1:0] read_owner [6];
+  logic [5:0]             read_drain;
+  logic [ENGINES-1:0]     read_engine [6];
   logic [31:0]            read_capture [6];
   logic                   request_write [ENGINES];
   logic [8:0]             request_address [ENGINES];
@@ -164,8 +165,8 @@ module bank_switch #(
         stage1_owner      <= '0;
         stage2_valid      <= 1'b0;
         stage2_owner      <= '0;
-        read_valid[bank]  <= 1'b0;
-        read_owner[bank]  <= '0;
+        read_drain[bank]  <= 1'b0;
+        read_engine[bank] <= '0;
       end else begin
         bank_enable[bank] <= access;
         bank_write[bank]  <= access & access_write;
@@ -176,8 +177,10 @@ module bank_switch #(
         stage1_owner     <= (engine_grant[bank] != '0) ? engine_index : DRAIN;
         stage2_valid     <= stage1_valid;
         stage2_owner     <= stage1_owner;
-        read_valid[bank] <= stage2_valid;
-        read_owner[bank] <= stage2_owner;
+        read_drain[bank] <= stage2_valid & (stage2_owner == DRAIN);
+        for (int engine = 0; engine < ENGINES; engine++) begin
+          read_engine[bank][engine] <= stage2_valid & (stage2_owner == OWNER_WIDTH'(engine));
+        end
       end
     end
 
@@ -208,7 +211,7 @@ module bank_switch #(
       data = '0;
       for (int bank = 0; bank < 6; bank++) begin
         granted[bank] = engine_grant[bank][engine];
-        owned[bank]   = read_valid[bank] & (read_owner[bank] == OWNER_WIDTH'(engine));
+        owned[bank]   = read_engine[bank][engine];
         data          = data | (owned[bank] ? read_capture[bank] : 32'h0);
       end
     end
@@ -231,7 +234,7 @@ module bank_switch #(
     always_comb begin
       data = '0;
       for (int buffer = 0; buffer < 3; buffer++) begin
-        owned[buffer] = read_valid[2 * buffer + lane] & (read_owner[2 * buffer + lane] == DRAIN);
+        owned[buffer] = read_drain[2 * buffer + lane];
         data          = data | (owned[buffer] ? read_capture[2 * buffer + lane] : 32'h0);
       end
     end

@@ -1,9 +1,8 @@
 // Chien search over the 152 row positions, 16 positions per cycle.
-// Position p is a root when the locator vanishes at alpha^(-p). Each cycle evaluates one group of
-// 16 positions from the registered Chien terms and registers the root flags, and the next cycle
-// appends up to two flagged positions to the ascending root list. A group with three or more roots
-// holds the search for a cycle per further pair. That case is flagged when the group is evaluated,
-// so the hold does not wait for the flag decoding.
+// Position p is a root when the locator vanishes at alpha^(-p). The locator values of a group are
+// registered one cycle ahead of their zero flags, and the group after that is evaluated meanwhile,
+// so each cycle still takes one group. The next cycle appends up to two flagged positions to the
+// ascending root list, and a group with three or more roots holds the search for a cycle per pair.
 module chien_search
   import shrew_gf_pkg::*;
 (
@@ -14,6 +13,7 @@ module chien_search
   output logic        locator_ready,
   input  logic [47:0] locator,
   input  logic        locator_zero,
+  input  logic        locator_lost,
   input  logic [1:0]  locator_buffer,
   input  logic [6:0]  locator_row,
   input  logic [2:0]  locator_t,
@@ -63,95 +63,107 @@ module chien_search
 
   logic        active;
   logic [3:0]  phase;
+  logic        early;
+  logic        primed;
+  logic        prepared;
   logic [7:0]  term [1:5];
   logic [7:0]  lambda_0;
+  logic [7:0]  value [16];
   logic [15:0] flags;
   logic        flags_many;
+  logic        flags_plenty;
   logic [7:0]  root_list [5];
   logic [2:0]  count;
 
   assign busy = active;
 
-  // Locator value at alpha^(-(16g+m)) from the Chien state of group g
-  function automatic logic [7:0] locator_value(input logic [7:0] constant_term, input logic [39:0] term_vector, input int m);
-    logic [14:0] terms [6];
-    terms[0] = 15'(constant_term);
-    for (int j = 1; j < 6; j++) begin
-      terms[j] = gf_clmul(term_vector[8 * (j - 1) +: 8], POSITION_POWERS[8 * (5 * m + j - 1) +: 8]);
-    end
-    return gf_reduce(((terms[0] ^ terms[1]) ^ (terms[2] ^ terms[3])) ^ (terms[4] ^ terms[5]));
-  endfunction
-
-  // Lowest set flag as a one-hot vector
-  function automatic logic [15:0] lowest_flag(input logic [15:0] vector);
-    logic [15:0] below;
-    below[0] = 1'b0;
-    for (int m = 1; m < 16; m++) begin
-      below[m] = below[m - 1] | vector[m - 1];
-    end
-    return vector & ~below;
-  endfunction
-
-  // Three or more flags set, as a tree of thermometer counts
-  function automatic logic at_least_three(input logic [15:0] vector);
-    logic [3:0] one;
-    logic [3:0] two;
-    logic [3:0] three;
-    logic [1:0] half_one;
-    logic [1:0] half_two;
-    logic [1:0] half_three;
-    logic [3:0] quad;
-    for (int g = 0; g < 4; g++) begin
-      quad = vector[4 * g +: 4];
-      one[g] = |quad;
-      two[g] = (quad[0] & quad[1]) | (quad[2] & quad[3]) | ((quad[0] | quad[1]) & (quad[2] | quad[3]));
-      three[g] = (quad[0] & quad[1] & (quad[2] | quad[3])) | (quad[2] & quad[3] & (quad[0] | quad[1]));
-    end
-    for (int h = 0; h < 2; h++) begin
-      half_one[h] = one[2 * h] | one[2 * h + 1];
-      half_two[h] = two[2 * h] | two[2 * h + 1] | (one[2 * h] & one[2 * h + 1]);
-      half_three[h] = three[2 * h] | three[2 * h + 1] | (two[2 * h] & one[2 * h + 1]) | (one[2 * h] & two[2 * h + 1]);
-    end
-    return half_three[0] | half_three[1] | (half_two[0] & half_one[1]) | (half_one[0] & half_two[1]);
-  endfunction
-
-  // Index of a one-hot flag
-  function automatic logic [3:0] flag_index(input logic [15:0] onehot);
-    logic [3:0] index;
-    index = '0;
+  // At least five and at least three flags, from thermometer counts summed as a balanced tree
+  function automatic logic [1:0] flag_count(input logic [15:0] vector);
+    logic [5:0] level [16];
+    logic [5:0] left;
+    logic [5:0] right;
+    logic [5:0] merged;
     for (int m = 0; m < 16; m++) begin
-      if (onehot[m]) begin
-        index = index | 4'(m);
+      level[m] = {4'b0000, vector[m], 1'b1};
+    end
+    for (int width = 1; width < 16; width = 2 * width) begin
+      for (int m = 0; m < 16; m += 2 * width) begin
+        left = level[m];
+        right = level[m + width];
+        merged = 6'b000001;
+        for (int k = 1; k < 6; k++) begin
+          for (int i = 0; i <= k; i++) begin
+            merged[k] = merged[k] | (left[i] & right[k - i]);
+          end
+        end
+        level[m] = merged;
       end
     end
-    return index;
+    return {level[0][5], level[0][3]};
   endfunction
 
-  // Group evaluation
-  logic [39:0] term_vector;
-  logic [15:0] flags_next;
+  // Two lowest flags of a group, found by merging halves: {more than one, second, any, first}
+  function automatic logic [9:0] two_lowest(input logic [15:0] vector);
+    logic [9:0] level [16];
+    logic [9:0] left;
+    logic [9:0] right;
+    for (int m = 0; m < 16; m++) begin
+      level[m] = {1'b0, 4'd0, vector[m], 4'(m)};
+    end
+    for (int width = 1; width < 16; width = 2 * width) begin
+      for (int m = 0; m < 16; m += 2 * width) begin
+        left = level[m];
+        right = level[m + width];
+        level[m][9] = left[9] | right[9] | (left[4] & right[4]);
+        level[m][8:5] = left[9] ? left[8:5] : (left[4] ? right[3:0] : right[8:5]);
+        level[m][4] = left[4] | right[4];
+        level[m][3:0] = left[4] ? left[3:0] : right[3:0];
+      end
+    end
+    return level[0];
+  endfunction
 
-  assign term_vector = {term[5], term[4], term[3], term[2], term[1]};
+  // Group evaluation from the terms
+  logic [7:0]  value_next [16];
+  logic [15:0] flags_next;
+  logic [1:0]  flags_next_count;
 
   for (genvar m = 0; m < 16; m++) begin : g_position
-    assign flags_next[m] = locator_value(lambda_0, term_vector, m) == 8'h00 && (m < 8 || phase != 4'(GROUPS - 1));
+    logic [14:0] terms [6];
+
+    assign terms[0] = 15'(lambda_0);
+
+    for (genvar j = 1; j < 6; j++) begin : g_term
+      assign terms[j] = gf_clmul(term[j], POSITION_POWERS[8 * (5 * m + j - 1) +: 8]);
+    end
+
+    assign value_next[m] = gf_reduce(((terms[0] ^ terms[1]) ^ (terms[2] ^ terms[3])) ^ (terms[4] ^ terms[5]));
+
+    assign flags_next[m] = value[m] == 8'h00 && (m < 8 || phase != 4'(GROUPS - 1));
   end
 
+  assign flags_next_count = flag_count(flags_next);
+
   // Two lowest flags
-  logic [15:0] first_onehot;
-  logic [15:0] second_onehot;
+  logic [9:0]  lowest;
   logic [15:0] remaining;
-  logic [15:0] flags_after_first;
+  logic        second_valid;
   logic [3:0]  first_index;
   logic [3:0]  second_index;
   logic [3:0]  group;
 
-  assign first_onehot = lowest_flag(flags);
-  assign flags_after_first = flags & ~first_onehot;
-  assign second_onehot = lowest_flag(flags_after_first);
-  assign remaining = flags_after_first & ~second_onehot;
-  assign first_index = flag_index(first_onehot);
-  assign second_index = flag_index(second_onehot);
+  assign lowest = two_lowest(flags);
+  assign first_index = lowest[3:0];
+  assign second_valid = lowest[9];
+  assign second_index = lowest[8:5];
+
+  always_comb begin
+    remaining = flags;
+    remaining[first_index] = 1'b0;
+    if (second_valid) begin
+      remaining[second_index] = 1'b0;
+    end
+  end
 
   assign group = phase - 4'd1;
 
@@ -169,18 +181,18 @@ module chien_search
       root_list_next[s] = root_list[s];
     end
     count_next = count;
-    if (encoding && flags != 16'd0) begin
+    if (encoding && lowest[4]) begin
       for (int s = 0; s < 5; s++) begin
         if (count == 3'(s)) begin
           root_list_next[s] = {group, first_index};
         end
       end
       for (int s = 1; s < 5; s++) begin
-        if (flags_after_first != 16'd0 && count == 3'(s - 1)) begin
+        if (second_valid && count == 3'(s - 1)) begin
           root_list_next[s] = {group, second_index};
         end
       end
-      count_next = count + (flags_after_first != 16'd0 ? 3'd2 : 3'd1);
+      count_next = count + (second_valid ? 3'd2 : 3'd1);
     end
   end
 
@@ -188,12 +200,14 @@ module chien_search
   logic last_group;
   logic handover;
   logic step;
+  logic accept;
 
   assign last_group = phase == 4'(GROUPS);
   assign roots_valid = active && last_group && !more;
   assign handover = roots_valid && roots_ready;
   assign step = active && !more && !last_group;
-  assign locator_ready = !active || handover;
+  assign locator_ready = primed && (!active || handover);
+  assign accept = locator_valid && locator_ready;
 
   // Degree of the locator
   function automatic logic [2:0] locator_degree(input logic [47:0] coefficients);
@@ -212,28 +226,72 @@ module chien_search
     if (!rst_n) begin
       active <= 1'b0;
       phase <= '0;
-    end else if (locator_valid && locator_ready) begin
+      early <= 1'b0;
+    end else if (accept) begin
       active <= 1'b1;
       phase <= '0;
+      early <= 1'b1;
     end else if (handover) begin
       active <= 1'b0;
     end else if (step) begin
       phase <= phase + 4'd1;
+      early <= phase < 4'(GROUPS - 2);
     end
   end
 
-  // Terms and root list
+  // The terms take the waiting locator whenever they are free, from the last group of a row
+  // on, and the next cycle evaluates its first group and steps the terms once. So the first
+  // group of a row is evaluated from registers, and accepting a locator changes neither the
+  // terms nor the values, which keeps the accept decision off their enables. A locator is
+  // accepted once the terms hold it, which costs no cycle while rows follow each other.
+  // The early flag marks phases 0 to GROUPS - 2, whose steps still need the next terms.
+  logic free;
+  logic advance;
+  logic load;
+
+  assign free = !early && !more;
+  assign advance = (early && !more) || (free && primed && !prepared);
+  assign load = free && !primed;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      primed <= 1'b0;
+      prepared <= 1'b0;
+    end else if (accept) begin
+      primed <= 1'b0;
+      prepared <= 1'b0;
+    end else if (load) begin
+      primed <= locator_valid;
+    end else if (free) begin
+      prepared <= 1'b1;
+    end
+  end
+
+  // Values and terms
   always_ff @(posedge clk) begin
-    if (locator_valid && locator_ready) begin
+    if (advance) begin
+      for (int m = 0; m < 16; m++) begin
+        value[m] <= value_next[m];
+      end
+      for (int j = 1; j < 6; j++) begin
+        term[j] <= gf_reduce(gf_clmul(term[j], STEP_POWERS[8 * (j - 1) +: 8]));
+      end
+    end else if (load) begin
       lambda_0 <= locator[7:0];
       for (int j = 1; j < 6; j++) begin
         term[j] <= locator[8 * j +: 8];
       end
+    end
+  end
+
+  // Root list
+  always_ff @(posedge clk) begin
+    if (accept) begin
       for (int s = 0; s < 5; s++) begin
         root_list[s] <= 8'h00;
       end
       count <= '0;
-      degree <= locator_degree(locator);
+      degree <= locator_lost ? 3'd7 : locator_degree(locator);
       zero <= locator_zero;
       buffer <= locator_buffer;
       row <= locator_row;
@@ -247,17 +305,17 @@ module chien_search
       end
       count <= count_next;
       flags <= remaining;
-      flags_many <= at_least_three(remaining);
+      // Only the zero locator has more than five roots, and its row fails whatever the list holds.
+      flags_many <= flags_plenty;
+      flags_plenty <= 1'b0;
     end else if (step) begin
       for (int s = 0; s < 5; s++) begin
         root_list[s] <= root_list_next[s];
       end
       count <= count_next;
       flags <= flags_next;
-      flags_many <= at_least_three(flags_next);
-      for (int j = 1; j < 6; j++) begin
-        term[j] <= gf_reduce(gf_clmul(term[j], STEP_POWERS[8 * (j - 1) +: 8]));
-      end
+      flags_many <= flags_next_count[0];
+      flags_plenty <= flags_next_count[1];
     end
   end
 

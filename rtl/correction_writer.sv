@@ -1,7 +1,7 @@
 // Correction writer of the row engine.
 // It decides pass or fail, flips the undo positions XOR the roots on a pass and the undo positions
 // alone on a fail, with one read-modify-write per touched row word, and then returns the result. Up
-// to two reads are outstanding, and read data can go straight into its write request. The result
+// to three reads are outstanding, and read data can go straight into its write request. The result
 // syndromes are the received ones plus the powers of each new flip.
 module correction_writer
   import shrew_gf_pkg::*;
@@ -168,37 +168,61 @@ module correction_writer
   assign next_mask = word_mask(undo_list, undone_count, flip_list, flip_count, next_word);
 
   // Read-modify-write slots
-  logic [1:0]  slot_used;
-  logic [1:0]  slot_filled;
-  logic [2:0]  slot_word [2];
-  logic [31:0] slot_value [2];
-  logic        allocate_pointer;
-  logic        fill_pointer;
-  logic        write_pointer;
+  localparam int SLOTS = 3;
 
-  logic request_free;
+  logic [SLOTS-1:0] slot_used;
+  logic [SLOTS-1:0] slot_filled;
+  logic [2:0]       slot_word [SLOTS];
+  logic [31:0]      slot_value [SLOTS];
+  logic [1:0]       allocate_pointer;
+  logic [1:0]       fill_pointer;
+  logic [1:0]       write_pointer;
+
+  function automatic logic [1:0] next_slot(input logic [1:0] slot);
+    return slot == 2'(SLOTS - 1) ? 2'd0 : slot + 2'd1;
+  endfunction
+
+  logic request_taken;
+  logic issue_free;
   logic write_ready;
   logic issue_read;
   logic issue_write;
   logic bypass;
   logic done;
 
-  assign request_free = !bank_req_valid || bank_req_ready;
-  assign write_ready = slot_used[write_pointer] && (slot_filled[write_pointer] || bank_rd_valid);
-  assign issue_read = running && request_free && pending != 5'd0 && !slot_used[allocate_pointer];
-  assign issue_write = running && request_free && !issue_read && write_ready;
-  assign bypass = issue_write && !slot_filled[write_pointer];
-  assign done = running && pending == 5'd0 && slot_used == 2'b00 && request_free && !flip_request;
+  // Requests go out through a register with a skid entry behind it, so bank_req_ready only
+  // steers those and stays off the slot logic.
+  logic        skid_valid;
+  logic        skid_write;
+  logic [2:0]  skid_word;
+  logic [31:0] skid_data;
+  logic [2:0]  request_word;
+  logic [31:0] request_data;
 
-  // New flips to the flip syndrome unit
-  always_comb begin
-    case (flip_index)
-      3'd0:    power_request_position = flips[0];
-      3'd1:    power_request_position = flips[1];
-      3'd2:    power_request_position = flips[2];
-      3'd3:    power_request_position = flips[3];
-      default: power_request_position = flips[4];
-    endcase
+  assign request_taken = !bank_req_valid || bank_req_ready;
+  assign issue_free = !skid_valid;
+  assign write_ready = slot_used[write_pointer] && (slot_filled[write_pointer] || bank_rd_valid);
+  assign issue_read = running && issue_free && pending != 5'd0 && !slot_used[allocate_pointer];
+  assign issue_write = running && issue_free && !issue_read && write_ready;
+  assign bypass = issue_write && !slot_filled[write_pointer];
+  assign done = running && pending == 5'd0 && slot_used == '0 && !skid_valid && request_taken && !flip_request;
+
+  // New flips to the flip syndrome unit, each registered ahead of its request
+  logic [2:0] flip_index_next;
+
+  assign flip_index_next = flip_index + 3'd1;
+
+  always_ff @(posedge clk) begin
+    if (starting) begin
+      power_request_position <= flips[0];
+    end else if (flip_request) begin
+      case (flip_index_next)
+        3'd1:    power_request_position <= flips[1];
+        3'd2:    power_request_position <= flips[2];
+        3'd3:    power_request_position <= flips[3];
+        default: power_request_position <= flips[4];
+      endcase
+    end
   end
 
   assign power_request_valid = flip_request;
@@ -214,11 +238,13 @@ module correction_writer
       flip_request <= 1'b0;
       slot_used <= '0;
       slot_filled <= '0;
-      allocate_pointer <= 1'b0;
-      fill_pointer <= 1'b0;
-      write_pointer <= 1'b0;
+      allocate_pointer <= '0;
+      fill_pointer <= '0;
+      write_pointer <= '0;
       bank_req_valid <= 1'b0;
       bank_req_write <= 1'b0;
+      skid_valid <= 1'b0;
+      skid_write <= 1'b0;
     end else begin
       if (roots_valid && roots_ready) begin
         starting <= 1'b1;
@@ -233,8 +259,8 @@ module correction_writer
       end
 
       if (flip_request) begin
-        flip_index <= flip_index + 3'd1;
-        flip_request <= flip_index + 3'd1 != flip_count;
+        flip_index <= flip_index_next;
+        flip_request <= flip_index_next != flip_count;
       end
 
       if (done) begin
@@ -246,26 +272,30 @@ module correction_writer
         res_valid <= 1'b0;
       end
 
-      // Request register
+      // Slots
       if (issue_read) begin
-        bank_req_valid <= 1'b1;
-        bank_req_write <= 1'b0;
         pending[next_word] <= 1'b0;
         slot_used[allocate_pointer] <= 1'b1;
         slot_filled[allocate_pointer] <= 1'b0;
-        allocate_pointer <= !allocate_pointer;
+        allocate_pointer <= next_slot(allocate_pointer);
       end else if (issue_write) begin
-        bank_req_valid <= 1'b1;
-        bank_req_write <= 1'b1;
         slot_used[write_pointer] <= 1'b0;
-        write_pointer <= !write_pointer;
-      end else if (request_free) begin
-        bank_req_valid <= 1'b0;
+        write_pointer <= next_slot(write_pointer);
+      end
+
+      // Request register and skid entry
+      if (request_taken) begin
+        bank_req_valid <= skid_valid || issue_read || issue_write;
+        bank_req_write <= skid_valid ? skid_write : issue_write;
+        skid_valid <= 1'b0;
+      end else if (issue_read || issue_write) begin
+        skid_valid <= 1'b1;
+        skid_write <= issue_write;
       end
 
       // Read data
       if (bank_rd_valid) begin
-        fill_pointer <= !fill_pointer;
+        fill_pointer <= next_slot(fill_pointer);
         if (!bypass) begin
           slot_filled[fill_pointer] <= 1'b1;
         end
@@ -302,14 +332,22 @@ module correction_writer
   end
 
   // Slot data and request word
+  assign request_word = issue_read ? next_word : slot_word[write_pointer];
+  assign request_data = bypass ? slot_value[write_pointer] ^ bank_rd_data : slot_value[write_pointer];
+
   always_ff @(posedge clk) begin
     if (issue_read) begin
-      bank_req_word <= next_word;
       slot_word[allocate_pointer] <= next_word;
       slot_value[allocate_pointer] <= next_mask;
-    end else if (issue_write) begin
-      bank_req_word <= slot_word[write_pointer];
-      bank_req_data <= bypass ? slot_value[write_pointer] ^ bank_rd_data : slot_value[write_pointer];
+    end
+
+    if (request_taken) begin
+      bank_req_word <= skid_valid ? skid_word : request_word;
+      bank_req_data <= skid_valid ? skid_data : request_data;
+    end
+    if (!skid_valid) begin
+      skid_word <= request_word;
+      skid_data <= request_data;
     end
 
     if (bank_rd_valid && !bypass) begin

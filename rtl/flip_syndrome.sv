@@ -1,7 +1,6 @@
 // Syndrome powers alpha^(i*p), i = 1, 3, 5, 7, 9, of one flipped row position per cycle.
-// The first step registers alpha^p and alpha^(3p), each the product of two 16-entry tables on the
-// position nibbles. The second step forms the higher powers from alpha^(3p) with one multiply each.
-// The owner bit tells the solver and the writer apart, which share this unit.
+// Each power is the product of two 16-entry tables on the position nibbles, and all five are
+// registered together. The owner bit tells the solver and the writer apart, which share this unit.
 module flip_syndrome
   import shrew_gf_pkg::*;
 (
@@ -30,9 +29,18 @@ module flip_syndrome
   localparam logic [127:0] HIGH_POWERS_1 = nibble_table(16);
   localparam logic [127:0] LOW_POWERS_3 = nibble_table(3);
   localparam logic [127:0] HIGH_POWERS_3 = nibble_table(48);
+  localparam logic [127:0] LOW_POWERS_5 = nibble_table(5);
+  localparam logic [127:0] HIGH_POWERS_5 = nibble_table(80);
+  localparam logic [127:0] LOW_POWERS_7 = nibble_table(7);
+  localparam logic [127:0] HIGH_POWERS_7 = nibble_table(112);
+  localparam logic [127:0] LOW_POWERS_9 = nibble_table(9);
+  localparam logic [127:0] HIGH_POWERS_9 = nibble_table(144);
 
-  logic [7:0] power_1;
-  logic [7:0] power_3;
+  logic [3:0] low;
+  logic [3:0] high;
+
+  assign low = request_position[3:0];
+  assign high = request_position[7:4];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -46,26 +54,12 @@ module flip_syndrome
 
   always_ff @(posedge clk) begin
     if (request_valid) begin
-      power_1 <= gf_reduce(gf_clmul(LOW_POWERS_1[8 * request_position[3:0] +: 8], HIGH_POWERS_1[8 * request_position[7:4] +: 8]));
-      power_3 <= gf_reduce(gf_clmul(LOW_POWERS_3[8 * request_position[3:0] +: 8], HIGH_POWERS_3[8 * request_position[7:4] +: 8]));
+      result_value[7:0] <= gf_reduce(gf_clmul(LOW_POWERS_1[8 * low +: 8], HIGH_POWERS_1[8 * high +: 8]));
+      result_value[15:8] <= gf_reduce(gf_clmul(LOW_POWERS_3[8 * low +: 8], HIGH_POWERS_3[8 * high +: 8]));
+      result_value[23:16] <= gf_reduce(gf_clmul(LOW_POWERS_5[8 * low +: 8], HIGH_POWERS_5[8 * high +: 8]));
+      result_value[31:24] <= gf_reduce(gf_clmul(LOW_POWERS_7[8 * low +: 8], HIGH_POWERS_7[8 * high +: 8]));
+      result_value[39:32] <= gf_reduce(gf_clmul(LOW_POWERS_9[8 * low +: 8], HIGH_POWERS_9[8 * high +: 8]));
     end
   end
-
-  // Higher powers
-  logic [7:0] power_2;
-  logic [7:0] power_4;
-  logic [7:0] power_6;
-
-  assign power_2 = gf_sq(power_1);
-  assign power_4 = gf_sq(power_2);
-  assign power_6 = gf_sq(power_3);
-
-  assign result_value = {
-    gf_reduce(gf_clmul(power_3, power_6)),
-    gf_reduce(gf_clmul(power_3, power_4)),
-    gf_reduce(gf_clmul(power_3, power_2)),
-    power_3,
-    power_1
-  };
 
 endmodule

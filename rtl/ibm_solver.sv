@@ -1,9 +1,8 @@
 // Simplified inversionless Berlekamp-Massey solver of the row engine.
 // Undo positions go first through the flip syndrome unit, whose powers turn the base syndromes into
 // the received ones. The error syndromes then run t iterations, one per cycle, over six locator
-// coefficients, and each cycle forms the next discrepancy from the updated locator and registers it.
-// A leading pass with an empty correction term loads E1 as the first discrepancy, so no load
-// multiplexer sits in front of that register.
+// coefficients. Beside the locators we keep their sums against the later syndromes, as in the
+// reformulated solver, so an iteration is one multiply and add and its discrepancy is the lowest sum.
 module ibm_solver
   import shrew_gf_pkg::*;
 (
@@ -30,6 +29,7 @@ module ibm_solver
   input  logic        locator_ready,
   output logic [47:0] locator,
   output logic        locator_zero,
+  output logic        locator_lost,
   output logic [1:0]  locator_buffer,
   output logic [6:0]  locator_row,
   output logic [2:0]  locator_t,
@@ -65,24 +65,30 @@ module ibm_solver
   logic [7:0]        lambda [6];
   logic [7:0]        previous [6];
   logic [7:0]        gamma;
-  logic [7:0]        discrepancy;
   logic signed [4:0] k;
-  logic [7:0]        window [6];
-  logic [7:0]        future [10];
+  logic [7:0]        lambda_sum [5];
+  logic [7:0]        previous_sum [1:4];
   logic              zero;
 
   assign job_ready = state == SOLVER_IDLE;
   assign busy = state != SOLVER_IDLE;
 
-  // Undo positions to the flip syndrome unit
-  always_comb begin
-    case (undo_index)
-      3'd0:    power_request_position = undo[7:0];
-      3'd1:    power_request_position = undo[15:8];
-      3'd2:    power_request_position = undo[23:16];
-      3'd3:    power_request_position = undo[31:24];
-      default: power_request_position = undo[39:32];
-    endcase
+  // Undo positions to the flip syndrome unit, each registered ahead of its request
+  logic [2:0] undo_index_next;
+
+  assign undo_index_next = undo_index + 3'd1;
+
+  always_ff @(posedge clk) begin
+    if (job_valid && job_ready) begin
+      power_request_position <= job_undo[7:0];
+    end else if (power_request_valid && power_request_ready) begin
+      case (undo_index_next)
+        3'd1:    power_request_position <= undo[15:8];
+        3'd2:    power_request_position <= undo[23:16];
+        3'd3:    power_request_position <= undo[31:24];
+        default: power_request_position <= undo[39:32];
+      endcase
+    end
   end
 
   assign power_request_valid = state == SOLVER_UNDO && undo_index != undo_count;
@@ -108,10 +114,14 @@ module ibm_solver
   assign error_6 = gf_sq(error_3);
   assign error_8 = gf_sq(error_4);
 
-  // Locator update
+  // Locator and discrepancy update
+  logic [7:0] discrepancy;
+  logic       swap;
   logic [7:0] lambda_next [6];
-  logic [7:0] window_next [6];
-  logic [7:0] discrepancy_next;
+  logic [7:0] lambda_sum_next [4];
+
+  assign discrepancy = lambda_sum[0];
+  assign swap = discrepancy != 8'h00 && k >= 0;
 
   assign lambda_next[0] = gf_reduce(gf_clmul(gamma, lambda[0]));
 
@@ -119,21 +129,19 @@ module ibm_solver
     assign lambda_next[j] = gf_reduce(gf_clmul(gamma, lambda[j]) ^ gf_clmul(discrepancy, previous[j - 1]));
   end
 
-  // Next discrepancy
-  logic [14:0] products [6];
-
-  assign window_next[0] = future[0];
-  assign window_next[1] = future[1];
-
-  for (genvar j = 2; j < 6; j++) begin : g_window
-    assign window_next[j] = window[j - 2];
+  for (genvar m = 0; m < 4; m++) begin : g_sum
+    assign lambda_sum_next[m] = gf_reduce(gf_clmul(gamma, lambda_sum[m + 1]) ^ gf_clmul(discrepancy, previous_sum[m + 1]));
   end
 
-  for (genvar j = 0; j < 6; j++) begin : g_product
-    assign products[j] = gf_clmul(lambda_next[j], window_next[j]);
-  end
+  // With six coefficients the x^2 shift drops the previous locator's terms from degree 3 up,
+  // but its sum still holds them. That matters only in the third iteration, whose shifted sum
+  // the fifth still uses. The previous locator is then x^3 or x^4, so we take the dropped E3 or
+  // E2 out with a mask rather than a multiply.
+  logic [7:0] previous_sum_shifted;
 
-  assign discrepancy_next = gf_reduce(((products[0] ^ products[1]) ^ (products[2] ^ products[3])) ^ (products[4] ^ products[5]));
+  assign previous_sum_shifted = iteration == 3'd2
+                              ? previous_sum[1] ^ (previous[3][0] ? error_3 : 8'h00) ^ (previous[4][0] ? error_2 : 8'h00)
+                              : previous_sum[1];
 
   // Control
   always_ff @(posedge clk or negedge rst_n) begin
@@ -156,7 +164,7 @@ module ibm_solver
         // edge that leaves this state.
         SOLVER_UNDO: begin
           if (power_request_valid && power_request_ready) begin
-            undo_index <= undo_index + 3'd1;
+            undo_index <= undo_index_next;
           end
           if (undo_index == undo_count) begin
             state <= SOLVER_LOAD;
@@ -170,7 +178,7 @@ module ibm_solver
 
         SOLVER_ITERATE: begin
           iteration <= iteration + 3'd1;
-          if (iteration == t) begin
+          if (iteration == t - 3'd1) begin
             state <= SOLVER_DONE;
           end
         end
@@ -208,40 +216,37 @@ module ibm_solver
     if (state == SOLVER_LOAD) begin
       for (int j = 0; j < 6; j++) begin
         lambda[j] <= j == 0 ? 8'h01 : 8'h00;
-        previous[j] <= 8'h00;
-        window[j] <= 8'h00;
+        previous[j] <= j == 0 ? 8'h01 : 8'h00;
       end
       gamma <= 8'h01;
       k <= '0;
-      future[0] <= error_1;
-      future[1] <= 8'h00;
-      future[2] <= error_3;
-      future[3] <= error_2;
-      future[4] <= error_5;
-      future[5] <= error_4;
-      future[6] <= error_7;
-      future[7] <= error_6;
-      future[8] <= error_9;
-      future[9] <= error_8;
+      lambda_sum[0] <= error_1;
+      lambda_sum[1] <= error_3;
+      lambda_sum[2] <= error_5;
+      lambda_sum[3] <= error_7;
+      lambda_sum[4] <= error_9;
+      previous_sum[1] <= error_2;
+      previous_sum[2] <= error_4;
+      previous_sum[3] <= error_6;
+      previous_sum[4] <= error_8;
       zero <= (error_1 | error_3 | error_5 | error_7 | error_9) == 8'h00;
     end else if (state == SOLVER_ITERATE) begin
       for (int j = 0; j < 6; j++) begin
         lambda[j] <= lambda_next[j];
-        window[j] <= window_next[j];
       end
-      for (int i = 0; i < 8; i++) begin
-        future[i] <= future[i + 2];
+      for (int m = 0; m < 4; m++) begin
+        lambda_sum[m] <= lambda_sum_next[m];
       end
-      future[8] <= 8'h00;
-      future[9] <= 8'h00;
+      lambda_sum[4] <= 8'h00;
+      previous_sum[4] <= 8'h00;
 
-      // leading pass forms only the discrepancy
-      if (iteration == 3'd0) begin
-        previous[0] <= 8'h01;
-      end else if (discrepancy != 8'h00 && k >= 0) begin
+      if (swap) begin
         previous[0] <= 8'h00;
         for (int j = 1; j < 6; j++) begin
           previous[j] <= lambda[j - 1];
+        end
+        for (int m = 1; m < 4; m++) begin
+          previous_sum[m] <= lambda_sum[m];
         end
         gamma <= discrepancy;
         k <= -k;
@@ -251,20 +256,37 @@ module ibm_solver
         for (int j = 2; j < 6; j++) begin
           previous[j] <= previous[j - 2];
         end
+        previous_sum[1] <= previous_sum_shifted;
         k <= k + 5'sd2;
       end
     end
   end
 
-  // Its value outside the iterations is never used.
+  // Lost terms
+  // A nonzero term above degree 5 would give the locator a degree that no
+  // row can pass with, so the row fails instead of keeping a truncated locator.
+  logic lambda_lost;
+  logic previous_lost;
+
   always_ff @(posedge clk) begin
-    discrepancy <= discrepancy_next;
+    if (state == SOLVER_LOAD) begin
+      lambda_lost <= 1'b0;
+      previous_lost <= 1'b0;
+    end else if (state == SOLVER_ITERATE) begin
+      lambda_lost <= lambda_lost | (discrepancy != 8'h00 && (previous_lost || previous[5] != 8'h00));
+      if (swap) begin
+        previous_lost <= lambda_lost | (lambda[5] != 8'h00);
+      end else begin
+        previous_lost <= previous_lost | (previous[4] != 8'h00) | (previous[5] != 8'h00);
+      end
+    end
   end
 
   // Locator to the Chien search
   assign locator_valid = state == SOLVER_DONE;
   assign locator = {lambda[5], lambda[4], lambda[3], lambda[2], lambda[1], lambda[0]};
   assign locator_zero = zero;
+  assign locator_lost = lambda_lost;
   assign locator_buffer = buffer;
   assign locator_row = row;
   assign locator_t = t;

@@ -1,14 +1,13 @@
 // Channel input port: skid register and FIFO write side on ch_clk, parser,
 // profile registers and byte aligner on core_clk.
-// Either reset pin clears both FIFO sides, and in_ready stays low until both
-// sides have left reset. The skid register remembers across a core reset
-// whether the channel was inside a packet, and the parser turns a FIFO reset
+// Each side is reset by its own domain's reset, and the FIFO tells each side
+// when the other one has closed. The skid register then drops the rest of a
+// packet that a core reset interrupted, and the parser turns a channel reset
 // under a loading sector into a reset-abort record.
 module in_port (
   input  logic        ch_clk,
   input  logic        core_clk,
   input  logic        ch_rst_n,
-  input  logic        core_rst_n,
   input  logic        core_rst_sync_n,
   input  logic        test_mode,
 
@@ -36,12 +35,10 @@ module in_port (
   output logic [31:0] rw_data
 );
 
-  logic        fifo_pin_rst_n;
-  logic        write_rst_n;
-  logic        read_rst_n;
   logic        channel_rst_n;
 
-  logic        write_open;
+  logic        write_live;
+  logic        write_closing;
   logic        skid_valid;
   logic        skid_ready;
   logic [32:0] skid_word;
@@ -49,29 +46,14 @@ module in_port (
   logic        fifo_valid;
   logic        fifo_ready;
   logic [32:0] fifo_word;
+  logic        fifo_abort;
 
   logic        align_valid;
   logic        align_ready;
   logic        align_pending;
   logic        align_clear;
 
-  // Reset synchronizers
-  assign fifo_pin_rst_n = ch_rst_n & core_rst_n;
-
-  reset_sync u_rst_fifo_write (
-    .clk      (ch_clk),
-    .rst_n_in (fifo_pin_rst_n),
-    .test_mode(test_mode),
-    .rst_n_out(write_rst_n)
-  );
-
-  reset_sync u_rst_fifo_read (
-    .clk      (core_clk),
-    .rst_n_in (fifo_pin_rst_n),
-    .test_mode(test_mode),
-    .rst_n_out(read_rst_n)
-  );
-
+  // Channel reset synchronizer
   reset_sync u_rst_channel (
     .clk      (ch_clk),
     .rst_n_in (ch_rst_n),
@@ -82,9 +64,9 @@ module in_port (
   // Channel side
   in_skid u_in_skid (
     .clk          (ch_clk),
-    .rst_n        (write_rst_n),
-    .channel_rst_n(channel_rst_n),
-    .enable       (write_open),
+    .rst_n        (channel_rst_n),
+    .enable       (write_live),
+    .closing      (write_closing),
     .in_valid     (in_valid),
     .in_ready     (in_ready),
     .in_last      (in_last),
@@ -95,24 +77,26 @@ module in_port (
   );
 
   async_fifo u_async_fifo (
-    .write_clk  (ch_clk),
-    .write_rst_n(write_rst_n),
-    .write_valid(skid_valid),
-    .write_ready(skid_ready),
-    .write_word (skid_word),
-    .write_open (write_open),
-    .read_clk   (core_clk),
-    .read_rst_n (read_rst_n),
-    .read_valid (fifo_valid),
-    .read_ready (fifo_ready),
-    .read_word  (fifo_word)
+    .write_clk    (ch_clk),
+    .write_rst_n  (channel_rst_n),
+    .write_valid  (skid_valid),
+    .write_ready  (skid_ready),
+    .write_word   (skid_word),
+    .write_live   (write_live),
+    .write_closing(write_closing),
+    .read_clk     (core_clk),
+    .read_rst_n   (core_rst_sync_n),
+    .read_valid   (fifo_valid),
+    .read_ready   (fifo_ready),
+    .read_word    (fifo_word),
+    .read_abort   (fifo_abort)
   );
 
   // Core side
   packet_parser u_packet_parser (
     .clk              (core_clk),
     .rst_n            (core_rst_sync_n),
-    .fifo_rst_n       (read_rst_n),
+    .fifo_abort       (fifo_abort),
     .word_valid       (fifo_valid),
     .word_ready       (fifo_ready),
     .word             (fifo_word),

@@ -1,12 +1,13 @@
 // Channel input register with a skid entry behind a registered in_ready.
 // Words are captured straight from the pins and handed to the FIFO write side.
-// After a core reset alone the rest of an interrupted packet is dropped here,
-// up to and including its in_last, so the parser always starts on a header.
+// When the FIFO closes under a core reset, both entries are emptied and the
+// rest of an interrupted packet is dropped, up to and including its in_last,
+// so the parser always starts on a header.
 module in_skid (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        channel_rst_n,
   input  logic        enable,
+  input  logic        closing,
 
   input  logic        in_valid,
   output logic        in_ready,
@@ -29,26 +30,26 @@ module in_skid (
   logic        packet_open;
 
   // Packet tracking
-  // mid_packet follows the port and survives a core reset. packet_open says
-  // that the FIFO has seen the start of the current packet and is cleared by
-  // every FIFO reset.
+  // mid_packet follows the port and is cleared only by the channel reset.
+  // packet_open says that the FIFO has seen the start of the current packet
+  // and is also cleared when the FIFO closes.
   assign accept = in_valid & in_ready;
   assign dropping = mid_packet & ~packet_open;
   assign store = accept & ~dropping;
 
-  always_ff @(posedge clk or negedge channel_rst_n) begin
-    if (!channel_rst_n) begin
-      mid_packet <= 1'b0;
-    end else if (accept) begin
-      mid_packet <= ~in_last;
-    end
-  end
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      mid_packet <= 1'b0;
       packet_open <= 1'b0;
-    end else if (store) begin
-      packet_open <= ~in_last;
+    end else begin
+      if (accept) begin
+        mid_packet <= ~in_last;
+      end
+      if (closing) begin
+        packet_open <= 1'b0;
+      end else if (store) begin
+        packet_open <= ~in_last;
+      end
     end
   end
 
@@ -58,6 +59,10 @@ module in_skid (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      out_valid <= 1'b0;
+      skid_valid <= 1'b0;
+      in_ready <= 1'b0;
+    end else if (closing) begin
       out_valid <= 1'b0;
       skid_valid <= 1'b0;
       in_ready <= 1'b0;

@@ -246,6 +246,8 @@ module out_port (
 
   // Output register with one skid entry. New words are pushed only while the skid entry is
   // empty, so out_ready steers just these registers, and only once the record is released.
+  // The data registers load whenever they are free, because their valid bits already tell
+  // whether a word was pushed, and so the push decision stays off their enables.
   assign push_ok   = ~skid_valid & drain_release;
   assign head_free = ~out_valid | out_ready;
 
@@ -266,12 +268,10 @@ module out_port (
   end
 
   always_ff @(posedge clk) begin
-    if (head_free && skid_valid) begin
-      out_data <= skid_data;
-    end else if (head_free && push) begin
-      out_data <= push_data;
+    if (head_free) begin
+      out_data <= skid_valid ? skid_data : push_data;
     end
-    if (!head_free && push) begin
+    if (!skid_valid) begin
       skid_data <= push_data;
     end
   end

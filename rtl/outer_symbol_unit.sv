@@ -1,8 +1,8 @@
 // Outer symbols of the drained rows: S5, S7 and S9 of each row as it is read.
 // A syndrome is linear in the row bits, so each lane folds its own words in Horner form
-// as they arrive (lane 0: words 0, 2, 4; lane 1: words 1, 3) and the two lane sums meet
-// in one symbol register per row parity. A register is taken when word 4 of its row is
-// requested and given back when the aligner has sent the row's symbols.
+// as they arrive (lane 0: words 0, 2, 4; lane 1: words 1, 3). The two final lane sums of a
+// row are kept by row parity and added at the output. A parity is taken when word 4 of its
+// row is requested and given back when the aligner has sent the row's symbols.
 module outer_symbol_unit
   import shrew_gf_pkg::*;
 (
@@ -57,7 +57,6 @@ module outer_symbol_unit
   logic [2:0][7:0]  lane1_fold;
   logic [1:0]       busy;
   logic [1:0]       lane0_done;
-  logic [1:0]       lane1_done;
 
   // Word 4 has no byte 19, so its top lane is masked.
   assign lane0_bits = (lane0_word == 3'd4) ? {8'h00, lane0_data[23:0]} : lane0_data;
@@ -89,37 +88,40 @@ module outer_symbol_unit
     end
   end
 
-  // symbol registers by row parity
+  // Lane sums by row parity. Each lane keeps its own final sum, so a read word passes through
+  // no more logic than its Horner step before it is registered.
   for (genvar parity = 0; parity < 2; parity++) begin : g_parity
     logic        lane0_hit;
     logic        lane1_hit;
-    logic [23:0] base;
+    logic [23:0] lane0_symbols;
+    logic [23:0] lane1_symbols;
 
     assign lane0_hit = lane0_last & (lane0_parity == 1'(parity));
     assign lane1_hit = lane1_last & (lane1_parity == 1'(parity));
-    assign base      = (lane0_done[parity] | lane1_done[parity]) ? symbols[parity] : '0;
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         busy[parity]       <= 1'b0;
         lane0_done[parity] <= 1'b0;
-        lane1_done[parity] <= 1'b0;
       end else if (clear || release_symbols[parity]) begin
         busy[parity]       <= 1'b0;
         lane0_done[parity] <= 1'b0;
-        lane1_done[parity] <= 1'b0;
       end else begin
         busy[parity]       <= busy[parity] | reserve[parity];
         lane0_done[parity] <= lane0_done[parity] | lane0_hit;
-        lane1_done[parity] <= lane1_done[parity] | lane1_hit;
       end
     end
 
     always_ff @(posedge clk) begin
-      if (lane0_hit || lane1_hit) begin
-        symbols[parity] <= base ^ (lane0_hit ? lane0_fold : '0) ^ (lane1_hit ? lane1_fold : '0);
+      if (lane0_hit) begin
+        lane0_symbols <= lane0_fold;
+      end
+      if (lane1_hit) begin
+        lane1_symbols <= lane1_fold;
       end
     end
+
+    assign symbols[parity] = lane0_symbols ^ lane1_symbols;
 
     // Lane 1 ends a row with word 3, which the aligner already waits for in the output FIFO.
     assign ready[parity] = lane0_done[parity];

@@ -39,7 +39,10 @@ module output_aligner (
 
   logic         rows_done;
   logic         row_end;
-  logic [2:0]   present;
+  logic [1:0]   present;
+  logic [3:0]   row_chunk_count;
+  logic [3:0]   row_room;
+  logic [3:0]   row_room_pushing;
   logic [23:0]  row_symbols;
   logic [7:0]   first_symbol;
   logic [7:0]   second_symbol;
@@ -51,7 +54,8 @@ module output_aligner (
   logic         padding;
   logic         chunk_valid;
   logic [4:0]   sum_count;
-  logic         emit_with_chunk;
+  logic         fits;
+  logic         fits_pushing;
   logic         accept;
   logic [4:0]   total_count;
   logic [127:0] combined;
@@ -60,9 +64,19 @@ module output_aligner (
   assign row_end   = (word == 2'd2);
   assign head      = {row[0], word};
 
-  // information symbols of this row, packed to the front
+  // Information symbols of this row, packed to the front. The symbol flags are registered a
+  // cycle after the row changes, which is early enough because a row ends two words later.
+  logic [2:0] present_next;
+
   for (genvar level = 0; level < 3; level++) begin : g_present
-    assign present[level] = prof_ok & ({1'b0, row[6:0]} < symbol_limit[level]);
+    assign present_next[level] = prof_ok & ({1'b0, row[6:0]} < symbol_limit[level]);
+  end
+
+  always_ff @(posedge clk) begin
+    present          <= present_next[1:0];
+    row_chunk_count  <= 4'd6 + 4'(present_next[0]) + 4'(present_next[1]) + 4'(present_next[2]);
+    row_room         <= 4'd6 - 4'(present_next[0]) - 4'(present_next[1]) - 4'(present_next[2]);
+    row_room_pushing <= 4'd10 - 4'(present_next[0]) - 4'(present_next[1]) - 4'(present_next[2]);
   end
 
   assign row_symbols   = symbols[row[0]];
@@ -73,8 +87,7 @@ module output_aligner (
   assign in_rows     = enable & ~rows_done;
   assign padding     = enable & rows_done & ~prof_ok & ~pad_count[6];
   assign chunk_valid = in_rows ? head_valid & (~row_end | symbol_ready[row[0]]) : padding;
-  assign chunk_count = (in_rows & row_end) ? 4'd6 + 4'(present[0]) + 4'(present[1]) + 4'(present[2])
-                                           : 4'd4;
+  assign chunk_count = (in_rows & row_end) ? row_chunk_count : 4'd4;
   assign chunk_raw   = {row_symbols[23:16], second_symbol, first_symbol, head_data};
 
   always_comb begin
@@ -85,16 +98,21 @@ module output_aligner (
 
   assign chunk_data = padding ? '0 : (chunk_raw & chunk_mask);
 
-  // Take the chunk only if the carry can hold what remains after this cycle's word.
-  assign sum_count       = 5'(carry_count) + 5'(chunk_count);
-  assign emit_with_chunk = push_ok & (sum_count >= 5'd4);
-  assign accept          = chunk_valid & ((sum_count - (emit_with_chunk ? 5'd4 : 5'd0)) <= 5'd12);
-  assign total_count     = accept ? sum_count : 5'(carry_count);
-  assign push            = push_ok & (total_count >= 5'd4);
+  // Take the chunk only if the carry can hold what remains after this cycle's word. The room
+  // left for a row end chunk is registered with its symbol flags, so the test is one compare
+  // of the carry count. A chunk holds at least four bytes, so taking one always allows a push.
+  assign fits         = (in_rows & row_end) ? carry_count <= row_room : carry_count <= 4'd8;
+  assign fits_pushing = (in_rows & row_end) ? carry_count <= row_room_pushing : carry_count <= 4'd12;
+  assign accept       = chunk_valid & (push_ok ? fits_pushing : fits);
+  assign sum_count    = 5'(carry_count) + 5'(chunk_count);
+  assign total_count  = accept ? sum_count : 5'(carry_count);
+  assign push         = push_ok & (accept | (carry_count >= 4'd4));
 
   // Bytes of the carry above its count are always zero, and at most sixteen bytes are held.
+  // A push with fewer than four carried bytes always takes the chunk, so the pushed word is
+  // formed without the accept decision.
   assign combined  = {32'h0, carry_data} | (accept ? (128'(chunk_data) << (8 * carry_count)) : 128'h0);
-  assign push_data = combined[31:0];
+  assign push_data = carry_data[31:0] | 32'(128'(chunk_data) << (8 * carry_count));
 
   assign pop               = accept & in_rows;
   assign symbol_release[0] = pop & row_end & ~row[0];

@@ -8,7 +8,7 @@
 module packet_parser (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        fifo_rst_n,
+  input  logic        fifo_abort,
 
   input  logic        word_valid,
   output logic        word_ready,
@@ -82,14 +82,16 @@ module packet_parser (
   assign word_type = word[31:28];
   assign word_profile = word[17:16];
 
-  // FIFO reset seen by the parser
-  // A channel reset alone clears the FIFO under the parser, so this flag is
-  // set by the read-side reset and cleared once the parser has reacted. A
-  // pending sector header keeps it set until the sector has started.
+  // Channel reset seen by the parser
+  // The FIFO gives one fifo_abort pulse when it closes under a channel reset.
+  // The flag holds that until the parser has reacted, and a pending sector
+  // header keeps it set until the sector has started.
   assign flush_seen = flushed & ((state == HEADER) | (state == PROFILE) | (state == SECTOR) | (state == DROP));
 
-  always_ff @(posedge clk or negedge fifo_rst_n) begin
-    if (!fifo_rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      flushed <= 1'b0;
+    end else if (fifo_abort) begin
       flushed <= 1'b1;
     end else if (flush_seen) begin
       flushed <= 1'b0;

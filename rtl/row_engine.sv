@@ -75,6 +75,7 @@ module row_engine (
   logic        locator_ready;
   logic [47:0] locator;
   logic        locator_zero;
+  logic        locator_lost;
   logic [1:0]  locator_buffer;
   logic [6:0]  locator_row;
   logic [2:0]  locator_t;
@@ -103,6 +104,7 @@ module row_engine (
     .locator_ready          (locator_ready),
     .locator                (locator),
     .locator_zero           (locator_zero),
+    .locator_lost           (locator_lost),
     .locator_buffer         (locator_buffer),
     .locator_row            (locator_row),
     .locator_t              (locator_t),
@@ -133,6 +135,7 @@ module row_engine (
     .locator_ready      (locator_ready),
     .locator            (locator),
     .locator_zero       (locator_zero),
+    .locator_lost       (locator_lost),
     .locator_buffer     (locator_buffer),
     .locator_row        (locator_row),
     .locator_t          (locator_t),
@@ -153,6 +156,24 @@ module row_engine (
     .undo               (undo),
     .busy               (chien_busy)
   );
+
+  // Read returns, registered on arrival because the banks stand far from the engine
+  logic        read_valid;
+  logic [31:0] read_data;
+
+  always_ff @(posedge engine_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_valid <= 1'b0;
+    end else begin
+      read_valid <= bank_rd_valid;
+    end
+  end
+
+  always_ff @(posedge engine_clk) begin
+    if (bank_rd_valid) begin
+      read_data <= bank_rd_data;
+    end
+  end
 
   // Correction writer
   correction_writer u_correction_writer (
@@ -188,8 +209,8 @@ module row_engine (
     .bank_req_row           (bank_req_row),
     .bank_req_word          (bank_req_word),
     .bank_req_data          (bank_req_data),
-    .bank_rd_valid          (bank_rd_valid),
-    .bank_rd_data           (bank_rd_data),
+    .bank_rd_valid          (read_valid),
+    .bank_rd_data           (read_data),
     .busy                   (writer_busy)
   );
 

@@ -108,7 +108,9 @@ module sequencer_job_builder (
   assign read_valid = issue_valid;
   assign read_store = issue_store;
   assign read_address = {issue_row, issue_byte};
-  assign request_ready = ~slot_valid[fill_slot] & (~issue_valid | issue_done);
+  // A request waits until the previous job's reads are all issued, not just granted, so that the grant,
+  // which follows the fold feeder's read, does not reach the slot enables in the same cycle.
+  assign request_ready = ~slot_valid[fill_slot] & ~issue_valid;
   assign accept = request_valid & request_ready;
 
   assign return_slot = line_slot[3];

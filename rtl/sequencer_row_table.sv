@@ -1,4 +1,5 @@
-// Row status of one syndrome store, three bits per row
+// Row status of one syndrome store, three bits per row. Lookups are registered: a row given in one cycle is
+// answered in the next, with that cycle's write or clear already applied.
 module sequencer_row_table (
   input  logic       clk,
   input  logic       rst_n,
@@ -36,8 +37,19 @@ module sequencer_row_table (
     end
   end
 
-  assign fold_state = state[fold_row];
-  assign fetch_state = state[fetch_row];
-  assign lookup_state = state[lookup_row];
+  function automatic logic [2:0] current(input logic [6:0] row);
+    if (clear) begin
+      return PENDING;
+    end else if (write_enable && write_row == row) begin
+      return write_state;
+    end
+    return state[row];
+  endfunction
+
+  always_ff @(posedge clk) begin
+    fold_state <= current(fold_row);
+    fetch_state <= current(fetch_row);
+    lookup_state <= current(lookup_row);
+  end
 
 endmodule

@@ -12,7 +12,7 @@ module sequencer_syndrome_prefetch (
   input  logic        active,
   output logic        owner,
 
-  // row status of the owner's store
+  // row status of the owner's store, answered a cycle after the row is given
   output logic [6:0]  scan_row,
   input  logic [2:0]  scan_state,
   input  logic [7:0]  scan_floor,
@@ -35,6 +35,12 @@ module sequencer_syndrome_prefetch (
   localparam int INDEX_BITS = $clog2(DEPTH);
 
   logic [7:0]  pointer;
+  logic [7:0]  probe;
+  logic        known;
+  logic        fresh;
+  logic [2:0]  held_state;
+  logic [2:0]  row_state;
+  logic        consume;
   logic [2:0]  byte_index;
   logic        reading;
   logic        found;
@@ -55,20 +61,21 @@ module sequencer_syndrome_prefetch (
   logic        room;
   logic        start_row;
   logic        issue;
-  logic [7:0]  next_pointer;
 
   // The scan looks for the next failed row while the current one is being read, so the reads of
-  // consecutive failed rows follow each other without a gap.
-  assign scan_row = pointer[6:0];
-  assign found = active & ~pointer[7] & pointer >= scan_floor & scan_state == FAILED;
+  // consecutive failed rows follow each other without a gap. The table is asked for the row after the
+  // pointer, and a jump to the floor costs one cycle for its lookup. The pointer's state is held without
+  // following writes, which is safe because rows at or above the floor keep their state until the symbol
+  // stream reaches them.
+  assign scan_row = probe[6:0];
+  assign row_state = fresh ? scan_state : held_state;
+  assign found = active & known & ~pointer[7] & pointer >= scan_floor & row_state == FAILED;
   assign room = count != (INDEX_BITS+1)'(DEPTH);
   assign start_row = ~restart & found & room & (~reading | (read_grant & byte_index == 3'd4));
+  assign consume = start_row | (active & known & ~pointer[7] & ~found);
   assign read_request = reading;
   assign read_address = {entry_row[tail - 1'b1], byte_index};
   assign issue = reading & read_grant;
-
-  // rows that the symbol stream has already passed are not fetched
-  assign next_pointer = pointer < scan_floor ? scan_floor : pointer + 8'd1;
 
   assign head_valid = entry_valid[head];
   assign head_complete = entry_complete[head];
@@ -79,6 +86,9 @@ module sequencer_syndrome_prefetch (
     if (!rst_n) begin
       owner <= 1'b0;
       pointer <= 8'd128;
+      probe <= 8'd0;
+      known <= 1'b0;
+      fresh <= 1'b0;
       byte_index <= 3'd0;
       reading <= 1'b0;
       head <= '0;
@@ -91,10 +101,13 @@ module sequencer_syndrome_prefetch (
       end
     end else begin
       line_valid <= {line_valid[2:0], issue & ~restart};
+      fresh <= 1'b0;
 
       if (restart) begin
         owner <= restart_store;
         pointer <= 8'd0;
+        probe <= 8'd0;
+        known <= 1'b0;
         reading <= 1'b0;
         head <= '0;
         tail <= '0;
@@ -121,9 +134,21 @@ module sequencer_syndrome_prefetch (
           tail <= tail + 1'b1;
           reading <= 1'b1;
           byte_index <= 3'd0;
-          pointer <= next_pointer;
-        end else if (active && !pointer[7] && !found) begin
-          pointer <= next_pointer;
+        end
+
+        // rows that the symbol stream has already passed are not fetched
+        if (!known) begin
+          probe <= probe + 8'd1;
+          known <= 1'b1;
+          fresh <= 1'b1;
+        end else if (consume && pointer < scan_floor) begin
+          pointer <= scan_floor;
+          probe <= scan_floor;
+          known <= 1'b0;
+        end else if (consume) begin
+          pointer <= pointer + 8'd1;
+          probe <= probe + 8'd1;
+          fresh <= 1'b1;
         end
 
         if (pop) begin
@@ -136,6 +161,7 @@ module sequencer_syndrome_prefetch (
   end
 
   always_ff @(posedge clk) begin
+    held_state <= row_state;
     if (start_row) begin
       entry_row[tail] <= pointer[6:0];
     end

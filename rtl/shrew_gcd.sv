@@ -150,7 +150,7 @@ module shrew_gcd #(
 
   assign scan_out = 8'd0;
 
-  // Core reset; the channel and FIFO resets are synchronized inside the input port
+  // Core reset; the channel reset is synchronized inside the input port
   reset_sync u_rst_core (
     .clk       (core_clk),
     .rst_n_in  (core_rst_n),
@@ -162,7 +162,6 @@ module shrew_gcd #(
     .ch_clk            (ch_clk),
     .core_clk          (core_clk),
     .ch_rst_n          (ch_rst_n),
-    .core_rst_n        (core_rst_n),
     .core_rst_sync_n   (core_rst_sync_n),
     .test_mode         (test_mode),
     .in_valid          (in_valid),

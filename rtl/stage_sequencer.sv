@@ -1,10 +1,10 @@
 // Stage sequencer: keeps the records in arrival order and runs each decoded sector through its stages.
 // A sector gets a buffer and, with a valid profile, one of the two syndrome stores and its row status table.
 // Stage 1 rows go from the syndrome generator to the engines through a small queue, or wait in the store and
-// are fetched later, while the fold feeder folds the passed rows into the A1 syndromes. Each later stage hands
-// the recovered symbols' rows back to the engines and folds the next level as the rows settle. The drain of
-// a record starts when its last stage ends, or while a sector loads at an idle output, held back until its
-// last word has arrived with no row failed.
+// are fetched later, while the fold feeder folds the passed rows into the A1 syndromes and the A2/A3 check.
+// Each later stage hands the recovered symbols' rows back to the engines and folds the next level as the rows
+// settle. The drain of a record starts when its last stage ends, or while a sector loads at an idle output,
+// held back until its last word has arrived with no row failed.
 module stage_sequencer #(
   parameter int ENGINES = 2
 ) (
@@ -174,6 +174,7 @@ module stage_sequencer #(
 
   // sector contexts, one per store
   phase_t      context_phase [2];
+  logic        context_loading [2];
   logic [1:0]  context_record [2];
   logic [1:0]  context_buffer [2];
   logic [1:0]  context_level [2];
@@ -187,6 +188,7 @@ module stage_sequencer #(
   logic        context_prefix_stop [2];
   logic        context_stage1_failed [2];
   logic        context_a1_clean [2];
+  logic        context_check_clean [2];
   logic        context_outer_failed [2];
   logic        context_skipped [2];
   logic        context_redecoded [2];
@@ -194,9 +196,18 @@ module stage_sequencer #(
   logic [3:0]  context_outstanding [2];
   logic [7:0]  context_failed [2];
   logic [9:0]  context_corrected [2];
+  logic        tally_failed_add [2];
+  logic        tally_failed_remove [2];
+  logic [2:0]  tally_corrected_add [2];
+  logic [2:0]  tally_corrected_remove [2];
+  logic        tally_pending [2];
   logic [7:0]  context_syn_settled [2];
   logic [7:0]  context_sol_settled [2];
   logic [7:0]  context_fetch_pointer [2];
+  logic [6:0]  context_fetch_probe [2];
+  logic        context_fetch_known [2];
+  logic        context_fetch_fresh [2];
+  logic [2:0]  context_fetch_held [2];
   logic        older;
 
   // stage 1 rows straight from the syndrome generator
@@ -225,6 +236,8 @@ module stage_sequencer #(
   logic        marker_pending;
   logic        marker_store;
   logic        sol_ready_next;
+  logic        sol_held;
+  logic [6:0]  sol_row_local;
 
   // job dispatch
   logic        dispatch_store;
@@ -260,6 +273,7 @@ module stage_sequencer #(
   logic [2:0]  fold_state_of [2];
   logic [2:0]  fetch_state_of [2];
   logic [2:0]  lookup_state_of [2];
+  logic        table_write [2];
 
   logic        writer_syndrome_valid;
   logic [1:0]  writer_syndrome_mode;
@@ -334,7 +348,13 @@ module stage_sequencer #(
   logic        prefetch_pop;
   logic        feeder_row_folded;
   logic        feeder_row_folded_passed;
+  logic [6:0]  feeder_folded_row;
   logic        feeder_solved;
+  logic        feeder_check_valid;
+  logic [7:0]  feeder_check_a2;
+  logic [7:0]  feeder_check_a3;
+  logic        check_clean;
+  logic        check_settled;
 
   // Row status tables
 
@@ -343,14 +363,14 @@ module stage_sequencer #(
       .clk          (clk),
       .rst_n        (rst_n),
       .clear        (start_fire & start_decode & start_store == 1'(store)),
-      .write_enable (done_valid & done_table_write & done_store == 1'(store)),
+      .write_enable (table_write[store]),
       .write_row    (done_row),
       .write_state  (done_table_state),
       .fold_row     (feeder_scan_row),
       .fold_state   (fold_state_of[store]),
-      .fetch_row    (context_phase[store] == LOAD ? context_fetch_pointer[store][6:0] : prefetch_scan_row),
+      .fetch_row    (context_loading[store] ? context_fetch_probe[store] : prefetch_scan_row),
       .fetch_state  (fetch_state_of[store]),
-      .lookup_row   (sol_row),
+      .lookup_row   (sol_row_local),
       .lookup_state (lookup_state_of[store])
     );
   end
@@ -406,22 +426,34 @@ module stage_sequencer #(
   // Stage 1 rows waiting in a store, older sector first
 
   logic        fetch_candidate [2];
+  logic [2:0]  fetch_row_state [2];
   logic        fetch_any;
   logic        fetch_select;
   logic        fetch_waiting;
   logic        fetch_push;
   logic        fetch_advance;
 
+  // The table is asked for the row after the fetch pointer, and the pointer's own row state is held
+  // here while it waits, following the writes to that row.
   always_comb begin
     for (int store = 0; store < 2; store++) begin
-      fetch_candidate[store] = context_phase[store] == LOAD & ~context_dead[store]
+      table_write[store] = done_valid & done_table_write & done_store == 1'(store);
+      fetch_row_state[store] = context_fetch_fresh[store] ? fetch_state_of[store] : context_fetch_held[store];
+      fetch_candidate[store] = context_loading[store] & ~context_dead[store] & context_fetch_known[store]
                                & context_fetch_pointer[store] < context_syn_settled[store];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int store = 0; store < 2; store++) begin
+      context_fetch_held[store] <= table_write[store] && done_row == context_fetch_pointer[store][6:0]
+                                   ? done_table_state : fetch_row_state[store];
     end
   end
 
   assign fetch_select = fetch_candidate[older] ? older : ~older;
   assign fetch_any = fetch_candidate[0] | fetch_candidate[1];
-  assign fetch_waiting = fetch_state_of[fetch_select] == WAITING;
+  assign fetch_waiting = fetch_row_state[fetch_select] == WAITING;
 
   // Recovered symbols of a later stage
 
@@ -434,13 +466,14 @@ module stage_sequencer #(
   assign sol_fire = sol_valid & sol_ready;
   assign sol_state = lookup_state_of[solver_owner];
   assign sol_skip = context_cut[solver_owner] & context_frozen_valid[solver_owner]
-                    & {1'b0, sol_row} < context_frozen[solver_owner];
+                    & {1'b0, sol_row_local} < context_frozen[solver_owner];
 
   // A cut-through sector takes no symbol before its drain has stopped and the rows already sent are known
   assign sol_context_ready = ~context_pause[solver_owner] | context_frozen_valid[solver_owner];
 
   // An erased row whose syndromes are being prefetched waits for them
-  assign prefetch_use = prefetch_head_valid & prefetch_head_complete & prefetch_head_row == sol_row & ~sol_error;
+  assign prefetch_use = prefetch_head_valid & prefetch_head_complete & prefetch_head_row == sol_row_local
+                        & ~sol_error;
   assign prefetch_pop = prefetch_head_valid & prefetch_head_complete
                         & (sol_fire ? prefetch_use : {1'b0, prefetch_head_row} < prefetch_floor);
 
@@ -448,9 +481,11 @@ module stage_sequencer #(
   assign fetch_advance = fetch_any & (~fetch_waiting | fetch_push);
 
   assign request_free_next = (~request_valid | builder_request_ready) & ~fetch_push;
-  assign sol_ready_next = sol_valid & ~sol_fire & request_free_next & writer_symbol_ready & ~marker_pending
-                          & sol_context_ready
-                          & ~(prefetch_head_valid & ~prefetch_head_complete & prefetch_head_row == sol_row);
+  // A symbol is taken only after it has waited two cycles, so the row table has been read for the local
+  // copy of its row, which keeps the decoder's row off the table's lookup tree.
+  assign sol_ready_next = sol_valid & ~sol_fire & sol_held & request_free_next & writer_symbol_ready
+                          & ~marker_pending & sol_context_ready
+                          & ~(prefetch_head_valid & ~prefetch_head_complete & prefetch_head_row == sol_row_local);
 
   assign writer_symbol_valid = sol_fire | (marker_pending & writer_symbol_ready);
   assign writer_symbol_store = sol_fire ? solver_owner : marker_store;
@@ -622,7 +657,10 @@ module stage_sequencer #(
 
   always_comb begin
     for (int store = 0; store < 2; store++) begin
+      tally_pending[store] = tally_failed_add[store] | tally_failed_remove[store]
+                             | tally_corrected_add[store] != 3'd0 | tally_corrected_remove[store] != 3'd0;
       context_quiet[store] = context_outstanding[store] == 4'd0 & ~writer_busy[store] & ~builder_busy[store]
+                             & ~tally_pending[store]
                              & ~direct_busy[store]
                              & ~(request_valid & request_store == 1'(store))
                              & ~(job_valid != '0 & dispatch_store == 1'(store))
@@ -637,7 +675,7 @@ module stage_sequencer #(
         finish_outcome[store] = OUTCOME_UNCORRECTABLE;
       end else if (context_skipped[store]) begin
         finish_outcome[store] = OUTCOME_LATE;
-      end else if (context_corrected[store] == 10'd0 & context_a1_clean[store]) begin
+      end else if (context_corrected[store] == 10'd0 & context_a1_clean[store] & context_check_clean[store]) begin
         finish_outcome[store] = OUTCOME_CLEAN;
       end else begin
         finish_outcome[store] = OUTCOME_CORRECTED;
@@ -764,10 +802,6 @@ module stage_sequencer #(
 
   logic [3:0]  outstanding_add [2];
   logic [3:0]  outstanding_remove [2];
-  logic [7:0]  failed_add [2];
-  logic [7:0]  failed_remove [2];
-  logic [9:0]  corrected_add [2];
-  logic [9:0]  corrected_remove [2];
 
   logic        job_to [2];
   logic        result_to [2];
@@ -780,10 +814,6 @@ module stage_sequencer #(
       sol_to[store] = sol_fire & ~sol_skip & solver_owner == 1'(store);
       outstanding_add[store] = {3'd0, job_to[store]};
       outstanding_remove[store] = {3'd0, result_to[store]};
-      failed_add[store] = {7'd0, result_to[store] & ~result_pass};
-      failed_remove[store] = {7'd0, sol_to[store] & ~sol_error};
-      corrected_add[store] = result_to[store] & result_pass ? {7'd0, result_count} : 10'd0;
-      corrected_remove[store] = sol_to[store] & sol_error ? {7'd0, sol_state} : 10'd0;
     end
   end
 
@@ -792,6 +822,7 @@ module stage_sequencer #(
       older <= 1'b0;
       for (int store = 0; store < 2; store++) begin
         context_phase[store] <= FREE;
+        context_loading[store] <= 1'b0;
         context_level[store] <= 2'd1;
         context_dead[store] <= 1'b0;
         context_cut[store] <= 1'b0;
@@ -803,6 +834,7 @@ module stage_sequencer #(
         context_prefix_stop[store] <= 1'b0;
         context_stage1_failed[store] <= 1'b0;
         context_a1_clean[store] <= 1'b0;
+        context_check_clean[store] <= 1'b0;
         context_outer_failed[store] <= 1'b0;
         context_skipped[store] <= 1'b0;
         context_redecoded[store] <= 1'b0;
@@ -810,9 +842,16 @@ module stage_sequencer #(
         context_outstanding[store] <= 4'd0;
         context_failed[store] <= 8'd0;
         context_corrected[store] <= 10'd0;
+        tally_failed_add[store] <= 1'b0;
+        tally_failed_remove[store] <= 1'b0;
+        tally_corrected_add[store] <= 3'd0;
+        tally_corrected_remove[store] <= 3'd0;
         context_syn_settled[store] <= 8'd0;
         context_sol_settled[store] <= 8'd0;
         context_fetch_pointer[store] <= 8'd0;
+        context_fetch_probe[store] <= 7'd0;
+        context_fetch_known[store] <= 1'b0;
+        context_fetch_fresh[store] <= 1'b0;
         context_record[store] <= 2'd0;
         context_buffer[store] <= 2'd0;
       end
@@ -820,8 +859,15 @@ module stage_sequencer #(
       for (int store = 0; store < 2; store++) begin
         context_outstanding[store] <= context_outstanding[store] + outstanding_add[store]
                                       - outstanding_remove[store];
-        context_failed[store] <= context_failed[store] + failed_add[store] - failed_remove[store];
-        context_corrected[store] <= context_corrected[store] + corrected_add[store] - corrected_remove[store];
+        // failed rows and corrected bits are counted a cycle late, and the context is not quiet meanwhile
+        tally_failed_add[store] <= result_to[store] & ~result_pass;
+        tally_failed_remove[store] <= sol_to[store] & ~sol_error;
+        tally_corrected_add[store] <= result_to[store] & result_pass ? result_count : 3'd0;
+        tally_corrected_remove[store] <= sol_to[store] & sol_error ? sol_state : 3'd0;
+        context_failed[store] <= context_failed[store] + 8'(tally_failed_add[store])
+                                 - 8'(tally_failed_remove[store]);
+        context_corrected[store] <= context_corrected[store] + 10'(tally_corrected_add[store])
+                                    - 10'(tally_corrected_remove[store]);
 
         // stage 1 failures stop a cut-through drain
         if (result_taken && result_store == 1'(store) && !result_pass && result_stage1) begin
@@ -856,8 +902,15 @@ module stage_sequencer #(
           end
         end
 
-        if (fetch_advance && fetch_select == 1'(store)) begin
+        context_fetch_fresh[store] <= 1'b0;
+        if (!context_fetch_known[store]) begin
+          context_fetch_probe[store] <= context_fetch_probe[store] + 7'd1;
+          context_fetch_known[store] <= 1'b1;
+          context_fetch_fresh[store] <= 1'b1;
+        end else if (fetch_advance && fetch_select == 1'(store)) begin
           context_fetch_pointer[store] <= context_fetch_pointer[store] + 8'd1;
+          context_fetch_probe[store] <= context_fetch_probe[store] + 7'd1;
+          context_fetch_fresh[store] <= 1'b1;
         end
 
         // in-order passed rows, for a cut-through drain
@@ -865,7 +918,7 @@ module stage_sequencer #(
           if (!feeder_row_folded_passed) begin
             context_prefix_stop[store] <= 1'b1;
           end else if (!context_prefix_stop[store]) begin
-            context_pass_prefix[store] <= {1'b0, feeder_scan_row} + 8'd1;
+            context_pass_prefix[store] <= {1'b0, feeder_folded_row} + 8'd1;
           end
         end
 
@@ -885,24 +938,34 @@ module stage_sequencer #(
             context_check_wait[store] <= CHECK_CYCLES;
           end
           context_phase[store] <= STATUS;
+          context_loading[store] <= 1'b0;
           context_level[store] <= feeder_level;
           context_sol_finished[store] <= 1'b0;
           context_redecoded[store] <= 1'b0;
           context_sol_settled[store] <= 8'd0;
         end
 
+        // The feeder offers the level 1 solve only once the A2/A3 check has settled, so the check is known
+        // before the A1 status can arrive.
+        if (feeder_solved && feeder_owner == 1'(store) && feeder_level == 2'd1) begin
+          context_check_clean[store] <= check_clean;
+        end
+
+        // Stages 3 and 4 run together, after a row was decoded at stage 2 or when the A2 or A3 check failed.
+        // Without a symbol stream the next level is then folded from the store alone.
         if (sol_status_valid && solver_owner == 1'(store)) begin
           if (context_level[store] == 2'd1) begin
             context_a1_clean[store] <= sol_ok & sol_clean;
             context_check_wait[store] <= 4'd0;
-            if (context_cut[store] && !(sol_ok && sol_clean)) begin
+            if (context_cut[store] && !(sol_ok && sol_clean && context_check_clean[store])) begin
               context_pause[store] <= 1'b1;
             end
           end
           if (!sol_ok) begin
             context_outer_failed[store] <= 1'b1;
             context_phase[store] <= FINISH;
-          end else if (sol_clean) begin
+          end else if (sol_clean && (context_level[store] == 2'd3
+                                     || (context_level[store] == 2'd1 && context_check_clean[store]))) begin
             context_phase[store] <= FINISH;
           end else begin
             context_phase[store] <= REDECODE;
@@ -914,7 +977,8 @@ module stage_sequencer #(
         end
 
         if (context_phase[store] == REDECODE && context_sol_finished[store]
-            && (!context_redecoded[store] || context_level[store] == 2'd3)) begin
+            && (context_level[store] == 2'd3
+                || (context_level[store] == 2'd1 && !context_redecoded[store] && context_check_clean[store]))) begin
           context_phase[store] <= FINISH;
         end
 
@@ -924,6 +988,7 @@ module stage_sequencer #(
 
         if (context_release[store]) begin
           context_phase[store] <= FREE;
+          context_loading[store] <= 1'b0;
           context_dead[store] <= 1'b0;
           if (context_phase[store ^ 1] != FREE) begin
             older <= ~1'(store);
@@ -935,6 +1000,7 @@ module stage_sequencer #(
       if (end_fire && end_kind_record == RECORD_DECODE && sec_end_kind != 2'd0) begin
         if (context_phase[end_context] == LOAD) begin
           context_phase[end_context] <= DEAD;
+          context_loading[end_context] <= 1'b0;
         end else begin
           context_dead[end_context] <= 1'b1;
         end
@@ -943,6 +1009,7 @@ module stage_sequencer #(
       // sector start
       if (start_fire && start_decode) begin
         context_phase[start_store] <= LOAD;
+        context_loading[start_store] <= 1'b1;
         context_level[start_store] <= 2'd1;
         context_record[start_store] <= record_tail;
         context_buffer[start_store] <= start_buffer;
@@ -955,6 +1022,7 @@ module stage_sequencer #(
         context_prefix_stop[start_store] <= 1'b0;
         context_stage1_failed[start_store] <= 1'b0;
         context_a1_clean[start_store] <= 1'b0;
+        context_check_clean[start_store] <= 1'b0;
         context_outer_failed[start_store] <= 1'b0;
         context_skipped[start_store] <= 1'b0;
         context_redecoded[start_store] <= 1'b0;
@@ -963,6 +1031,8 @@ module stage_sequencer #(
         context_corrected[start_store] <= 10'd0;
         context_syn_settled[start_store] <= 8'd0;
         context_fetch_pointer[start_store] <= 8'd0;
+        context_fetch_probe[start_store] <= 7'd0;
+        context_fetch_known[start_store] <= 1'b0;
         older <= context_phase[~start_store] != FREE && !context_release[~start_store] ? ~start_store
                  : start_store;
       end
@@ -984,8 +1054,10 @@ module stage_sequencer #(
       marker_pending <= 1'b0;
       marker_store <= 1'b0;
       sol_ready <= 1'b0;
+      sol_held <= 1'b0;
     end else begin
       sol_ready <= sol_ready_next;
+      sol_held <= sol_valid & ~sol_fire;
 
       if (dispatch_load && dispatch_from_direct) begin
         direct_valid[direct_head] <= 1'b0;
@@ -1021,6 +1093,8 @@ module stage_sequencer #(
   end
 
   always_ff @(posedge clk) begin
+    sol_row_local <= sol_row;
+
     if (direct_push) begin
       direct_store[direct_tail] <= syn_owner;
       direct_row[direct_tail] <= syn_row;
@@ -1323,6 +1397,7 @@ module stage_sequencer #(
     .start_r           (feeder_start_r),
     .abort             (feeder_abort),
     .solver_idle       (~solver_busy),
+    .check_settled     (check_settled),
     .busy              (feeder_busy),
     .owner             (feeder_owner),
     .level             (feeder_level),
@@ -1340,6 +1415,7 @@ module stage_sequencer #(
     .read_data         (st_rd_data),
     .row_folded        (feeder_row_folded),
     .row_folded_passed (feeder_row_folded_passed),
+    .folded_row        (feeder_folded_row),
     .fold_clear        (fold_clear),
     .fold_r            (fold_r),
     .fold_valid        (fold_valid),
@@ -1347,7 +1423,23 @@ module stage_sequencer #(
     .fold_erased       (fold_erased),
     .solve_valid       (solve_valid),
     .solve_ready       (solve_ready),
-    .solved            (feeder_solved)
+    .solved            (feeder_solved),
+    .check_valid       (feeder_check_valid),
+    .check_a2          (feeder_check_a2),
+    .check_a3          (feeder_check_a3)
+  );
+
+  rs_check u_check (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .check_clear (fold_clear & feeder_level == 2'd1),
+    .check_r2    (record_r2[context_record[feeder_owner]]),
+    .check_r3    (record_r3[context_record[feeder_owner]]),
+    .check_valid (feeder_check_valid),
+    .check_a2    (feeder_check_a2),
+    .check_a3    (feeder_check_a3),
+    .clean       (check_clean),
+    .settled     (check_settled)
   );
 
 

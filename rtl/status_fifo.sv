@@ -51,13 +51,13 @@ module status_fifo (
     end
   end
 
+  // The head and the free ring entry load without waiting for push, which only moves the
+  // valid bit and the pointers. A ring entry is free whenever the FIFO is not full.
   always_ff @(posedge clk) begin
-    if (ring_read) begin
-      stat_data <= entry[read_pointer];
-    end else if (head_load && push) begin
-      stat_data <= push_data;
+    if (head_load) begin
+      stat_data <= ring_empty ? push_data : entry[read_pointer];
     end
-    if (ring_write) begin
+    if (!full) begin
       entry[write_pointer] <= push_data;
     end
   end

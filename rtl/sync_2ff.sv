@@ -1,4 +1,4 @@
-// Two-flop synchronizer for single bits and Gray-coded buses
+// Two-flop synchronizer for reset release
 module sync_2ff #(
   parameter int WIDTH = 1
 ) (

@@ -305,7 +305,7 @@ for {set index 0} {$index < $scan_chains} {incr index} {
   if {[llength $next] == 1 && [lindex $next 0] eq "scan_out\[$index\]"} {
     incr complete
   }
-  if {$last ne "" && [regexp {/meta[^/]*$} [$last getName]]} {
+  if {$last ne "" && [regexp {[./]meta[^./]*$} [$last getName]]} {
     lappend ends "chain $index"
   }
   incr stitched $length

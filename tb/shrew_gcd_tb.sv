@@ -117,8 +117,14 @@ module shrew_gcd_tb;
   // Reset plan
   localparam int RESET_CH = 1;
   localparam int RESET_CORE = 2;
-  int victim_packet [2] = '{-1, -1};
-  int victim_offset [2] = '{-1, -1};
+  localparam int VICTIMS = 3;
+  localparam int VICTIM_SECTOR = 0;
+  localparam int VICTIM_PROFILE = 1;
+  localparam int VICTIM_BETWEEN = 2;
+  int victim_packet [VICTIMS] = '{-1, -1, -1};
+  int victim_offset [VICTIMS] = '{-1, -1, -1};
+  int drop_last [VICTIMS] = '{-1, -1, -1};
+  int send_order [PACKET_LIMIT];
 
   // Per-record timing, in core_clk edges
   longint last_in_edge [PACKET_LIMIT];
@@ -130,15 +136,27 @@ module shrew_gcd_tb;
   // Source state
   int send_index = 0;
   int send_packet = 0;
+  int send_position = 0;
   bit stream_started = 1'b0;
   bit source_paused = 1'b0;
 
   // Reset state
   int reset_request = 0;
   int reset_victim = -1;
+  int reset_slot = -1;
+  bit reset_between = 1'b0;
+  bit reset_pin_low = 1'b0;
   bit traffic_started = 1'b0;
   bit core_reset_seen = 1'b0;
   int resets_applied = 0;
+
+  // Words that the input may still take after core_rst_n falls
+  localparam int CORE_WINDOW_EDGES = 4;
+  bit core_window_open = 1'b0;
+  bit core_window_done = 1'b0;
+  int core_window_edges = 0;
+  int core_window_words = 0;
+  int core_window_slot = -1;
 
   // Sink state
   int out_index = 0;
@@ -303,42 +321,86 @@ module shrew_gcd_tb;
     return {11'd0, 3'(outcome), header[17:0]};
   endfunction
 
-  // One sector victim between the first and the last sector, then one profile-load victim after it, so that
-  // the traffic around each reset is checked.
+  function automatic logic [3:0] packet_type(input int packet);
+    return in_words[packet_first[packet]][31:28];
+  endfunction
+
+  function automatic int profile_index(input int packet);
+    return int'(in_words[packet_first[packet]][17:16]);
+  endfunction
+
+  // Three victims: a sector A whose last word has just been taken, with sector B the next decoded one, then
+  // a sector hit inside, then a profile load hit inside, so that the traffic around each reset is checked.
+  // For a channel reset, B's profile load is sent ahead of A, because the profiles outlive that reset and
+  // B then follows A directly.
   task automatic plan_resets();
     int candidates [$];
     int length;
+    int between;
 
+    for (int p = 0; p < packet_count; p++) begin
+      send_order[p] = p;
+    end
     if (reset_kind == 0) begin
       return;
     end
+
+    for (int p = 1; p + 2 < packet_count && victim_packet[VICTIM_BETWEEN] < 0; p++) begin
+      if (packet_type(p) == TYPE_SECTOR && packet_flags[p][FLAG_RECORD] && packet_type(p + 1) == TYPE_PROFILE
+          && !packet_flags[p + 1][FLAG_RECORD] && profile_index(p + 1) != profile_index(p)
+          && packet_type(p + 2) == TYPE_SECTOR && packet_flags[p + 2][FLAG_DECODED]) begin
+        victim_packet[VICTIM_BETWEEN] = p;
+      end
+    end
+    between = victim_packet[VICTIM_BETWEEN];
+    if (between < 0) begin
+      fail("the vectors have no sector followed by a profile load for another index and a decoded sector");
+      return;
+    end
+    if (reset_kind == RESET_CH) begin
+      send_order[between] = between + 1;
+      send_order[between + 1] = between;
+    end
+
     for (int p = 2; p < packet_count - 2; p++) begin
-      if (in_words[packet_first[p]][31:28] == TYPE_SECTOR) begin
+      if (packet_type(p) == TYPE_SECTOR && p != between && p != between + 2) begin
         candidates.push_back(p);
       end
     end
     if (candidates.size() > 0) begin
-      victim_packet[0] = candidates[pick(reset_random, 0, candidates.size() - 1)];
+      victim_packet[VICTIM_SECTOR] = candidates[pick(reset_random, 0, candidates.size() - 1)];
     end
     candidates.delete();
-    for (int p = victim_packet[0] + 1; p < packet_count - 1; p++) begin
-      if (victim_packet[0] >= 0 && in_words[packet_first[p]][31:28] == TYPE_PROFILE
-          && !packet_flags[p][FLAG_RECORD]) begin
+    for (int p = victim_packet[VICTIM_SECTOR] + 1; p < packet_count - 1; p++) begin
+      if (victim_packet[VICTIM_SECTOR] >= 0 && packet_type(p) == TYPE_PROFILE && !packet_flags[p][FLAG_RECORD]) begin
         candidates.push_back(p);
       end
     end
     if (candidates.size() > 0) begin
-      victim_packet[1] = candidates[pick(reset_random, 0, candidates.size() - 1)];
+      victim_packet[VICTIM_PROFILE] = candidates[pick(reset_random, 0, candidates.size() - 1)];
     end
-    if (victim_packet[0] < 0 || victim_packet[1] < 0) begin
+    if (victim_packet[VICTIM_SECTOR] < 0 || victim_packet[VICTIM_PROFILE] < 0) begin
       fail("the vectors have no inner sector followed by a profile load to reset in");
       return;
     end
 
     // A channel reset falls strictly inside the packet, a core reset anywhere up to its last word
-    for (int v = 0; v < 2; v++) begin
+    for (int v = VICTIM_SECTOR; v <= VICTIM_PROFILE; v++) begin
       length = packet_last[victim_packet[v]] - packet_first[victim_packet[v]] + 1;
       victim_offset[v] = pick(reset_random, 0, reset_kind == RESET_CH ? length - 2 : length - 1);
+    end
+    victim_offset[VICTIM_BETWEEN] = packet_last[between] - packet_first[between];
+
+    // A core reset lets the input take up to CORE_WINDOW_EDGES more words. When the profile victim follows
+    // the sector victim directly, the sector reset stays far enough from the sector's end that those words
+    // cannot reach the profile victim's own reset point.
+    length = packet_last[victim_packet[VICTIM_SECTOR]] - packet_first[victim_packet[VICTIM_SECTOR]] + 1;
+    if (reset_kind == RESET_CORE && victim_packet[VICTIM_PROFILE] == victim_packet[VICTIM_SECTOR] + 1
+        && victim_offset[VICTIM_SECTOR] > length - CORE_WINDOW_EDGES - 2) begin
+      victim_offset[VICTIM_SECTOR] = length - CORE_WINDOW_EDGES - 2;
+    end
+    for (int v = 0; v < VICTIMS; v++) begin
+      drop_last[v] = victim_packet[v];
     end
   endtask
 
@@ -350,7 +412,40 @@ module shrew_gcd_tb;
   endfunction
 
   function automatic bit is_victim(input int packet);
-    return packet == victim_packet[0] || packet == victim_packet[1];
+    return packet == victim_packet[VICTIM_SECTOR] || packet == victim_packet[VICTIM_PROFILE]
+           || packet == victim_packet[VICTIM_BETWEEN];
+  endfunction
+
+  // Packets that a core reset discards run from its victim to the packet that the input was in, or had just
+  // finished, when in_ready fell.
+  function automatic bit core_discards(input int packet);
+    for (int v = 0; v < VICTIMS; v++) begin
+      if (reset_kind == RESET_CORE && packet >= victim_packet[v] && packet <= drop_last[v]) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic bit core_loses_record(input int packet);
+    if (reset_kind == RESET_CORE && is_victim(packet) && packet != victim_packet[VICTIM_BETWEEN]) begin
+      return 1'b1;
+    end
+    for (int v = 0; v < VICTIMS; v++) begin
+      if (reset_kind == RESET_CORE && packet > victim_packet[v] && packet <= drop_last[v]) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic bit core_clears_profiles(input int packet);
+    for (int v = 0; v < VICTIMS; v++) begin
+      if (reset_kind == RESET_CORE && packet == drop_last[v]) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
   endfunction
 
   // Expected records
@@ -412,8 +507,8 @@ module shrew_gcd_tb;
   endtask
 
   // The model's records assume no reset. A channel reset turns its sector into a reset-abort record,
-  // drops a profile load without a record and leaves the profiles alone. A core reset loses its packet
-  // and every profile.
+  // drops a profile load without a record and leaves the profiles alone. A core reset loses the packets
+  // it discards and every profile. This runs again whenever a core reset has shown how far it reached.
   task automatic build_expected();
     int model_record;
     int model_start;
@@ -424,6 +519,8 @@ module shrew_gcd_tb;
 
     model_record = 0;
     model_start = 0;
+    record_count = 0;
+    expected_count = 0;
     for (int i = 0; i < 4; i++) begin
       model_profile[i] = -1;
       actual_profile[i] = -1;
@@ -437,19 +534,18 @@ module shrew_gcd_tb;
       // Profile state with and without the resets
       if (header[31:28] == TYPE_PROFILE && !packet_flags[p][FLAG_RECORD]) begin
         model_profile[index] = profile_value(p);
-        if (!is_victim(p)) begin
+        if (!is_victim(p) && !core_discards(p)) begin
           actual_profile[index] = profile_value(p);
         end
       end
 
-      if (is_victim(p) && reset_kind == RESET_CORE) begin
+      // A sector that a core reset follows keeps its record here, because the record can start to leave
+      // before the reset, which then drops the rest.
+      if (core_loses_record(p)) begin
         packet_record[p] = -1;
-        for (int i = 0; i < 4; i++) begin
-          actual_profile[i] = -1;
-        end
-      end else if (is_victim(p) && header[31:28] == TYPE_PROFILE) begin
+      end else if (is_victim(p) && reset_kind == RESET_CH && header[31:28] == TYPE_PROFILE) begin
         packet_record[p] = -1;
-      end else if (is_victim(p)) begin
+      end else if (is_victim(p) && reset_kind == RESET_CH) begin
         packet_record[p] = record_count;
         append_status_only(p, OUTCOME_RESET_ABORT);
       end else if (packet_flags[p][FLAG_RECORD] && header[31:28] == TYPE_SECTOR
@@ -465,6 +561,11 @@ module shrew_gcd_tb;
         append_model_record(p, model_record, model_start);
       end else begin
         packet_record[p] = -1;
+      end
+      if (core_clears_profiles(p)) begin
+        for (int i = 0; i < 4; i++) begin
+          actual_profile[i] = -1;
+        end
       end
 
       // Step over the model's own record of this packet
@@ -519,6 +620,8 @@ module shrew_gcd_tb;
         end
         if (errors == 0) begin
           build_expected();
+          send_packet = send_order[0];
+          send_index = packet_first[send_packet];
         end
       end
       default: fail($sformatf("unknown run '+test=%s'", test_name));
@@ -529,8 +632,9 @@ module shrew_gcd_tb;
     $display("%0d input words in %0d packets, %0d records of %0d words expected", in_count, packet_count,
              record_count, expected_count);
     if (reset_kind != 0 && errors == 0) begin
-      $display("%s reset after word %0d of sector packet %0d and after word %0d of profile packet %0d",
-               reset_name(reset_kind), victim_offset[0], victim_packet[0], victim_offset[1], victim_packet[1]);
+      $display("%s reset after the last word of sector packet %0d, after word %0d of sector packet %0d and after word %0d of profile packet %0d",
+               reset_name(reset_kind), victim_packet[VICTIM_BETWEEN], victim_offset[VICTIM_SECTOR],
+               victim_packet[VICTIM_SECTOR], victim_offset[VICTIM_PROFILE], victim_packet[VICTIM_PROFILE]);
     end
     setup_done = 1'b1;
   end
@@ -566,12 +670,18 @@ module shrew_gcd_tb;
     ch_rst_n = 1'b1;
     traffic_started = 1'b1;
 
-    // A channel reset waits a few idle cycles so that the words already taken have left the FIFO, whose
-    // contents it clears. A core reset comes before the next channel edge, with the FIFO in use.
+    // Inside a packet, a channel reset waits a few idle cycles so that the words already taken have left the
+    // FIFO, whose contents it clears, and a core reset comes before the next channel edge, with the FIFO in
+    // use. Between packets, a channel reset comes within 5 ns of the last word, before the core side can see
+    // it, so that sector A is still loading, and a core reset comes up to seven idle cycles later.
     forever begin
       wait (reset_request != 0);
-      if (reset_request == RESET_CH) begin
+      if (reset_request == RESET_CH && reset_between) begin
+        delay = reset_delay(1, 4);
+      end else if (reset_request == RESET_CH) begin
         delay = reset_delay(61, 135);
+      end else if (reset_between) begin
+        delay = reset_delay(1, 135);
       end else begin
         delay = reset_delay(1, 15);
       end
@@ -593,6 +703,12 @@ module shrew_gcd_tb;
 
   // Source
 
+  task automatic next_packet();
+    send_position++;
+    send_packet = send_position < packet_count ? send_order[send_position] : packet_count;
+    send_index = send_position < packet_count ? packet_first[send_packet] : in_count;
+  endtask
+
   task automatic accept_word();
     int packet;
     int record;
@@ -600,6 +716,9 @@ module shrew_gcd_tb;
 
     accepted_words++;
     last_activity = core_edges;
+    if (core_window_open) begin
+      core_window_words++;
+    end
     packet = send_packet;
     offset = send_index - packet_first[packet];
     if (send_index == packet_last[packet]) begin
@@ -608,17 +727,23 @@ module shrew_gcd_tb;
         last_in_edge[record] = core_edges;
         idle_at_last[record] = out_record == record && out_ready;
       end
-      send_packet++;
+      next_packet();
+    end else begin
+      send_index++;
     end
-    send_index++;
 
-    for (int v = 0; v < 2; v++) begin
-      if (packet == victim_packet[v] && offset == victim_offset[v]) begin
+    // The source stays idle until the reset is asserted, so that the channel is between packets at a reset
+    // between packets, and the rest of a packet hit by a channel reset is never sent.
+    for (int v = 0; v < VICTIMS; v++) begin
+      if (packet == victim_packet[v] && offset == victim_offset[v] && reset_request == 0) begin
         reset_victim = packet;
+        reset_slot = v;
         reset_request = reset_kind;
-        if (reset_kind == RESET_CH) begin
-          send_index = packet_last[packet] + 1;
-          send_packet = packet + 1;
+        reset_between = v == VICTIM_BETWEEN;
+        if (reset_kind == RESET_CH || reset_between) begin
+          if (send_packet == packet) begin
+            next_packet();
+          end
           source_paused = 1'b1;
         end
       end
@@ -632,21 +757,38 @@ module shrew_gcd_tb;
     ch_edges++;
 
     // Input port checks
-    if ((!ch_rst_n || !core_rst_n) && ch_edges > 2 && in_ready !== 1'b0) begin
-      fail("in_ready is high while a reset is asserted");
+    if (!ch_rst_n && ch_edges > 2 && in_ready !== 1'b0) begin
+      fail("in_ready is high while ch_rst_n is asserted");
+    end
+    if (core_window_open) begin
+      core_window_edges++;
+      if (in_ready === 1'b0) begin
+        close_core_window();
+      end else if (core_window_edges > CORE_WINDOW_EDGES) begin
+        fail($sformatf("in_ready is still high on ch_clk edge %0d after core_rst_n fell", core_window_edges));
+      end
+    end else if (core_window_done && !core_rst_n && in_ready !== 1'b0) begin
+      fail("in_ready rose again while core_rst_n is asserted");
     end
     if (ch_rst_n && core_rst_n && traffic_started && $isunknown(in_ready)) begin
       fail("in_ready is unknown after reset");
     end
+    if (ch_rst_n && core_rst_n && reset_pin_low && resets_applied > 0 && in_valid !== 1'b1) begin
+      fail("no input word offered in the first ch_clk cycle after a reset");
+    end
+    reset_pin_low = !ch_rst_n || !core_rst_n;
 
     if (setup_done) begin
       if (stream_started && in_valid) begin
         valid_cycles++;
       end
-      if (in_valid && in_ready && ch_rst_n && core_rst_n) begin
+      if (in_valid && in_ready) begin
         accept_word();
       end
-      if (source_paused && !ch_rst_n) begin
+      if (core_window_open && core_window_edges > CORE_WINDOW_EDGES) begin
+        close_core_window();
+      end
+      if (source_paused && (!ch_rst_n || !core_rst_n)) begin
         source_paused = 1'b0;
       end
 
@@ -654,7 +796,7 @@ module shrew_gcd_tb;
       if (!stream_started && (!sustained_input || in_ready && ch_rst_n && core_rst_n && traffic_started)) begin
         stream_started = 1'b1;
       end
-      present = stream_started && !source_paused && send_packet < packet_count;
+      present = stream_started && !source_paused && send_position < packet_count;
       if (present && random_stalls) begin
         present = chance(source_random, 80) && next_random(source_random) % 1000 != 0;
       end
@@ -721,28 +863,59 @@ module shrew_gcd_tb;
     status_index++;
   endtask
 
-  // A core reset discards every record not yet delivered, up to the packet it hit.
   always @(negedge core_rst_n) begin
-    int first_after;
-
     core_reset_seen = 1'b1;
-    if (traffic_started && reset_victim >= 0) begin
-      first_after = records_before[reset_victim + 1];
-      if (out_record < first_after) begin
-        $display("core reset drops records %0d to %0d, after %0d words of record %0d", out_record, first_after - 1,
-                 out_index - record_start[out_record], out_record);
-        records_dropped += first_after - out_record;
-        out_record = first_after;
-        out_index = record_start[first_after];
-      end
-      if (status_index < first_after) begin
-        status_index = first_after;
-      end
-      record_open = 1'b0;
-      status_on_output = 0;
-      status_taken = 0;
+    if (traffic_started) begin
+      core_window_open = 1'b1;
+      core_window_done = 1'b0;
+      core_window_edges = 0;
+      core_window_words = 0;
+      core_window_slot = reset_slot;
     end
   end
+
+  // Once in_ready is low, the packets from the victim to the one the input is in, or has just finished, are
+  // discarded. Every record not yet delivered up to there is dropped, and the rest are worked out again.
+  task automatic close_core_window();
+    int last_packet;
+    int first_after;
+    bit open_packet;
+
+    core_window_open = 1'b0;
+    core_window_done = 1'b1;
+    if (core_window_slot < 0) begin
+      return;
+    end
+
+    open_packet = send_position < packet_count && send_index != packet_first[send_packet];
+    last_packet = open_packet ? send_packet : send_order[send_position - 1];
+    if (last_packet < victim_packet[core_window_slot]) begin
+      last_packet = victim_packet[core_window_slot];
+    end
+    drop_last[core_window_slot] = last_packet;
+    $display("core reset window closed on ch_clk edge %0d with %0d words taken, packets %0d to %0d discarded",
+             core_window_edges, core_window_words, victim_packet[core_window_slot], last_packet);
+    if (open_packet) begin
+      $display("core reset: the window rule drops packet %0d, which was open when in_ready fell, up to its in_last",
+               last_packet);
+    end
+    build_expected();
+
+    first_after = records_before[last_packet + 1];
+    if (out_record < first_after) begin
+      $display("core reset drops records %0d to %0d, after %0d words of record %0d", out_record, first_after - 1,
+               out_index - record_start[out_record], out_record);
+      records_dropped += first_after - out_record;
+      out_record = first_after;
+      out_index = record_start[first_after];
+    end
+    if (status_index < first_after) begin
+      status_index = first_after;
+    end
+    record_open = 1'b0;
+    status_on_output = 0;
+    status_taken = 0;
+  endtask
 
   always @(posedge core_clk) begin : sink
     core_edges++;
@@ -941,12 +1114,12 @@ module shrew_gcd_tb;
   // Run control
 
   task automatic finish_run();
-    if (out_index < expected_count || status_index < record_count || send_packet < packet_count) begin
-      fail($sformatf("run ended with %0d of %0d input words sent, %0d of %0d output words and %0d of %0d status words seen",
-                     send_index, in_count, out_index, expected_count, status_index, record_count));
+    if (out_index < expected_count || status_index < record_count || send_position < packet_count) begin
+      fail($sformatf("run ended with %0d of %0d packets sent, %0d of %0d output words and %0d of %0d status words seen",
+                     send_position, packet_count, out_index, expected_count, status_index, record_count));
     end
-    if (reset_kind != 0 && resets_applied != 2) begin
-      fail($sformatf("%0d of 2 resets applied", resets_applied));
+    if (reset_kind != 0 && resets_applied != VICTIMS) begin
+      fail($sformatf("%0d of %0d resets applied", resets_applied, VICTIMS));
     end
     if (setup_done && errors < ERROR_PRINT_LIMIT) begin
       report_figures();
@@ -977,7 +1150,7 @@ module shrew_gcd_tb;
 
     forever begin
       @(posedge core_clk);
-      if (send_packet >= packet_count && out_index >= expected_count && status_index >= record_count
+      if (send_position >= packet_count && out_index >= expected_count && status_index >= record_count
           && reset_request == 0) begin
         repeat (TAIL_CYCLES) @(posedge core_clk);
         finish_run();

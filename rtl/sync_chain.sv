@@ -1,0 +1,31 @@
+// Synchronizer of two or more flops for single bits and Gray-coded buses
+module sync_chain #(
+  parameter int               WIDTH = 1,
+  parameter int               STAGES = 2,
+  parameter logic [WIDTH-1:0] RESET_VALUE = '0
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic [WIDTH-1:0] d,
+  output logic [WIDTH-1:0] q
+);
+
+  logic [WIDTH-1:0]             meta;
+  logic [STAGES-2:0][WIDTH-1:0] stage;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      meta <= RESET_VALUE;
+      stage <= {(STAGES - 1){RESET_VALUE}};
+    end else begin
+      meta <= d;
+      stage[0] <= meta;
+      for (int i = 1; i < STAGES - 1; i++) begin
+        stage[i] <= stage[i - 1];
+      end
+    end
+  end
+
+  assign q = stage[STAGES - 2];
+
+endmodule
