@@ -49,11 +49,11 @@ module rs_decoder (
   );
 
   // Solve handshake and clock enable
-  logic running;
-  logic solve_start;
-  logic copy_start;
-  logic solver_idle;
-  logic solve_clk;
+  logic        running;
+  logic        solve_start;
+  logic [10:0] copy_start;
+  logic        solver_idle;
+  logic        solve_clk;
 
   assign solve_ready = ~running;
   assign solve_start = solve_valid & ~running;
@@ -65,13 +65,23 @@ module rs_decoder (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       running <= 1'b0;
-      copy_start <= 1'b0;
-    end else begin
-      copy_start <= solve_start;
-      if (solve_start) begin
-        running <= 1'b1;
-      end else if (solver_idle && !copy_start) begin
-        running <= 1'b0;
+    end else if (solve_start) begin
+      running <= 1'b1;
+    end else if (solver_idle && !copy_start[9]) begin
+      running <= 1'b0;
+    end
+  end
+
+  // The copy strobe loads over two thousand state registers at once, so it is duplicated for each
+  // lane group of the solver, for the solver control and for the search. Synthesis must keep the
+  // copies apart.
+  for (genvar k = 0; k < 11; k++) begin : g_copy_start
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        copy_start[k] <= 1'b0;
+      end else begin
+        copy_start[k] <= solve_start;
       end
     end
   end
@@ -84,8 +94,8 @@ module rs_decoder (
   );
 
   // Solver and search
-  logic              bank_write_psi;
-  logic              bank_write_omega;
+  logic [8:0]        bank_write_psi;
+  logic [7:0]        bank_write_omega;
   logic [64:0][7:0]  bank_data;
   logic              count_start;
   logic              count_done;
@@ -97,7 +107,7 @@ module rs_decoder (
   rs_solver u_solver (
     .clk                (solve_clk),
     .rst_n              (rst_n),
-    .start              (copy_start),
+    .start              (copy_start[9:0]),
     .fold_syndromes     (fold_syndromes),
     .fold_locator       (fold_locator),
     .fold_erasure_count (fold_erasure_count),
@@ -121,7 +131,7 @@ module rs_decoder (
   rs_search u_search (
     .clk              (solve_clk),
     .rst_n            (rst_n),
-    .start            (copy_start),
+    .start            (copy_start[10]),
     .fold_erasures    (fold_erasures),
     .parity_odd       (parity_odd),
     .bank_write_psi   (bank_write_psi),

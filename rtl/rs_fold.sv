@@ -25,12 +25,30 @@ module rs_fold (
   logic       row_valid;
   logic [7:0] row_symbol;
   logic       row_erased;
+  logic [7:0] lane_valid;
+  logic [7:0] lane_erased;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       row_valid <= 1'b0;
     end else begin
       row_valid <= fold_valid;
+    end
+  end
+
+  // Row strobes per group of eight lanes, kept apart in synthesis
+  for (genvar g = 0; g < 8; g++) begin : g_lane_control
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        lane_valid[g] <= 1'b0;
+        lane_erased[g] <= 1'b0;
+      end else begin
+        lane_valid[g] <= fold_valid;
+        if (fold_valid) begin
+          lane_erased[g] <= fold_erased;
+        end
+      end
     end
   end
 
@@ -53,7 +71,7 @@ module rs_fold (
     always_ff @(posedge clk) begin
       if (fold_clear) begin
         syndromes[j - 1] <= 8'h00;
-      end else if (row_valid) begin
+      end else if (lane_valid[(j - 1) / 8]) begin
         syndromes[j - 1] <= stepped ^ row_symbol;
       end
     end
@@ -65,6 +83,8 @@ module rs_fold (
   assign locator_stepped[0] = 8'h01;
 
   for (genvar j = 1; j <= 64; j++) begin : g_locator
+    localparam int G = (j - 1) / 8;
+
     rs_alpha_multiplier #(.EXPONENT(-j)) u_step (
       .value   (locator[j]),
       .product (locator_stepped[j])
@@ -73,8 +93,8 @@ module rs_fold (
     always_ff @(posedge clk) begin
       if (fold_clear) begin
         locator[j] <= 8'h00;
-      end else if (row_valid) begin
-        locator[j] <= locator_stepped[j] ^ (row_erased ? locator_stepped[j - 1] : 8'h00);
+      end else if (lane_valid[G]) begin
+        locator[j] <= locator_stepped[j] ^ (lane_erased[G] ? locator_stepped[j - 1] : 8'h00);
       end
     end
   end

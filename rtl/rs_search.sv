@@ -1,9 +1,8 @@
 // Root search and Forney values over the 128 rows in row order. The solver loads Psi and Omega
-// reversed (aligned to r and r - 1) with lane i already scaled to X^i of row 0, and each row
-// multiplies lane i by alpha^-i. Both sums then carry the same power of X, so the value is the
-// Omega sum over the sum of the Psi lanes of opposite parity to r, which hold the odd
-// coefficients. A first pass counts the roots two rows per cycle, and a second pass after the
-// status sends the values. Both passes register the bank sums before the compare.
+// reversed (aligned to r and r - 1) and scaled to row 0, and each row multiplies lane i by
+// alpha^-i, so the value is the Omega sum over the sum of the Psi lanes of opposite parity to r.
+// A first pass counts the roots two rows per cycle, and a second pass after the status sends the
+// values through a pipeline that never stalls and ends in a short queue.
 module rs_search
   import shrew_gf_pkg::*;
 (
@@ -14,8 +13,8 @@ module rs_search
   input  logic [127:0]        fold_erasures,
   input  logic                parity_odd,
 
-  input  logic                bank_write_psi,
-  input  logic                bank_write_omega,
+  input  logic [8:0]          bank_write_psi,
+  input  logic [7:0]          bank_write_omega,
   input  logic [64:0][7:0]    bank_data,
   input  logic                count_start,
   output logic                count_done,
@@ -30,6 +29,8 @@ module rs_search
   output logic                sol_error
 );
 
+  localparam int QUEUE_DEPTH = 4;
+
   logic [64:0][7:0]  psi_bank;
   logic [63:0][7:0]  omega_bank;
   logic [127:0]      erasures;
@@ -41,12 +42,49 @@ module rs_search
   logic              count_next_last;
   logic              scanning;
   logic              draining;
+  logic              advance;
   logic [6:0]        row;
-  logic              stall;
-  logic              step;
 
-  assign stall = sol_valid & ~sol_ready;
-  assign step = scanning & ~stall;
+  // Bank controls, one register of each per group of eight lanes, kept apart in synthesis
+  logic [8:0] counting_lane;
+  logic [8:0] advance_psi;
+  logic [7:0] advance_omega;
+  logic       advance_map;
+  logic       counting_next;
+  logic       advance_next;
+
+  for (genvar g = 0; g < 9; g++) begin : g_psi_control
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        counting_lane[g] <= 1'b0;
+        advance_psi[g] <= 1'b0;
+      end else begin
+        counting_lane[g] <= counting_next;
+        advance_psi[g] <= advance_next;
+      end
+    end
+  end
+
+  for (genvar g = 0; g < 8; g++) begin : g_omega_control
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        advance_omega[g] <= 1'b0;
+      end else begin
+        advance_omega[g] <= advance_next;
+      end
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      advance_map <= 1'b0;
+    end else begin
+      advance_map <= advance_next;
+    end
+  end
 
   // Banks
   logic [64:0][7:0] psi_stepped;
@@ -65,11 +103,11 @@ module rs_search
     );
 
     always_ff @(posedge clk) begin
-      if (bank_write_psi) begin
+      if (bank_write_psi[i / 8]) begin
         psi_bank[i] <= bank_data[i];
-      end else if (counting) begin
+      end else if (counting_lane[i / 8]) begin
         psi_bank[i] <= stepped_twice;
-      end else if (step) begin
+      end else if (advance_psi[i / 8]) begin
         psi_bank[i] <= psi_stepped[i];
       end
     end
@@ -84,9 +122,9 @@ module rs_search
     );
 
     always_ff @(posedge clk) begin
-      if (bank_write_omega) begin
+      if (bank_write_omega[i / 8]) begin
         omega_bank[i] <= bank_data[i];
-      end else if (step) begin
+      end else if (advance_omega[i / 8]) begin
         omega_bank[i] <= stepped;
       end
     end
@@ -128,9 +166,7 @@ module rs_search
   end
 
   always_ff @(posedge clk) begin
-    if (!stall) begin
-      next_group <= next_partial;
-    end
+    next_group <= next_partial;
   end
 
   always_comb begin
@@ -150,14 +186,12 @@ module rs_search
   logic [7:0] sum_omega;
 
   always_ff @(posedge clk) begin
-    if (!stall) begin
-      sum_row <= row;
-      sum_erased <= erasures[0];
-      sum_even <= psi_even;
-      sum_odd_lanes <= psi_odd_lanes;
-      sum_next <= psi_next;
-      sum_omega <= omega_value;
-    end
+    sum_row <= row;
+    sum_erased <= erasures[0];
+    sum_even <= psi_even;
+    sum_odd_lanes <= psi_odd_lanes;
+    sum_next <= psi_next;
+    sum_omega <= omega_value;
   end
 
   logic is_root;
@@ -171,12 +205,12 @@ module rs_search
   always_ff @(posedge clk) begin
     if (start) begin
       erasures <= fold_erasures;
-    end else if (step) begin
+    end else if (advance_map) begin
       erasures <= {1'b0, erasures[127:1]};
     end
   end
 
-  // Pipeline of four stages, which stalls as a whole while sol_ready is low
+  // Value pipeline into the queue
   logic       first_valid;
   logic [6:0] first_row;
   logic [7:0] first_odd;
@@ -197,22 +231,49 @@ module rs_search
   );
 
   always_ff @(posedge clk) begin
-    if (!stall) begin
-      first_row <= sum_row;
-      first_odd <= psi_odd;
-      first_omega <= sum_omega;
-      first_erased <= sum_erased;
+    first_row <= sum_row;
+    first_odd <= psi_odd;
+    first_omega <= sum_omega;
+    first_erased <= sum_erased;
 
-      second_row <= first_row;
-      second_inverse <= odd_inverse;
-      second_numerator <= first_omega;
-      second_erased <= first_erased;
+    second_row <= first_row;
+    second_inverse <= odd_inverse;
+    second_numerator <= first_omega;
+    second_erased <= first_erased;
+  end
 
-      sol_row <= second_row;
-      sol_value <= gf_reduce(gf_clmul(second_numerator, second_inverse));
-      sol_error <= ~second_erased;
+  // Output queue, head in the sol_* registers
+  logic [QUEUE_DEPTH-1:0][15:0] queue;
+  logic [2:0]                   queue_count;
+  logic [7:0]                   value;
+  logic                         push;
+  logic                         pop;
+  logic [1:0]                   push_slot;
+  logic [2:0]                   in_flight;
+
+  assign value = gf_reduce(gf_clmul(second_numerator, second_inverse));
+  assign push = second_valid;
+  assign pop = sol_valid & sol_ready;
+  assign push_slot = 2'(pop ? queue_count - 3'd1 : queue_count);
+  assign {sol_row, sol_value, sol_error} = queue[0];
+
+  always_ff @(posedge clk) begin
+    if (pop) begin
+      queue <= {16'h0000, queue[QUEUE_DEPTH-1:1]};
+    end
+    if (push) begin
+      queue[push_slot] <= {second_row, value, ~second_erased};
     end
   end
+
+  // A row is scanned only if the queue could take it after all rows in flight, counting each row
+  // of the sum stage as a root and ignoring pops in this cycle. This keeps sol_ready out of the
+  // bank controls.
+  assign in_flight = queue_count + {2'd0, sum_valid} + {2'd0, first_valid} + {2'd0, second_valid}
+                     + {2'd0, advance};
+  assign counting_next = count_start | (counting & row != 7'd63);
+  assign advance_next = (emit_start | (scanning & ~(advance & row == 7'd127)))
+                        & (in_flight < 3'(QUEUE_DEPTH));
 
   // Control
   always_ff @(posedge clk or negedge rst_n) begin
@@ -224,6 +285,7 @@ module rs_search
       count_next_last <= 1'b0;
       scanning <= 1'b0;
       draining <= 1'b0;
+      advance <= 1'b0;
       row <= '0;
       root_count <= '0;
       count_done <= 1'b0;
@@ -231,6 +293,7 @@ module rs_search
       sum_valid <= 1'b0;
       first_valid <= 1'b0;
       second_valid <= 1'b0;
+      queue_count <= '0;
       sol_valid <= 1'b0;
     end else begin
       emit_done <= 1'b0;
@@ -240,8 +303,8 @@ module rs_search
       count_next_valid <= count_valid;
       count_next_last <= count_last;
       count_done <= count_next_last;
+      counting <= counting_next;
       if (count_start) begin
-        counting <= 1'b1;
         row <= '0;
         root_count <= '0;
       end else begin
@@ -251,32 +314,30 @@ module rs_search
         end
         if (counting) begin
           row <= row + 7'd1;
-          if (row == 7'd63) begin
-            counting <= 1'b0;
-          end
         end
       end
 
+      advance <= advance_next;
       if (emit_start) begin
         scanning <= 1'b1;
         draining <= 1'b1;
         row <= '0;
-      end else if (step) begin
+      end else if (advance) begin
         row <= row + 7'd1;
         if (row == 7'd127) begin
           scanning <= 1'b0;
         end
       end
 
-      if (!stall) begin
-        sum_valid <= scanning;
-        first_valid <= sum_valid & is_root;
-        second_valid <= first_valid;
-        sol_valid <= second_valid;
-      end
+      sum_valid <= advance;
+      first_valid <= sum_valid & is_root;
+      second_valid <= first_valid;
+      queue_count <= queue_count + {2'd0, push} - {2'd0, pop};
+      sol_valid <= push | (queue_count > {2'd0, pop});
 
-      // Done once the last row has left the pipeline and its output, if any, is taken
-      if (draining && !scanning && !sum_valid && !first_valid && !second_valid && !stall) begin
+      // Done once the last row has left the pipeline and the queue
+      if (draining && !scanning && !sum_valid && !first_valid && !second_valid
+          && queue_count == 3'd0) begin
         draining <= 1'b0;
         emit_done <= 1'b1;
       end

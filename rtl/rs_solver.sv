@@ -10,14 +10,14 @@ module rs_solver
   input  logic                clk,
   input  logic                rst_n,
 
-  input  logic                start,
+  input  logic [9:0]          start,
   input  logic [63:0][7:0]    fold_syndromes,
   input  logic [64:1][7:0]    fold_locator,
   input  logic [7:0]          fold_erasure_count,
   input  logic [6:0]          fold_parity_count,
 
-  output logic                bank_write_psi,
-  output logic                bank_write_omega,
+  output logic [8:0]          bank_write_psi,
+  output logic [7:0]          bank_write_omega,
   output logic [64:0][7:0]    bank_data,
   output logic                parity_odd,
   output logic                count_start,
@@ -33,7 +33,7 @@ module rs_solver
   output logic                idle
 );
 
-  localparam int GROUPS = 13;
+  localparam int DOT_GROUPS = 13;
 
   typedef enum logic [4:0] {
     IDLE,
@@ -43,6 +43,7 @@ module rs_solver
     BM_DOT,
     BM_UPDATE,
     BM_END,
+    BM_LOWEST,
     BM_CHECK,
     LOAD_PSI,
     OMEGA,
@@ -91,15 +92,23 @@ module rs_solver
 
   localparam logic [519:0] ROW_ZERO = build_row_zero();
 
-  // Operand selects, registered copies of the state decode. They are set from every transition
-  // into their states, so the decode stays out of the multiplier paths. This must follow any
-  // change to the transitions in the control block below.
-  logic select_update;
-  logic select_shifted;
-  logic select_scale;
-  logic select_scale_omega;
-  logic select_psi;
-  logic select_plain;
+  // Operand selects, registered copies of the state decode in every lane group. They are set from
+  // every transition into their states, so the decode stays out of the multiplier paths. This must
+  // follow any change to the transitions in the control block below.
+  localparam int LANE_GROUPS = 9;
+
+  logic [LANE_GROUPS-1:0]      select_update;
+  logic [LANE_GROUPS-1:0]      select_support;
+  logic [LANE_GROUPS-1:0]      select_shifted;
+  logic [LANE_GROUPS-1:0]      select_scale;
+  logic [LANE_GROUPS-1:0]      select_scale_omega;
+  logic [LANE_GROUPS-1:0]      select_psi;
+  logic [LANE_GROUPS-1:0]      select_plain;
+  logic [LANE_GROUPS-1:0][7:0] correction_lane;
+  logic [LANE_GROUPS-1:0]      psi_write;
+  logic [LANE_GROUPS-1:0]      support_write;
+  logic [LANE_GROUPS-1:0]      syndrome_shift;
+  logic [LANE_GROUPS-2:0]      omega_shift;
 
   logic [64:0][7:0]  operand_a;
   logic [64:0][7:0]  operand_b;
@@ -107,6 +116,8 @@ module rs_solver
   logic [64:0][7:0]  product;
 
   for (genvar i = 0; i <= 64; i++) begin : g_lane
+    localparam int G = i / 8;
+
     logic [7:0] support_lane;
     logic [7:0] omega_lane;
     logic [7:0] syndrome_above;
@@ -121,25 +132,25 @@ module rs_solver
       assign syndrome_above = 8'h00;
     end
 
-    assign operand_a[i] = ({8{select_update}} & correction)
-                        | ({8{select_scale_omega}} & omega_lane)
-                        | ({8{select_psi}} & psi[i]);
-    assign operand_b[i] = ({8{select_update}} & support_lane)
-                        | ({8{select_scale}} & ROW_ZERO[8 * i +: 8])
-                        | ({8{select_shifted}} & syndrome_above)
-                        | ({8{select_plain}} & syndrome[i]);
+    assign operand_a[i] = ({8{select_update[G]}} & correction_lane[G])
+                        | ({8{select_scale_omega[G]}} & omega_lane)
+                        | ({8{select_psi[G]}} & psi[i]);
+    assign operand_b[i] = ({8{select_support[G]}} & support_lane)
+                        | ({8{select_scale[G]}} & ROW_ZERO[8 * i +: 8])
+                        | ({8{select_shifted[G]}} & syndrome_above)
+                        | ({8{select_plain[G]}} & syndrome[i]);
 
     assign wide[i] = gf_clmul(operand_a[i], operand_b[i]);
     assign product[i] = gf_reduce(wide[i]);
   end
 
   // Dot product, summed unreduced in groups of five lanes and registered, then reduced
-  logic [GROUPS-1:0][14:0] partial;
-  logic [14:0]             partial_sum;
-  logic [7:0]              dot;
+  logic [DOT_GROUPS-1:0][14:0] partial;
+  logic [14:0]                 partial_sum;
+  logic [7:0]                  dot;
 
   always_ff @(posedge clk) begin
-    for (int g = 0; g < GROUPS; g++) begin
+    for (int g = 0; g < DOT_GROUPS; g++) begin
       partial[g] <= ((wide[5 * g] ^ wide[5 * g + 1]) ^ (wide[5 * g + 2] ^ wide[5 * g + 3]))
                     ^ wide[5 * g + 4];
     end
@@ -147,7 +158,7 @@ module rs_solver
 
   always_comb begin
     partial_sum = '0;
-    for (int g = 0; g < GROUPS; g++) begin
+    for (int g = 0; g < DOT_GROUPS; g++) begin
       partial_sum = partial_sum ^ partial[g];
     end
   end
@@ -178,31 +189,43 @@ module rs_solver
     .inverse (discrepancy_inverse)
   );
 
-  // Lowest nonzero lane of Psi, which is aligned to r after the last step, as a binary tree with
-  // node k over nodes 2k and 2k + 1 and the lanes as leaves 128 to 255
-  logic [255:2]      node_live;
-  logic [255:1][6:0] node_index;
-  logic [6:0]        lowest_found;
-  logic [6:0]        lowest_lane;
+  // Lowest nonzero lane of Psi, which is aligned to r after the last step. Groups of eight lanes
+  // are resolved and registered first, then the lowest live group is picked.
+  logic [8:0]      lane_group_live;
+  logic [8:0][2:0] lane_group_index;
+  logic [8:0]      group_live;
+  logic [8:0][2:0] group_index;
+  logic [6:0]      lowest_found;
+  logic [6:0]      lowest_lane;
 
-  for (genvar k = 128; k < 256; k++) begin : g_leaf
-    if (k - 128 <= 64) begin : g_lane
-      assign node_live[k] = (psi[k - 128] != 8'h00);
-    end else begin : g_pad
-      assign node_live[k] = 1'b0;
+  always_comb begin
+    for (int g = 0; g < 9; g++) begin
+      lane_group_live[g] = 1'b0;
+      lane_group_index[g] = 3'd0;
+      for (int k = 7; k >= 0; k--) begin
+        if (8 * g + k <= 64 && psi[(8 * g + k) % 65] != 8'h00) begin
+          lane_group_live[g] = 1'b1;
+          lane_group_index[g] = 3'(k);
+        end
+      end
     end
-    assign node_index[k] = 7'(k - 128);
   end
 
-  for (genvar k = 1; k < 128; k++) begin : g_node
-    if (k > 1) begin : g_live
-      assign node_live[k] = node_live[2 * k] | node_live[2 * k + 1];
+  always_ff @(posedge clk) begin
+    if (state == BM_END) begin
+      group_live <= lane_group_live;
+      group_index <= lane_group_index;
     end
-    assign node_index[k] = (node_live[2 * k] || !node_live[2 * k + 1]) ? node_index[2 * k]
-                                                                       : node_index[2 * k + 1];
   end
 
-  assign lowest_found = node_index[1];
+  always_comb begin
+    lowest_found = 7'd0;
+    for (int g = 8; g >= 0; g--) begin
+      if (group_live[g]) begin
+        lowest_found = {4'(g), group_index[g]};
+      end
+    end
+  end
 
   // The degree of Lambda is r - f - lowest, so the capacity check 2 deg(Lambda) > r - f becomes
   // r - f > 2 lowest
@@ -214,56 +237,95 @@ module rs_solver
   assign lambda_found = span - lowest_lane;
   assign capacity_fail = {1'b0, span} > {lowest_lane, 1'b0};
 
-  // Operand selects for the next state
-  logic enter_update;
-  logic enter_shifted;
-  logic enter_scale_psi;
-  logic enter_scale_omega;
+  // Lane controls for the next state
+  logic       enter_update;
+  logic       enter_shifted;
+  logic       enter_scale_psi;
+  logic       enter_scale_omega;
+  logic       enter_shift;
+  logic [7:0] correction_next;
 
   assign enter_update = (state == BM_DOT);
   assign enter_shifted = (state == BM_SUM) || (state == BM_UPDATE && remaining != 7'd1);
   assign enter_scale_psi = (state == BM_CHECK && !capacity_fail)
                            || (state == STATUS && sol_ok && psi_degree != 7'd0);
   assign enter_scale_omega = (state == RELOAD_PSI);
+  assign enter_shift = (state == BM_CHECK && !capacity_fail) || (state == LOAD_PSI)
+                       || (state == OMEGA && remaining != 7'd1);
+  assign correction_next = gf_reduce(gf_clmul(discrepancy, gamma_inverse));
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      select_update <= 1'b0;
-      select_shifted <= 1'b0;
-      select_scale <= 1'b0;
-      select_scale_omega <= 1'b0;
-      select_psi <= 1'b1;
-      select_plain <= 1'b1;
-    end else begin
-      select_update <= enter_update;
-      select_shifted <= enter_shifted;
-      select_scale <= enter_scale_psi | enter_scale_omega;
-      select_scale_omega <= enter_scale_omega;
-      select_psi <= ~(enter_update | enter_scale_omega);
-      select_plain <= ~(enter_update | enter_shifted | enter_scale_psi | enter_scale_omega);
-    end
-  end
-
-  // Syndromes below r, for the error-free shortcut, with the lane mask decoded at the start
-  logic [63:0] parity_lanes;
-  logic        syndromes_live;
-
-  always_ff @(posedge clk) begin
-    if (start) begin
-      for (int i = 0; i < 64; i++) begin
-        parity_lanes[i] <= (7'(i) < fold_parity_count);
+  // Synthesis must keep the copies apart, or it merges them back into one register.
+  for (genvar g = 0; g < LANE_GROUPS; g++) begin : g_control
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        select_update[g] <= 1'b0;
+        select_support[g] <= 1'b0;
+        select_shifted[g] <= 1'b0;
+        select_scale[g] <= 1'b0;
+        select_scale_omega[g] <= 1'b0;
+        select_psi[g] <= 1'b1;
+        select_plain[g] <= 1'b1;
+        correction_lane[g] <= '0;
+        psi_write[g] <= 1'b0;
+        support_write[g] <= 1'b0;
+        syndrome_shift[g] <= 1'b0;
+        bank_write_psi[g] <= 1'b0;
+      end else begin
+        select_update[g] <= enter_update;
+        select_support[g] <= enter_update;
+        select_shifted[g] <= enter_shifted;
+        select_scale[g] <= enter_scale_psi | enter_scale_omega;
+        select_scale_omega[g] <= enter_scale_omega;
+        select_psi[g] <= ~(enter_update | enter_scale_omega);
+        select_plain[g] <= ~(enter_update | enter_shifted | enter_scale_psi | enter_scale_omega);
+        if (state == BM_DOT) begin
+          correction_lane[g] <= correction_next;
+        end
+        psi_write[g] <= enter_update;
+        support_write[g] <= enter_update & branch;
+        syndrome_shift[g] <= enter_shift;
+        bank_write_psi[g] <= (state == LOAD_PSI) || (state == RELOAD_PSI);
       end
     end
   end
+
+  for (genvar g = 0; g < LANE_GROUPS - 1; g++) begin : g_omega_control
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        omega_shift[g] <= 1'b0;
+        bank_write_omega[g] <= 1'b0;
+      end else begin
+        omega_shift[g] <= omega_write;
+        bank_write_omega[g] <= (state == RELOAD_OMEGA);
+      end
+    end
+  end
+
+  // Syndromes below r, for the error-free shortcut. They are checked on the folded state and
+  // registered per group of eight lanes as it is copied, to keep the 64-lane sum out of the
+  // control.
+  logic [7:0] copy_live;
+  logic [7:0] live_groups;
+  logic       syndromes_live;
 
   always_comb begin
-    syndromes_live = 1'b0;
+    copy_live = '0;
     for (int i = 0; i < 64; i++) begin
-      if (parity_lanes[i] && syndrome[i] != 8'h00) begin
-        syndromes_live = 1'b1;
+      if (7'(i) < fold_parity_count && fold_syndromes[i] != 8'h00) begin
+        copy_live[i / 8] = 1'b1;
       end
     end
   end
+
+  always_ff @(posedge clk) begin
+    if (start[9]) begin
+      live_groups <= copy_live;
+    end
+  end
+
+  assign syndromes_live = |live_groups;
 
   // Omega entry lane r - 1
   logic [63:0] omega_entry;
@@ -274,40 +336,79 @@ module rs_solver
     end
   end
 
-  // Datapath
-  logic psi_update;
-  logic syndrome_shift;
-
-  assign psi_update = (state == BM_UPDATE);
-  assign syndrome_shift = (state == LOAD_PSI) || (state == OMEGA);
+  // Each Omega coefficient is registered before it shifts in, which keeps the dot product sum off
+  // the 64-lane write.
+  logic [7:0] omega_dot;
 
   always_ff @(posedge clk) begin
-    if (start) begin
-      syndrome <= {8'h00, fold_syndromes};
-    end else if (syndrome_shift) begin
-      syndrome <= {syndrome[63:0], 8'h00};
+    if (omega_write) begin
+      omega_dot <= dot;
+    end
+  end
+
+  // Datapath
+  for (genvar i = 0; i <= 64; i++) begin : g_state
+    localparam int G = i / 8;
+
+    logic [7:0] syndrome_entry;
+    logic [7:0] syndrome_below;
+    logic [7:0] psi_entry;
+    logic [7:0] psi_below;
+
+    if (i == 0) begin : g_bottom
+      assign syndrome_entry = fold_syndromes[0];
+      assign syndrome_below = 8'h00;
+      assign psi_entry = 8'h01;
+      assign psi_below = 8'h00;
+    end else if (i < 64) begin : g_middle
+      assign syndrome_entry = fold_syndromes[i];
+      assign syndrome_below = syndrome[i - 1];
+      assign psi_entry = fold_locator[i];
+      assign psi_below = psi[i - 1];
+    end else begin : g_top
+      assign syndrome_entry = 8'h00;
+      assign syndrome_below = syndrome[63];
+      assign psi_entry = fold_locator[64];
+      assign psi_below = psi[63];
     end
 
-    if (start) begin
-      psi <= {fold_locator, 8'h01};
-    end else if (psi_update) begin
-      psi[0] <= product[0];
-      for (int i = 1; i <= 64; i++) begin
-        psi[i] <= psi[i - 1] ^ product[i];
+    always_ff @(posedge clk) begin
+      if (start[G]) begin
+        syndrome[i] <= syndrome_entry;
+      end else if (syndrome_shift[G]) begin
+        syndrome[i] <= syndrome_below;
+      end
+
+      // The update and the copy never coincide. Giving the update priority keeps the product
+      // path down to one mux.
+      if (psi_write[G]) begin
+        psi[i] <= psi_below ^ product[i];
+      end else if (start[G]) begin
+        psi[i] <= psi_entry;
       end
     end
 
-    if (start) begin
-      support <= {fold_locator[63:1], 8'h01};
-    end else if (psi_update && branch_taken) begin
-      support <= {psi[62:0], 8'h00};
-    end
+    if (i < 64) begin : g_low
+      logic [7:0] omega_above;
 
-    if (start) begin
-      omega <= '0;
-    end else if (omega_write) begin
-      for (int i = 0; i < 64; i++) begin
-        omega[i] <= omega_entry[i] ? dot : ((i == 63) ? 8'h00 : omega[(i + 1) % 64]);
+      if (i < 63) begin : g_inner
+        assign omega_above = omega[i + 1];
+      end else begin : g_last
+        assign omega_above = 8'h00;
+      end
+
+      always_ff @(posedge clk) begin
+        if (start[G]) begin
+          support[i] <= psi_entry;
+        end else if (support_write[G]) begin
+          support[i] <= psi_below;
+        end
+
+        if (start[G]) begin
+          omega[i] <= 8'h00;
+        end else if (omega_shift[G]) begin
+          omega[i] <= omega_entry[i] ? omega_dot : omega_above;
+        end
       end
     end
   end
@@ -337,23 +438,19 @@ module rs_solver
       sol_ok <= 1'b0;
       sol_clean <= 1'b0;
       sol_done <= 1'b0;
-      bank_write_psi <= 1'b0;
-      bank_write_omega <= 1'b0;
     end else begin
       count_start <= 1'b0;
       emit_start <= 1'b0;
       sol_status_valid <= 1'b0;
       sol_done <= 1'b0;
       omega_write <= (state == OMEGA);
-      bank_write_psi <= (state == LOAD_PSI) || (state == RELOAD_PSI);
-      bank_write_omega <= (state == RELOAD_OMEGA);
       if (count_done) begin
         count_seen <= 1'b1;
       end
 
       case (state)
         IDLE: begin
-          if (start) begin
+          if (start[9]) begin
             erasures <= fold_erasure_count;
             parity <= fold_parity_count;
             count_seen <= 1'b0;
@@ -418,6 +515,10 @@ module rs_solver
         end
 
         BM_END: begin
+          state <= BM_LOWEST;
+        end
+
+        BM_LOWEST: begin
           lowest_lane <= lowest_found;
           state <= BM_CHECK;
         end
