@@ -168,7 +168,7 @@ A row engine decodes a row in three overlapping steps. The solver takes t cycles
 
 The number of engines was set after the first synthesis to the value whose total comes nearest the planned 36,000 cells. Unit by unit the design counts about 65,200 cells with one engine, 73,500 with two and 81,800 with three, so ``ENGINES`` is 1. One engine takes a failing row every 11 cycles, which is enough for stage 1 as long as fewer than about two rows in three fail (rows arrive every 7.9 cycles). At the design-point raw bit error rate of 1e-3 about one row in seven has an error at all, and 0.05 rows per sector fail stage 1. With one engine the stage limits are 1,920 and 1,000 cycles.
 
-When the last word arrives and no row has failed, the sector starts to leave at once (cut-through). ``out_valid`` waits only for a registered flag that the last word has arrived with no failure. The drain reads rows in order and does not pass a row that is not final. If one of the three checks is then not clean, or a row still in an engine fails, the drain pauses after the row it is in, the sector goes through its later stages, and the drain resumes. A row that a later stage would change after it has left is not changed, and the status word reports a late miscorrection. A sector that is not cut through leaves when its last stage ends. Sectors leave in arrival order.
+When the last word arrives and no row has failed, the sector starts to leave at once (cut-through). ``out_valid`` waits only for a registered flag that the last word has arrived with no failure. The drain reads rows in order and does not pass a row that is not final. If one of the three checks is then not clean, or a row still in an engine fails, the drain pauses after the row it is in, the sector goes through its later stages, and the drain resumes. A row that has already left is final. A later stage that finds it in error does not decode it again, counts it as no row decoded again, and marks the sector, whose status word then reports a late miscorrection. A sector that is not cut through leaves when its last stage ends. Sectors leave in arrival order.
 
 Later-stage rows of the older sector have priority on the engines over stage-1 rows of the loading sector, whose syndromes then wait in the store.
 
@@ -201,7 +201,7 @@ The stage time is the RS decoder's lead to its first recovered symbol, then the 
      - about 676
      - about 468
 
-The measured later stages agree with the sum (673 cycles with one engine in the testbench's later48 run, and 430 with two).
+The measured later stages agree with the sum (665 cycles with one engine in the testbench's later48 run of run R6, and 430 with two in run R3 on older RTL).
 
 Memories
 --------
@@ -338,7 +338,7 @@ Timing budgets
 
    * - Path
      - Budget
-   * - solver iteration (GF multiply, six-term XOR, multiply and add)
+   * - solver iteration (one GF multiply and add per coefficient and per discrepancy sum)
      - one cycle. A scan flip-flop costs about 1.1 ns of clock-to-output and setup at the slow corner, which leaves about 10 ns for logic and wire after uncertainty and derate.
    * - Chien step (16 positions, five constant multiplies and a six-input sum each)
      - registered Chien state and root flags, priority encoding in the next cycle

@@ -138,13 +138,13 @@ def decode_sector(received_rows, redundancy, rows_sent=0):
             passed[row] = True
             flips[row] = row_code.flip_mask(positions)
             rows[row] = received_rows[row] ^ flips[row]
-    stage1_rows = list(rows)
     stage1_failed = [row for row in range(ROWS) if not passed[row]]
     checks = outer_checks(rows, passed, redundancy)
 
     # later stages
     stages = []
     outer_failed = False
+    late = False
     for level in range(1, LEVELS + 1):
         stage = Stage(level + 1)
         stages.append(stage)
@@ -163,8 +163,12 @@ def decode_sector(received_rows, redundancy, rows_sent=0):
             settled[row][level - 1] = result.decoded[row]
 
         # re-decode erased rows and rows in error from their received syndromes
+        # A row that has already left is final, so it keeps its state and only marks the sector late.
         t = level + 2
         for row in result.roots:
+            if row < rows_sent:
+                late = True
+                continue
             ok, positions = row_code.decode_row(error_syndromes(received[row], settled[row], t), t)
             stage.redecoded += 1
             if ok:
@@ -181,13 +185,7 @@ def decode_sector(received_rows, redundancy, rows_sent=0):
         if level == 1 and stage.redecoded == 0 and all(checks[1:]):
             break
 
-    # rows already sent stay as they were
-    late = False
     delivered = list(rows)
-    for row in range(rows_sent):
-        if delivered[row] != stage1_rows[row]:
-            delivered[row] = stage1_rows[row]
-            late = True
 
     failed_rows = passed.count(False)
     corrected_bits = sum(bin(value ^ original).count("1") for value, original in zip(delivered, received_rows))

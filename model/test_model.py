@@ -195,6 +195,23 @@ class SectorTest(unittest.TestCase):
         self.assertEqual(result.last_stage, 4)
         self.assertEqual(result.rows, rows)
 
+    def test_sent_row_is_final(self):
+        # The miscorrected row 40 has left before the A1 check: it stays as it was and is not decoded again.
+        rng = random.Random(11)
+        redundancy = (32, 48, 48)
+        rows = sector.encode_sector(redundancy, random_payload(rng))
+        pattern = errors.draw_pattern(rng, 3, {2: MISCORRECTED})
+        received = errors.apply(rows, {40: pattern})
+        ok, positions = row_code.decode_row(received_syndromes(pattern, 2), 2)
+        stage1_row = received[40] ^ row_code.flip_mask(positions)
+
+        result = sector.decode_sector(received, redundancy, rows_sent=41)
+        self.assertEqual(result.outcome, sector.LATE_MISCORRECTION)
+        self.assertEqual(result.stages[0].errors, 1)
+        self.assertEqual(result.stages[0].redecoded, 0)
+        self.assertEqual(result.rows[40], stage1_row)
+        self.assertEqual(result.rows[:40], rows[:40])
+
     def test_dr1_t3_miscorrection_caught_by_a2_check(self):
         rng = random.Random(12)
         redundancy = (48, 48, 32)
