@@ -28,9 +28,11 @@ export SYNTH_MINIMUM_KEEP_SIZE = 2000
 export SYNTH_CANONICALIZE_TCL = $(PROJECT)/flow/synth_keep.tcl
 
 # mapping for the 12 ns clock
-# The area script maps for delay. Without the platform's adder cells and
-# the generic ABC pass, adders become gates that ABC can restructure.
-export ABC_AREA = 1
+# Without the platform's adder cells and the generic ABC pass, adders become
+# gates that ABC can restructure. On this design the speed script gives
+# about two thirds of the area script's cells (75,000 against 115,000 for
+# the block), most of the difference in the RS decoder's XOR sums.
+export ABC_AREA = 0
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 export ABC_CLOCK_PERIOD_IN_PS = 12000

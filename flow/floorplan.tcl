@@ -63,9 +63,10 @@ foreach layer [[ord::get_db_tech] getLayers] {
   }
 }
 
-# Rows whose cells or upper rail reach into the keep-out start east of it.
-# pdngen cuts a rail at the keep-out, which would leave such a row unfed.
-set rail_reach [expr {round($rail_width * $dbu / 2)}]
+# Rows whose cells or upper rail come within a spacing of the keep-out start
+# east of it. pdngen cuts a rail there, which would leave such a row unfed.
+set rail_spacing [[[ord::get_db_tech] findLayer met1] getSpacing]
+set rail_reach [expr {round($rail_width * $dbu / 2) + $rail_spacing}]
 foreach row [$block getRows] {
   set box [$row getBBox]
   if {[$box yMax] + $rail_reach <= $keepout_y0} {

@@ -27,18 +27,22 @@ global_placement -skip_nesterov_place -density $place_density
 source flow/stitch.tcl
 
 # placement
-# One timing-driven pass, whose repair is only used to weight the nets. At
-# this size every pass costs a full repair of the design.
-global_placement -timing_driven -routability_driven -density $place_density \
-  -timing_driven_net_reweight_overflow {50} -keep_resize_below_overflow 0
+global_placement -routability_driven -density $place_density
+write_db $build/4_1_global.odb
 
 # ports and repair
 # buffer_ports leaves out test_mode, which is held by case analysis.
 buffer_ports -inputs -outputs -buffer_cell sky130_fd_sc_hd__buf_4
 insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -buffer_name test_mode_buffer -net_name test_mode_buffered \
   -net [[[[ord::get_db_block] findBTerm test_mode] getNet] getName]
+# Repair runs on one thread. With four, the delay calculator's hand-offs
+# for every repaired net stalled it for over half an hour, where one thread
+# takes a few minutes.
 estimate_parasitics -placement
+set threads [ord::thread_count]
+ord::set_thread_count 1
 repair_design
+ord::set_thread_count $threads
 detailed_placement
 global_connect
 estimate_parasitics -placement
