@@ -3,6 +3,7 @@
 FLOW_BUILD := build/flow
 FLOW_THREADS := 4
 FLOW_OPENROAD := openroad -no_init -threads $(FLOW_THREADS) -exit
+FLOW_OPENROAD_ONE := openroad -no_init -threads 1 -exit
 FLOW_ORFS_WORK := $(abspath $(FLOW_BUILD)/orfs)
 FLOW_ORFS_RESULT := $(FLOW_ORFS_WORK)/results/sky130hd/shrew_gcd/base/1_2_yosys.v
 FLOW_VIEWS := $(foreach macro,sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_8x1024_8, \
@@ -27,7 +28,7 @@ define flow_hash
 endef
 
 define flow_stage
-	$(FLOW_OPENROAD) flow/$(1).tcl >$(FLOW_BUILD)/logs/$(1).log 2>&1 || \
+	$(or $(2),$(FLOW_OPENROAD)) flow/$(1).tcl >$(FLOW_BUILD)/logs/$(1).log 2>&1 || \
 	  { tail -n 30 $(FLOW_BUILD)/logs/$(1).log; exit 1; }
 endef
 
@@ -67,13 +68,21 @@ $(FLOW_BUILD)/pdn.hash: $(FLOW_BUILD)/2_floorplan.odb flow/pdn.tcl $(FLOW_COMMON
 $(FLOW_BUILD)/3_pdn.odb: $(FLOW_BUILD)/pdn.hash
 	$(call flow_stage,pdn)
 
-# placement and scan chains
-$(FLOW_BUILD)/place.hash: $(FLOW_BUILD)/3_pdn.odb flow/place.tcl flow/stitch.tcl flow/checks.tcl $(FLOW_COMMON) \
+# global placement and scan chains
+$(FLOW_BUILD)/place.hash: $(FLOW_BUILD)/3_pdn.odb flow/place.tcl flow/stitch.tcl $(FLOW_COMMON) \
   constraints/func.sdc constraints/common.sdc /opt/signoff/sdc.tcl FORCE
 	$(flow_hash)
 
-$(FLOW_BUILD)/4_place.odb: $(FLOW_BUILD)/place.hash
+$(FLOW_BUILD)/4_1_global.odb: $(FLOW_BUILD)/place.hash
 	$(call flow_stage,place)
+
+# repair and legalization, on one thread
+$(FLOW_BUILD)/repair.hash: $(FLOW_BUILD)/4_1_global.odb flow/repair.tcl flow/checks.tcl $(FLOW_COMMON) \
+  constraints/func.sdc constraints/common.sdc /opt/signoff/sdc.tcl FORCE
+	$(flow_hash)
+
+$(FLOW_BUILD)/4_place.odb: $(FLOW_BUILD)/repair.hash
+	$(call flow_stage,repair,$(FLOW_OPENROAD_ONE))
 
 # floorplan and scan targets on the placed design
 check-floorplan: $(FLOW_BUILD)/4_place.odb

@@ -1,0 +1,38 @@
+# Port buffers, design repair and legalization
+# This stage runs on one thread. With four, repair_design stalled for over
+# half an hour in the delay calculator's hand-offs for every repaired net.
+source flow/settings.tcl
+
+# Placement repairs slew, capacitance and fanout at the slow corner. Setup
+# and hold wait for the clock tree.
+foreach lib $slow_libs {
+  read_liberty $lib
+}
+read_db $build/4_1_global.odb
+source $platform/setRC.tcl
+read_sdc $sdc
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $dont_use
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+# ports and repair
+# buffer_ports leaves out test_mode, which is held by case analysis.
+buffer_ports -inputs -outputs -buffer_cell sky130_fd_sc_hd__buf_4
+insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -buffer_name test_mode_buffer -net_name test_mode_buffered \
+  -net [[[[ord::get_db_block] findBTerm test_mode] getNet] getName]
+estimate_parasitics -placement
+repair_design
+detailed_placement
+global_connect
+estimate_parasitics -placement
+source flow/checks.tcl
+
+# timing
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_checks -path_delay max -group_path_count 1 -format end
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_design_area
+
+write_db $build/4_place.odb
