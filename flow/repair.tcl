@@ -20,8 +20,10 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 buffer_ports -inputs -outputs -buffer_cell sky130_fd_sc_hd__buf_4
 insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -buffer_name test_mode_buffer -net_name test_mode_buffered \
   -net [[[[ord::get_db_block] findBTerm test_mode] getNet] getName]
+# The SRAM outputs allow 27.6 fF, and placement parasitics are only an
+# estimate, so capacitance is repaired with a 10% margin.
 estimate_parasitics -placement
-repair_design
+repair_design -cap_margin 10
 detailed_placement
 global_connect
 estimate_parasitics -placement
