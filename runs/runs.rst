@@ -72,3 +72,36 @@ One line per run that decided something. Timing is at ss_100C_1v60 with the func
      - n/a
      - n/a
      - RS decoder registers
+   * - R6
+     - 89a2e9b, 19d11c1
+     - testbench, mutants, unit timing without the block
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - outer checks, resets and units
+   * - R7
+     - 19d11c1
+     - synthesis and global placement (repair not finished)
+     - 114,803 (area script), 75,174 (speed script)
+     - n/a
+     - n/a
+     - n/a
+     - congestion 1.29 (placer estimate)
+     - n/a
+     - n/a
+     - mapping script and repair runtime
+   * - R8
+     - fdfb932
+     - placement with repair and legalization
+     - 75,174 synthesized, 86,436 placed with taps and buffers
+     - -2.57
+     - -158.7
+     - +0.60
+     - congestion 1.29 (placer estimate)
+     - not routed
+     - 0.902 mm2 of cells, 3,329.5 x 2,219.5 um die
+     - placement of the reworked RTL
