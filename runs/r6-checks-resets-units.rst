@@ -81,6 +81,12 @@ Mutant survivors
      - ``stage_sequencer.sv`` ``context_pass_prefix``
      - ``row_folded_passed`` stuck at 1
 
+Each survivor outside the RS solver was applied by hand and run through all twelve testbench runs.
+
+- ``inflight_count`` holds back a dispatch by a cycle now and then, since at most three jobs are ever in the engine, and ``count`` in the prefetch keeps the prefetch from starting, so the job builder reads every syndrome itself (later48 664 to 673 cycles). The Chien ``flags_next_count`` mutant costs a row one cycle when two roots lie outside the flagged positions. All three change only cycle counts, far inside every stated limit.
+- ``prepared`` differs only while the Chien search is primed early, which cannot coincide with its being set, and the ``context_pass_prefix`` mutant acts only when the drain is already paused or dropped. Neither can be observed at the ports.
+- ``context_redecoded`` matters only when every row that stage 2 finds has already left by cut-through. That case showed that the model and the RTL differed on whether such a row counts as decoded again. The plan now says it does not, as in the RTL, and the model follows. No vector lets a root row leave early, so this survivor stays until the testbench has one.
+
 Unit timing
 -----------
 

@@ -95,6 +95,42 @@ Worst paths
 - Stage sequencer, -2.55 ns. ``sec_start_valid`` from the packet parser, in the west, reaches a row table's ``fetch_state`` through the sequencer's control logic and five repeaters. The new-sector strobe should be registered on entry to the sequencer.
 - Flip syndrome, -1.46 ns. The correction writer's ``power_request_valid`` selects the position that addresses the power tables, and the selected position fans out to the tables through a six-level buffer tree (5.2 ns) before the lookup and a three-input XOR reach ``result_value``. The position should come from a register.
 
+Mutants
+-------
+
+The CI run on the same commit passed the mutant check with these survivors. The first six were analysed in run R6.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Place
+     - Mutation
+   * - all
+     - ``stage_sequencer.sv`` ``inflight_count``
+     - bit 0 of the sum stuck at 1
+   * - all
+     - ``sequencer_syndrome_prefetch.sv`` ``count``
+     - bit 2 of the sum stuck at 1
+   * - control
+     - ``chien_search.sv`` ``flags_next_count``
+     - merge term stuck at 1
+   * - control
+     - ``stage_sequencer.sv`` ``context_redecoded``
+     - ``sol_skip`` condition stuck at 1
+   * - control
+     - ``chien_search.sv`` ``prepared``
+     - stuck at 0
+   * - control
+     - ``stage_sequencer.sv`` ``context_pass_prefix``
+     - ``row_folded_passed`` stuck at 1
+   * - all
+     - ``sequencer_row_table.sv`` ``state``
+     - never reset (not analysed)
+   * - control
+     - ``sequencer_syndrome_prefetch.sv`` ``pointer``
+     - ``known`` condition inverted (not analysed)
+
 Open
 ----
 

@@ -38,7 +38,7 @@ In the flow's synthesis of run R8 (ABC speed script) the units count: RS decoder
 Closed:
 - the specification (`doc/plan.rst`, `doc/interface.rst`) and the design review table, DR-1 to DR-17
 - the reference model and its vectors, including the stage-1 checks of A2 and A3 (DR-15) and the solver's lost-term rule (DR-17)
-- the full RTL, all twelve testbench runs, and the mutant check (2 survivors over all modules and 6 in control logic, listed in run R6)
+- the full RTL, all twelve testbench runs, and the mutant check (3 survivors over all modules and 5 in control logic at `fdfb932`, listed in run R8)
 - the input FIFO's reset handshake (DR-16), with its unit test under a metastability model and the reset-domain check on the netlist
 - the floorplan, power grid, placement and scan chains with every floorplan target met, and `signoff run --early` on the placed database
 
@@ -46,7 +46,7 @@ Open:
 - Timing. The placed worst slack is -2.57 ns against the -0.6 ns target: the RS solver's operand selects cross the decoder before a GF multiply, the new-sector strobe reaches the sequencer's row tables through five repeaters, and the flip syndrome unit's table select goes through a six-level buffer tree. Run R8 names the fix for each. `repair_timing` has not run.
 - Size. The design is about twice the planned 36,000 cells, mostly in the RS decoder's 64-lane arrays, though it passes the size check. The placer's routability estimate is 1.29.
 - `scan_en` is unbuffered at placement (8.45 ns slew), and the repair stage takes about 40 minutes on one thread (run R7).
-- Mutant survivors (run R6). Three change only cycle counts, two cannot be observed at the ports, and one (`context_redecoded`) needs a cut-through sector whose only root row has already left. That late-miscorrection path has no testbench vector, and the plan now states the rule for it. The two survivors in the RS solver's parity register are from before its rework.
+- Mutant survivors (run R8). Of the six analysed in run R6, three change only cycle counts, two cannot be observed at the ports, and one (`context_redecoded`) needs a cut-through sector whose only root row has already left. That late-miscorrection path has no testbench vector, and the plan now states the rule for it. Two new survivors (a row table's state without reset, and the prefetch's `known` condition inverted) have not been analysed.
 - At a 6:1 clock ratio the FIFO handshake can give one spurious abort during reconnection (9 of 40 seeds, no data lost). It cannot occur at 20 ns and 12 ns by a timing estimate, which is not proven.
 - `later_stage_cycles` and `stage1_cycles` are measured from the ports, as a mean per stage and an upper bound, because stage ends cannot be seen there.
 - Routing, clock trees, hold, the shift mode, power and IR drop, DRC and LVS, the hand-off views and revision B.
