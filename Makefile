@@ -4,16 +4,16 @@ SIGNOFF ?= signoff
 CONFIG := signoff/shrew_gcd.toml
 SIGNOFF_CORES ?= 6
 
-.PHONY: ci ci-function ci-flow model-test cases bench early picture check-resets timing-report
+.PHONY: ci ci-function ci-flow model-test cases bench early picture check-resets timing-report corner-report formal
 
 # continuous integration
 # The function checks and the flow run side by side.
 ci: model-test
 	$(MAKE) -j2 ci-function ci-flow
 
-ci-function: bench fifo-test
+ci-function: bench fifo-test formal
 
-ci-flow: check-resets check-floorplan timing-report early
+ci-flow: check-resets check-floorplan timing-report corner-report early
 
 # reference model
 model-test:
@@ -40,6 +40,28 @@ timing-report: build/flow/4_place.odb
 	  { tail -n 40 build/flow/logs/timing-report.log; exit 1; }
 	grep -A40 "^unit setup slack" build/flow/logs/timing-report.log | grep -v "^ *$$" | head -30
 	grep "^SRAM output load" build/flow/logs/timing-report.log
+
+# proof of the parser's start handshake, and its run on a broken parser
+formal:
+	mkdir -p build/formal
+	sed 's/if (sec_start_ready) begin/if (sec_start_ready | fifo_abort) begin/' rtl/packet_parser.sv >build/formal/packet_parser.sv
+	! cmp -s rtl/packet_parser.sv build/formal/packet_parser.sv
+	sby -f formal/parser_handshake.sby -d build/formal/proof proof >build/formal/proof.log 2>&1 || \
+	  { tail -n 20 build/formal/proof.log; exit 1; }
+	sby -f formal/parser_handshake.sby -d build/formal/broken broken >build/formal/broken.log 2>&1 || \
+	  { tail -n 20 build/formal/broken.log; exit 1; }
+	grep "DONE" build/formal/proof.log build/formal/broken.log
+
+# worst setup and hold slack by mode and corner after placement
+corner-report: build/flow/4_place.odb
+	rm -f build/flow/logs/corner-*.log
+	for mode in func shift; do for corner in ss tt ff; do \
+	  MODE=$$mode CORNER=$$corner openroad -no_init -threads 1 -exit scripts/report_mode_corners.tcl \
+	    >build/flow/logs/corner-$$mode-$$corner.log 2>&1 & \
+	done; done; \
+	status=0; for job in $$(jobs -p); do wait $$job || status=1; done; \
+	grep -h "^mode " build/flow/logs/corner-*.log; \
+	test $$(grep -h "^mode " build/flow/logs/corner-*.log | wc -l) -eq 6 && test $$status -eq 0
 
 # layout picture of the placed design
 picture: build/flow/4_place.odb

@@ -384,8 +384,19 @@ module stage_sequencer #(
   logic [1:0]  end_kind_record;
   logic        end_context;
 
-  assign start_fire = sec_start_valid & sec_start_ready;
-  assign start_decode = ~sec_start_lone & sec_start_prof_ok;
+  // The parser holds sec_start_valid until it sees ready, and ready rises only on valid, so the
+  // registered ready alone marks the handshake. The header flags are copied here for the same
+  // reason. Both keep the parser's long wires off the record and row table controls.
+  logic start_lone;
+  logic start_prof_ok;
+
+  always_ff @(posedge clk) begin
+    start_lone <= sec_start_lone;
+    start_prof_ok <= sec_start_prof_ok;
+  end
+
+  assign start_fire = sec_start_ready;
+  assign start_decode = ~start_lone & start_prof_ok;
   assign end_fire = sec_end_valid & loading;
   assign end_kind_record = record_kind[load_record];
   assign end_context = record_store[load_record];
@@ -717,10 +728,10 @@ module stage_sequencer #(
       if (start_fire) begin
         record_tail <= record_tail + 2'd1;
         record_finished[record_tail] <= 1'b0;
-        record_kind[record_tail] <= sec_start_lone ? RECORD_STATUS : start_decode ? RECORD_DECODE : RECORD_RAW;
+        record_kind[record_tail] <= start_lone ? RECORD_STATUS : start_decode ? RECORD_DECODE : RECORD_RAW;
         loading <= 1'b1;
         load_record <= record_tail;
-        if (!sec_start_lone) begin
+        if (!start_lone) begin
           buffer_busy[start_buffer] <= 1'b1;
           load_buffer <= start_buffer;
         end
@@ -776,7 +787,7 @@ module stage_sequencer #(
       record_r1[record_tail] <= sec_start_r1;
       record_r2[record_tail] <= sec_start_r2;
       record_r3[record_tail] <= sec_start_r3;
-      record_outcome[record_tail] <= sec_start_lone ? OUTCOME_MALFORMED : OUTCOME_INVALID;
+      record_outcome[record_tail] <= start_lone ? OUTCOME_MALFORMED : OUTCOME_INVALID;
       record_stage[record_tail] <= 2'd0;
       record_corrected[record_tail] <= 5'd0;
       record_failed[record_tail] <= 4'd0;
