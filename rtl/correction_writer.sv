@@ -23,7 +23,8 @@ module correction_writer
   input  logic [39:0] undo,
 
   output logic        power_request_valid,
-  output logic [7:0]  power_request_position,
+  output logic        power_request_next,
+  output logic [7:0]  power_position_next,
   input  logic        power_valid,
   input  logic [39:0] power_value,
 
@@ -212,16 +213,35 @@ module correction_writer
 
   assign flip_index_next = flip_index + 3'd1;
 
-  always_ff @(posedge clk) begin
+  // The row engine registers the next request and position next to the flip syndrome unit, so
+  // they leave here before their registers.
+  logic [7:0] power_position;
+
+  always_comb begin
+    power_position_next = power_position;
     if (starting) begin
-      power_request_position <= flips[0];
+      power_position_next = flips[0];
     end else if (flip_request) begin
       case (flip_index_next)
-        3'd1:    power_request_position <= flips[1];
-        3'd2:    power_request_position <= flips[2];
-        3'd3:    power_request_position <= flips[3];
-        default: power_request_position <= flips[4];
+        3'd1:    power_position_next = flips[1];
+        3'd2:    power_position_next = flips[2];
+        3'd3:    power_position_next = flips[3];
+        default: power_position_next = flips[4];
       endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    power_position <= power_position_next;
+  end
+
+  always_comb begin
+    power_request_next = flip_request;
+    if (starting) begin
+      power_request_next = pass_decision && flip_count != 3'd0;
+    end
+    if (flip_request) begin
+      power_request_next = flip_index_next != flip_count;
     end
   end
 
@@ -255,13 +275,12 @@ module correction_writer
         running <= 1'b1;
         pending <= touched;
         flip_index <= '0;
-        flip_request <= pass_decision && flip_count != 3'd0;
       end
 
       if (flip_request) begin
         flip_index <= flip_index_next;
-        flip_request <= flip_index_next != flip_count;
       end
+      flip_request <= power_request_next;
 
       if (done) begin
         running <= 1'b0;

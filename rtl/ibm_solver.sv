@@ -21,7 +21,7 @@ module ibm_solver
 
   output logic        power_request_valid,
   input  logic        power_request_ready,
-  output logic [7:0]  power_request_position,
+  output logic [7:0]  power_position_next,
   input  logic        power_valid,
   input  logic [39:0] power_value,
 
@@ -78,17 +78,25 @@ module ibm_solver
 
   assign undo_index_next = undo_index + 3'd1;
 
-  always_ff @(posedge clk) begin
+  // The row engine registers the next position next to the flip syndrome unit.
+  logic [7:0] power_position;
+
+  always_comb begin
+    power_position_next = power_position;
     if (job_valid && job_ready) begin
-      power_request_position <= job_undo[7:0];
+      power_position_next = job_undo[7:0];
     end else if (power_request_valid && power_request_ready) begin
       case (undo_index_next)
-        3'd1:    power_request_position <= undo[15:8];
-        3'd2:    power_request_position <= undo[23:16];
-        3'd3:    power_request_position <= undo[31:24];
-        default: power_request_position <= undo[39:32];
+        3'd1:    power_position_next = undo[15:8];
+        3'd2:    power_position_next = undo[23:16];
+        3'd3:    power_position_next = undo[31:24];
+        default: power_position_next = undo[39:32];
       endcase
     end
+  end
+
+  always_ff @(posedge clk) begin
+    power_position <= power_position_next;
   end
 
   assign power_request_valid = state == SOLVER_UNDO && undo_index != undo_count;

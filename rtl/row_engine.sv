@@ -51,20 +51,28 @@ module row_engine (
   );
 
   // Flip syndrome unit, writer first
+  // The position is chosen from both sides' next values and registered here, which keeps the
+  // writer's request and the choice off the path into the power tables.
   logic        solver_power_request;
-  logic [7:0]  solver_power_position;
+  logic [7:0]  solver_power_next;
   logic        writer_power_request;
-  logic [7:0]  writer_power_position;
+  logic        writer_request_next;
+  logic [7:0]  writer_power_next;
+  logic [7:0]  power_position;
   logic        power_valid;
   logic        power_owner;
   logic [39:0] power_value;
+
+  always_ff @(posedge engine_clk) begin
+    power_position <= writer_request_next ? writer_power_next : solver_power_next;
+  end
 
   flip_syndrome u_flip_syndrome (
     .clk              (engine_clk),
     .rst_n            (rst_n),
     .request_valid    (writer_power_request | solver_power_request),
     .request_owner    (writer_power_request),
-    .request_position (writer_power_request ? writer_power_position : solver_power_position),
+    .request_position (power_position),
     .result_valid     (power_valid),
     .result_owner     (power_owner),
     .result_value     (power_value)
@@ -97,7 +105,7 @@ module row_engine (
     .job_undo               (job_undo),
     .power_request_valid    (solver_power_request),
     .power_request_ready    (!writer_power_request),
-    .power_request_position (solver_power_position),
+    .power_position_next    (solver_power_next),
     .power_valid            (power_valid && !power_owner),
     .power_value            (power_value),
     .locator_valid          (locator_valid),
@@ -192,7 +200,8 @@ module row_engine (
     .undo_count             (undo_count),
     .undo                   (undo),
     .power_request_valid    (writer_power_request),
-    .power_request_position (writer_power_position),
+    .power_request_next     (writer_request_next),
+    .power_position_next    (writer_power_next),
     .power_valid            (power_valid && power_owner),
     .power_value            (power_value),
     .res_valid              (res_valid),
