@@ -163,9 +163,28 @@ def miscorrect():
     return stream
 
 
+def first_row_miscorrection(rng):
+    """Three errors that t = 2 moves onto a wrong row whose a2 is still right"""
+    while True:
+        pattern = errors.draw_pattern(rng, 3, {2: MISCORRECTED})
+        _, positions = row_code.decode_row(list(row_code.syndromes(pattern)[:2]), 2)
+        moved = pattern ^ row_code.flip_mask(positions)
+        if row_code.syndromes(moved)[3] == 0:
+            return pattern
+
+
 def cutthrough():
-    rng = random.Random(1004)
+    # The first sector leaves with the output idle, so its row 0 has left when the A1 decode finds
+    # it in error. Its a2 is right and r3 = 0, so the A2 and A3 checks stay clean and the sector ends
+    # after stage 2 as a late miscorrection.
+    rng = random.Random(1013)
     stream = Stream()
+    stream.add_profile(0, (64, 64, 0))
+    masks = light_errors(rng, range(16, sector.ROWS), 10)
+    masks[0] = first_row_miscorrection(rng)
+    stream.add_sector(0, 0x4007, sector_with(rng, (64, 64, 0), masks))
+
+    rng = random.Random(1004)
     load_profiles(stream, MIXED_PROFILES)
 
     heavy = targeted(rng, [(rng.sample(list(EVEN_ROWS), 48), 3, FAILS_T2)])

@@ -116,6 +116,11 @@ class Stream:
                 record = Record(status, words_from_bytes(sector.invalid_payload(received)))
             else:
                 result = sector.decode_sector(received, redundancy)
+                # A sector that no row fails at stage 1 starts to leave at its last word when the output
+                # is idle, so its first row has left before any outer decode ends. A case whose record
+                # depends on that row keeps the output idle there.
+                if not result.stage1_failed:
+                    result = sector.decode_sector(received, redundancy, rows_sent=1)
                 status = sector.status_word(tag, profile_index, result.outcome, result.last_stage,
                                             result.corrected_bits, result.failed_rows)
                 record = Record(status, words_from_bytes(sector.payload_of(result.rows, redundancy)), result)

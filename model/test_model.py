@@ -448,13 +448,26 @@ class CaseTest(unittest.TestCase):
         self.assertEqual(results[5].checks, [True, True, False])
         self.assertEqual([(stage.erasures, stage.errors) for stage in results[5].stages], [(0, 0), (0, 0), (0, 1)])
 
-    def test_cut_through_sectors_never_change_early_rows(self):
+    def test_cut_through_records_do_not_depend_on_rows_sent(self):
         for name, stream in self.streams.items():
             for packet in stream.packets:
                 if packet.flags & stream_module.FLAG_CUT_THROUGH:
+                    expected = packet.record.result
                     rows = stream_module.rows_from_words(packet.words[1:])
-                    result = sector.decode_sector(rows, packet.record.result.redundancy, rows_sent=16)
-                    self.assertNotEqual(result.outcome, sector.LATE_MISCORRECTION, name)
+                    result = sector.decode_sector(rows, expected.redundancy, rows_sent=16)
+                    self.assertEqual((result.outcome, result.last_stage, result.corrected_bits, result.rows),
+                                     (expected.outcome, expected.last_stage, expected.corrected_bits, expected.rows),
+                                     name)
+
+    def test_cutthrough_late_first_row(self):
+        packet = self.streams["cutthrough"].packets[1]
+        result = packet.record.result
+        self.assertEqual((result.outcome, result.last_stage, result.checks), (sector.LATE_MISCORRECTION, 2,
+                                                                             [False, True, True]))
+        self.assertEqual([(stage.erasures, stage.errors, stage.redecoded) for stage in result.stages], [(0, 1, 0)])
+        rows = stream_module.rows_from_words(packet.words[1:])
+        unsent = sector.decode_sector(rows, result.redundancy)
+        self.assertEqual((unsent.outcome, unsent.last_stage), (sector.CORRECTED, 4))
 
     def test_uncorrectable(self):
         results = self.results("uncorrectable")
@@ -470,7 +483,7 @@ class CaseTest(unittest.TestCase):
             for word in stream.status_words():
                 outcomes.add(sector.Status.from_word(word).outcome)
         self.assertEqual(outcomes, {sector.CLEAN, sector.CORRECTED, sector.UNCORRECTABLE, sector.INVALID_PROFILE,
-                                    sector.MALFORMED})
+                                    sector.MALFORMED, sector.LATE_MISCORRECTION})
 
     def test_record_sizes(self):
         for stream in self.streams.values():

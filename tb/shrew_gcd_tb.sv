@@ -23,6 +23,7 @@ module shrew_gcd_tb;
   localparam int OUTCOME_UNCORRECTABLE = 2;
   localparam int OUTCOME_INVALID_PROFILE = 3;
   localparam int OUTCOME_RESET_ABORT = 5;
+  localparam int OUTCOME_LATE_MISCORRECTION = 6;
 
   // Limits
   localparam real CH_PERIOD_NS = 20.0;
@@ -1025,6 +1026,19 @@ module shrew_gcd_tb;
     int stage1_count;
     int later_count;
     bit few_stages;
+
+    // A late miscorrection needs a row that has already left. The vectors count the first row as sent,
+    // which holds only when the output was idle at the last input word and the sector started at once.
+    // A later stage found a row in error, so a failed outer check must have paused the output.
+    for (int r = 0; r < record_count; r++) begin
+      if (outcome_of(r) == OUTCOME_LATE_MISCORRECTION && out_record > r) begin
+        if (!idle_at_last[r]) begin
+          fail($sformatf("record %0d expects a late miscorrection, but the output was busy at its last input word", r));
+        end else if (resume_edge[r] == first_valid_edge[r]) begin
+          fail($sformatf("record %0d is a late miscorrection, but its output never paused", r));
+        end
+      end
+    end
 
     // Cut-through start
     pass_start = 0;
