@@ -340,6 +340,12 @@ Timing budgets
      - Budget
    * - solver iteration (one GF multiply and add per coefficient and per discrepancy sum)
      - one cycle. A scan flip-flop costs about 1.1 ns of clock-to-output and setup at the slow corner, which leaves about 10 ns for logic and wire after uncertainty and derate.
+   * - RS solver lane (one GF multiply and add)
+     - one cycle from operand registers beside each lane's multiplier. The operands are chosen from the lanes' next state one cycle early, because the choice itself is broadcast over the 65 lanes.
+   * - flip syndrome powers (two table lookups and a GF multiply)
+     - one cycle from a position register beside the tables, loaded from the writer's or the solver's next position
+   * - sector start (parser to sequencer)
+     - the sequencer's registered ``sec_start_ready`` marks the handshake, and the header flags are copied on arrival, so the parser's wires end at registers
    * - Chien step (16 positions, five constant multiplies and a six-input sum each)
      - registered Chien state and root flags, priority encoding in the next cycle
    * - engine to bank (data, address and mask across the die)

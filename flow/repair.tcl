@@ -3,8 +3,7 @@
 # half an hour in the delay calculator's hand-offs for every repaired net.
 source flow/settings.tcl
 
-# Placement repairs slew, capacitance and fanout at the slow corner. Setup
-# and hold wait for the clock tree.
+# Placement repairs slew, capacitance, fanout and setup at the slow corner.
 foreach lib $slow_libs {
   read_liberty $lib
 }
@@ -24,6 +23,12 @@ insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -buffer_name test_mode_buffer 
 # estimate, so capacitance is repaired with a 10% margin.
 estimate_parasitics -placement
 repair_design -cap_margin 10
+
+# The worst paths after repair_design are long wires, which buffering and
+# sizing mend, so setup is repaired here with a small margin. Hold waits
+# for the clock tree.
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0.1 -sequence "unbuffer,sizeup,swap,buffer,clone"
 detailed_placement
 global_connect
 estimate_parasitics -placement
