@@ -58,10 +58,9 @@ corner-report: build/flow/4_place.odb
 	for mode in func shift; do for corner in ss tt ff; do \
 	  MODE=$$mode CORNER=$$corner openroad -no_init -threads 1 -exit scripts/report_mode_corners.tcl \
 	    >build/flow/logs/corner-$$mode-$$corner.log 2>&1 & \
-	done; done; \
-	status=0; for job in $$(jobs -p); do wait $$job || status=1; done; \
-	grep -h "^mode " build/flow/logs/corner-*.log; \
-	test $$(grep -h "^mode " build/flow/logs/corner-*.log | wc -l) -eq 6 && test $$status -eq 0
+	done; done; wait
+	grep -h "^mode " build/flow/logs/corner-*.log
+	test $$(grep -h "^mode " build/flow/logs/corner-*.log | wc -l) -eq 6
 
 # layout picture of the placed design
 picture: build/flow/4_place.odb

@@ -21,8 +21,12 @@ insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -buffer_name test_mode_buffer 
   -net [[[[ord::get_db_block] findBTerm test_mode] getNet] getName]
 # The SRAM outputs allow 27.6 fF, and placement parasitics are only an
 # estimate, so capacitance is repaired with a 10% margin.
+# scan_en and test_mode are held by case analysis, which keeps repair_design
+# off their nets, so both are released while the design is repaired.
 estimate_parasitics -placement
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -cap_margin 10
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # The worst paths after repair_design are long wires, which buffering and
 # sizing mend, so setup is repaired here with a small margin. Hold waits

@@ -105,3 +105,25 @@ One line per run that decided something. Timing is at ss_100C_1v60 with the func
      - not routed
      - 0.902 mm2 of cells, 3,329.5 x 2,219.5 um die
      - placement of the reworked RTL
+   * - R9
+     - 1163293, 7882885
+     - placement (repeat of R8), trial placement of the RTL fixes, setup repair tests
+     - 75,174 and 81,678 synthesized
+     - -2.57 and -2.31 before setup repair, -0.14 and +0.10 after
+     - -158.7 and -154.6 before setup repair
+     - +0.60
+     - congestion 1.29 and 1.31 (placer estimate)
+     - not routed
+     - 0.926 mm2 of cells (trial), 3,341.4 x 2,227.7 um die
+     - RTL timing fixes
+   * - R10
+     - 0ea07a7
+     - placement with setup repair
+     - 81,678 synthesized, 94,681 placed with taps and buffers
+     - +0.10
+     - 0.00
+     - +0.60 (ss), +0.12 (ff), ideal clocks
+     - congestion 1.31 (placer estimate)
+     - not routed
+     - 0.926 mm2 of cells, 3,341.4 x 2,227.7 um die
+     - placement with setup repair
