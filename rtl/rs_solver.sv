@@ -92,56 +92,53 @@ module rs_solver
 
   localparam logic [519:0] ROW_ZERO = build_row_zero();
 
-  // Lane operands are registered beside each multiplier. They are built from the next state of the
-  // lanes and the next operand choice, so a product is the one the old selects would have chosen.
+  // Operand selects, registered copies of the state decode in every lane group. They are set from
+  // every transition into their states, so the decode stays out of the multiplier paths. This must
+  // follow any change to the transitions in the control block below.
   localparam int LANE_GROUPS = 9;
 
+  logic [LANE_GROUPS-1:0]      select_update;
+  logic [LANE_GROUPS-1:0]      select_support;
+  logic [LANE_GROUPS-1:0]      select_shifted;
+  logic [LANE_GROUPS-1:0]      select_scale;
+  logic [LANE_GROUPS-1:0]      select_scale_omega;
+  logic [LANE_GROUPS-1:0]      select_psi;
+  logic [LANE_GROUPS-1:0]      select_plain;
+  logic [LANE_GROUPS-1:0][7:0] correction_lane;
   logic [LANE_GROUPS-1:0]      psi_write;
   logic [LANE_GROUPS-1:0]      support_write;
   logic [LANE_GROUPS-1:0]      syndrome_shift;
   logic [LANE_GROUPS-2:0]      omega_shift;
 
-  logic [64:0][7:0]  syndrome_next;
-  logic [64:0][7:0]  psi_next;
-  logic [63:0][7:0]  support_next;
-  logic [63:0][7:0]  omega_next;
   logic [64:0][7:0]  operand_a;
   logic [64:0][7:0]  operand_b;
   logic [64:0][14:0] wide;
   logic [64:0][7:0]  product;
 
-  logic       enter_update;
-  logic       enter_shifted;
-  logic       enter_scale_psi;
-  logic       enter_scale_omega;
-  logic       enter_plain;
-  logic       enter_psi;
-  logic [7:0] correction_next;
-
   for (genvar i = 0; i <= 64; i++) begin : g_lane
+    localparam int G = i / 8;
+
     logic [7:0] support_lane;
     logic [7:0] omega_lane;
     logic [7:0] syndrome_above;
 
     if (i < 64) begin : g_low
-      assign support_lane = support_next[i];
-      assign omega_lane = omega_next[i];
-      assign syndrome_above = syndrome_next[i + 1];
+      assign support_lane = support[i];
+      assign omega_lane = omega[i];
+      assign syndrome_above = syndrome[i + 1];
     end else begin : g_top
       assign support_lane = 8'h00;
       assign omega_lane = 8'h00;
       assign syndrome_above = 8'h00;
     end
 
-    always_ff @(posedge clk) begin
-      operand_a[i] <= ({8{enter_update}} & correction_next)
-                    | ({8{enter_scale_omega}} & omega_lane)
-                    | ({8{enter_psi}} & psi_next[i]);
-      operand_b[i] <= ({8{enter_update}} & support_lane)
-                    | ({8{enter_scale_psi | enter_scale_omega}} & ROW_ZERO[8 * i +: 8])
-                    | ({8{enter_shifted}} & syndrome_above)
-                    | ({8{enter_plain}} & syndrome_next[i]);
-    end
+    assign operand_a[i] = ({8{select_update[G]}} & correction_lane[G])
+                        | ({8{select_scale_omega[G]}} & omega_lane)
+                        | ({8{select_psi[G]}} & psi[i]);
+    assign operand_b[i] = ({8{select_support[G]}} & support_lane)
+                        | ({8{select_scale[G]}} & ROW_ZERO[8 * i +: 8])
+                        | ({8{select_shifted[G]}} & syndrome_above)
+                        | ({8{select_plain[G]}} & syndrome[i]);
 
     assign wide[i] = gf_clmul(operand_a[i], operand_b[i]);
     assign product[i] = gf_reduce(wide[i]);
@@ -241,15 +238,18 @@ module rs_solver
   assign capacity_fail = {1'b0, span} > {lowest_lane, 1'b0};
 
   // Lane controls for the next state
-  logic enter_shift;
+  logic       enter_update;
+  logic       enter_shifted;
+  logic       enter_scale_psi;
+  logic       enter_scale_omega;
+  logic       enter_shift;
+  logic [7:0] correction_next;
 
   assign enter_update = (state == BM_DOT);
   assign enter_shifted = (state == BM_SUM) || (state == BM_UPDATE && remaining != 7'd1);
   assign enter_scale_psi = (state == BM_CHECK && !capacity_fail)
                            || (state == STATUS && sol_ok && psi_degree != 7'd0);
   assign enter_scale_omega = (state == RELOAD_PSI);
-  assign enter_plain = ~(enter_update | enter_shifted | enter_scale_psi | enter_scale_omega);
-  assign enter_psi = ~(enter_update | enter_scale_omega);
   assign enter_shift = (state == BM_CHECK && !capacity_fail) || (state == LOAD_PSI)
                        || (state == OMEGA && remaining != 7'd1);
   assign correction_next = gf_reduce(gf_clmul(discrepancy, gamma_inverse));
@@ -259,11 +259,29 @@ module rs_solver
     (* keep *)
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
+        select_update[g] <= 1'b0;
+        select_support[g] <= 1'b0;
+        select_shifted[g] <= 1'b0;
+        select_scale[g] <= 1'b0;
+        select_scale_omega[g] <= 1'b0;
+        select_psi[g] <= 1'b1;
+        select_plain[g] <= 1'b1;
+        correction_lane[g] <= '0;
         psi_write[g] <= 1'b0;
         support_write[g] <= 1'b0;
         syndrome_shift[g] <= 1'b0;
         bank_write_psi[g] <= 1'b0;
       end else begin
+        select_update[g] <= enter_update;
+        select_support[g] <= enter_update;
+        select_shifted[g] <= enter_shifted;
+        select_scale[g] <= enter_scale_psi | enter_scale_omega;
+        select_scale_omega[g] <= enter_scale_omega;
+        select_psi[g] <= ~(enter_update | enter_scale_omega);
+        select_plain[g] <= ~(enter_update | enter_shifted | enter_scale_psi | enter_scale_omega);
+        if (state == BM_DOT) begin
+          correction_lane[g] <= correction_next;
+        end
         psi_write[g] <= enter_update;
         support_write[g] <= enter_update & branch;
         syndrome_shift[g] <= enter_shift;
@@ -354,39 +372,24 @@ module rs_solver
       assign psi_below = psi[63];
     end
 
-    logic [7:0] syndrome_lane;
-    logic [7:0] psi_lane;
-
-    always_comb begin
-      syndrome_lane = syndrome[i];
+    always_ff @(posedge clk) begin
       if (start[G]) begin
-        syndrome_lane = syndrome_entry;
+        syndrome[i] <= syndrome_entry;
       end else if (syndrome_shift[G]) begin
-        syndrome_lane = syndrome_below;
+        syndrome[i] <= syndrome_below;
       end
 
       // The update and the copy never coincide. Giving the update priority keeps the product
       // path down to one mux.
-      psi_lane = psi[i];
       if (psi_write[G]) begin
-        psi_lane = psi_below ^ product[i];
+        psi[i] <= psi_below ^ product[i];
       end else if (start[G]) begin
-        psi_lane = psi_entry;
+        psi[i] <= psi_entry;
       end
-    end
-
-    assign syndrome_next[i] = syndrome_lane;
-    assign psi_next[i] = psi_lane;
-
-    always_ff @(posedge clk) begin
-      syndrome[i] <= syndrome_lane;
-      psi[i] <= psi_lane;
     end
 
     if (i < 64) begin : g_low
       logic [7:0] omega_above;
-      logic [7:0] support_lane;
-      logic [7:0] omega_lane;
 
       if (i < 63) begin : g_inner
         assign omega_above = omega[i + 1];
@@ -394,28 +397,18 @@ module rs_solver
         assign omega_above = 8'h00;
       end
 
-      always_comb begin
-        support_lane = support[i];
-        if (start[G]) begin
-          support_lane = psi_entry;
-        end else if (support_write[G]) begin
-          support_lane = psi_below;
-        end
-
-        omega_lane = omega[i];
-        if (start[G]) begin
-          omega_lane = 8'h00;
-        end else if (omega_shift[G]) begin
-          omega_lane = omega_entry[i] ? omega_dot : omega_above;
-        end
-      end
-
-      assign support_next[i] = support_lane;
-      assign omega_next[i] = omega_lane;
-
       always_ff @(posedge clk) begin
-        support[i] <= support_lane;
-        omega[i] <= omega_lane;
+        if (start[G]) begin
+          support[i] <= psi_entry;
+        end else if (support_write[G]) begin
+          support[i] <= psi_below;
+        end
+
+        if (start[G]) begin
+          omega[i] <= 8'h00;
+        end else if (omega_shift[G]) begin
+          omega[i] <= omega_entry[i] ? omega_dot : omega_above;
+        end
       end
     end
   end
