@@ -68,5 +68,10 @@ picture: build/flow/4_place.odb
 	openroad -no_init -exit build/flow/write_def.tcl >build/flow/logs/write_def.log 2>&1
 	klayout -zz -r scripts/layout_picture.py -rd design=build/flow/4_place.def -rd out=doc/layout.png
 
+# sign-off of the final layout, with the clock tree by branch
+.PHONY: signoff
+signoff: final clock-report
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES)
+
 include flow/flow.mk
 include tests/fifo.mk

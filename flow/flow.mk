@@ -87,3 +87,80 @@ $(FLOW_BUILD)/4_place.odb: $(FLOW_BUILD)/repair.hash
 # floorplan and scan targets on the placed design
 check-floorplan: $(FLOW_BUILD)/4_place.odb
 	$(FLOW_OPENROAD) scripts/check_floorplan.tcl
+
+# Physical flow from the clock trees to GDS
+
+FLOW_ROUTE_THREADS := 8
+FLOW_OPENROAD_ROUTE := openroad -no_init -threads $(FLOW_ROUTE_THREADS) -exit
+FLOW_ROUTE_COMMON := $(FLOW_COMMON) flow/settings_route.tcl
+FLOW_TIMED := $(FLOW_ROUTE_COMMON) constraints/func.sdc constraints/common.sdc /opt/signoff/sdc.tcl
+FLOW_MACROS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_8x1024_8
+FLOW_GDS_INPUTS := $(FLOW_HOME)/platforms/sky130hd/gds/sky130_fd_sc_hd.gds \
+  $(foreach macro,$(FLOW_MACROS),$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(macro).gds)
+FLOW_STREAM_LEFS := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
+  $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
+  $(foreach macro,$(FLOW_MACROS),$(abspath build/views/$(macro).lef))
+
+.PHONY: cts route final clock-report
+
+cts: $(FLOW_BUILD)/5_cts.odb
+route: $(FLOW_BUILD)/5_route.odb
+final: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.gds
+
+# clock trees and timing repair
+$(FLOW_BUILD)/cts.hash: $(FLOW_BUILD)/4_place.odb flow/cts.tcl $(FLOW_TIMED) FORCE
+	$(flow_hash)
+
+$(FLOW_BUILD)/5_cts.odb: $(FLOW_BUILD)/cts.hash
+	$(call flow_stage,cts)
+
+# global routing and antennas
+$(FLOW_BUILD)/global_route.hash: $(FLOW_BUILD)/5_cts.odb flow/global_route.tcl $(FLOW_TIMED) FORCE
+	$(flow_hash)
+
+$(FLOW_BUILD)/5_1_grt.odb: $(FLOW_BUILD)/global_route.hash
+	$(call flow_stage,global_route)
+
+# detailed routing
+$(FLOW_BUILD)/detailed_route.hash: $(FLOW_BUILD)/5_1_grt.odb flow/detailed_route.tcl $(FLOW_ROUTE_COMMON) FORCE
+	$(flow_hash)
+
+$(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/detailed_route.hash
+	$(call flow_stage,detailed_route,$(FLOW_OPENROAD_ROUTE))
+
+# filler and final database
+$(FLOW_BUILD)/finish.hash: $(FLOW_BUILD)/5_route.odb flow/finish.tcl $(FLOW_ROUTE_COMMON) FORCE
+	$(flow_hash)
+
+$(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.def &: $(FLOW_BUILD)/finish.hash
+	$(call flow_stage,finish)
+
+# GDS
+# KLayout reads the LEF files of a .lyt from the DEF's folder, and a DEF
+# read without them loses its signal vias with only a warning. The
+# run-time copy of the platform's .lyt names them by absolute path, and
+# the stream must contain the LEF vias of every signal layer.
+$(FLOW_BUILD)/gds.hash: $(FLOW_BUILD)/final.def $(FLOW_GDS_INPUTS) $(FLOW_STREAM_LEFS) \
+  $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt $(FLOW_HOME)/util/def2stream.py FORCE
+	$(flow_hash)
+
+$(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/gds.hash
+	sed 's#<lef-files>.*</lef-files>#$(foreach lef,$(FLOW_STREAM_LEFS),<lef-files>$(lef)</lef-files>)#' \
+	  $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt >$(FLOW_BUILD)/klayout.lyt
+	klayout -zz -rd design_name=shrew_gcd -rd in_def=$(FLOW_BUILD)/final.def \
+	  -rd in_files="$(FLOW_GDS_INPUTS)" -rd seal_file= -rd layer_map= -rd out_file=$@ \
+	  -rd tech_file=$(FLOW_BUILD)/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py \
+	  >$(FLOW_BUILD)/logs/gds.log 2>&1 || { rm -f $@; tail -n 30 $(FLOW_BUILD)/logs/gds.log; exit 1; }
+	$(PYTHON_EXE) -c 'import sys, klayout.db as db; \
+	  layout = db.Layout(); layout.read(sys.argv[1]); \
+	  counts = {cut: sum(len(list(cell.each_parent_inst())) for cell in layout.each_cell() \
+	    if cell.name.startswith("VIA_" + cut)) for cut in ("L1M1", "M1M2", "M2M3", "M3M4")}; \
+	  print("GDS signal vias: " + ", ".join(f"{cut} {count}" for cut, count in counts.items())); \
+	  sys.exit(0 if all(counts.values()) else "GDS: a signal via layer is empty")' $@ || { rm -f $@; exit 1; }
+	ls -l $@
+
+# clock tree report
+clock-report: $(FLOW_BUILD)/5_cts.odb
+	$(FLOW_OPENROAD) scripts/report_clock_tree.tcl >$(FLOW_BUILD)/logs/clock-report.log 2>&1 || \
+	  { tail -n 30 $(FLOW_BUILD)/logs/clock-report.log; exit 1; }
+	sed -n '/^clock tree by branch/,$$p' $(FLOW_BUILD)/logs/clock-report.log

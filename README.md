@@ -82,6 +82,11 @@ The project needs the `signoff` command installed on the machine, OpenROAD-flow-
 | `make bench` | `signoff run signoff/shrew_gcd.toml --only lock,design,bench,mutants` |
 | `make fifo-test` | the input FIFO's reset handshake test, at four clock ratios |
 | `make place` | synthesis, scan, floorplan, power grid, global placement, and repair with legalization into `build/flow/` |
+| `make cts` | clock trees for both clocks, gated branches balanced against the free tree, setup and hold repair at ss and ff, into `build/flow/5_cts.odb` |
+| `make clock-report` | insertion delay and skew of every clock branch at both corners, and each SRAM clock pin |
+| `make route` | global routing (fails on any overflow), antenna repair, then detailed routing on 8 threads |
+| `make final` | filler and decap, the final database and DEF, and the GDS with the cell and SRAM layouts, which fails if a signal via layer is empty |
+| `make signoff` | `final` and `clock-report`, then the full `signoff run` |
 | `make check-resets` | every register is reset only from its own domain's reset pin (synthesized netlist) |
 | `make check-floorplan` | floorplan and scan targets on the placed design |
 | `make timing-report` | setup slack by unit, SRAM read paths and SRAM output loads on the placed design |
