@@ -341,7 +341,7 @@ Timing budgets
    * - solver iteration (one GF multiply and add per coefficient and per discrepancy sum)
      - one cycle. A scan flip-flop costs about 1.1 ns of clock-to-output and setup at the slow corner, which leaves about 10 ns for logic and wire after uncertainty and derate.
    * - RS solver lane (one GF multiply and add)
-     - one cycle from operand registers beside each lane's multiplier. The operands are chosen from the lanes' next state one cycle early, because the choice itself is broadcast over the 65 lanes.
+     - one cycle from the lane registers through the operand select, which nine register copies drive, one for every eight lanes. The long wires on this path are left to setup repair, because registered operands cost a third more wire at routing.
    * - flip syndrome powers (two table lookups and a GF multiply)
      - one cycle from a position register beside the tables, loaded from the writer's or the solver's next position
    * - sector start (parser to sequencer)
