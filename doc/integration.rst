@@ -6,7 +6,7 @@ Shrew-GCD is delivered as a hard block with its own floorplan, grid and pins. Th
 Outline and pins
 ----------------
 
-The block is a rectangle 1.5 times as wide as it is high, sized from its scan-inserted area at 42% utilization. The placement of run R10 gives 3,341.4 by 2,227.7 um. The northwest corner holds a keep-out square of one eighth of the height (278.5 um on that outline) for the chip's process and temperature monitor. The block puts no cell, macro, wire or strap there.
+The block is a rectangle 1.5 times as wide as it is high, sized from its scan-inserted area at 42% utilization. The placement of run R12 gives 3,329.5 by 2,219.5 um. The northwest corner holds a keep-out square of one eighth of the height (277.4 um on that outline) for the chip's process and temperature monitor. The block puts no cell, macro, wire or strap there.
 
 .. list-table::
    :header-rows: 1

@@ -1,7 +1,7 @@
 Runs
 ====
 
-One line per run that decided something. Timing is at ss_100C_1v60 with the functional SDC, 5% derates and placement parasitics (no routing yet), so hold is with ideal clocks. Area is the standard-cell area of the scan-inserted netlist unless stated.
+One line per run that decided something. Timing is at ss_100C_1v60 with the functional SDC, 5% derates and placement parasitics (no routing yet), so hold is with ideal clocks unless a clock tree is named. Area is the standard-cell area of the scan-inserted netlist unless stated.
 
 .. list-table::
    :header-rows: 1
@@ -127,3 +127,25 @@ One line per run that decided something. Timing is at ss_100C_1v60 with the func
      - not routed
      - 0.926 mm2 of cells, 3,341.4 x 2,227.7 um die
      - placement with setup repair
+   * - R11
+     - 1163293 placed, 74d9aff stages
+     - clock trees, global routing (overflow)
+     - 75,174 synthesized
+     - -0.006 after the clock trees
+     - -0.01
+     - +0.050 (ff), +0.233 (ss)
+     - 64,772 edges after 30 iterations (11,182 with the smallest reserve)
+     - not detail-routed
+     - 3,343,039 um2 design area after the trees
+     - clock trees and global routing trials
+   * - R12
+     - 99fa601
+     - placement with setup repair
+     - 75,370 synthesized
+     - -0.10
+     - -0.10
+     - +0.62 (ss), +0.13 (ff), ideal clocks
+     - congestion 1.32 (placer estimate)
+     - not routed
+     - 0.903 mm2 of cells, 3,329.5 x 2,219.5 um die
+     - placement of the trial netlist

@@ -4,36 +4,36 @@ Shrew-GCD is the hard-decision decoder of a generalized concatenated BCH/Reed-So
 
 ![Placed design](doc/layout.png)
 
-Cell and macro outlines of the placement of run R10, drawn by `scripts/layout_picture.py` through `make picture`. The six sector-buffer banks stand in a north and a south row, the two syndrome stores in the central band, and the keep-out at the northwest corner.
+Cell and macro outlines of the placement of run R12, drawn by `scripts/layout_picture.py` through `make picture`. The six sector-buffer banks stand in a north and a south row, the two syndrome stores in the central band, and the keep-out at the northwest corner.
 
 ## Status
 
-This is the trial netlist of revision A: the specification, reference model, full RTL, testbench, constraints and the flow through placement, with setup met at placement. Nothing is routed and nothing is signed off. Testbench figures come from commit `d68edbd` and placement figures from commit `0ea07a7` with this commit's flow (run R10), both recorded in `runs/`.
+This is the trial netlist of revision A: the specification, reference model, full RTL, testbench, constraints and the flow through placement, with setup within the target at placement, and clock trees built. Nothing is routed and nothing is signed off. Testbench figures come from commit `d68edbd`, placement figures from commit `99fa601` (run R12) and routing trials from runs R11 and R12, all recorded in `runs/`.
 
 | Target (requirements) | Measured | Run | Met |
 |---|---|---|---|
-| `core_clk` 83.3 MHz at ss, 1.60 V, 100 C, with OCV | worst setup slack +0.10 ns after placement, TNS 0 | R10 | yes, placed |
-| placed worst slack within 5% of the period (-0.6 ns) | +0.10 ns. RS solver +0.10, correction writer +0.14, stage sequencer +0.14, every other unit higher | R10 | yes |
-| engine loop positive after placement (DR-12) | iBM solver +1.86 ns | R10 | yes, placed |
-| `ch_clk` 50 MHz | worst setup slack +8.41 ns after placement | R10 | yes, placed |
-| SRAM read paths and output loads (DR-13) | read capture +1.43 ns, largest output load 25.9 fF of 27.6 fF | R10 | yes, placed |
-| setup and hold in both modes at every corner | placed, ideal clocks: func +0.10 / +2.52 / +3.41 ns setup at ss / tt / ff, shift +20.43 ns or more, hold +0.12 ns or more | R10 | placed only, no clock tree |
-| full scan with clock gates on the row engines and the RS decoder | 8 chains, 14,557 scan flops (641 on `ch_clk`, 1,988 on each `core_clk` chain), none ending on a synchronizer's first stage | R10 | yes |
-| outline 1.5:1, starting utilization 42% | 3,341.4 x 2,227.7 um, 41.92% | R10 | yes |
-| keep-out, one eighth of the height at the northwest corner | 278.5 um square, empty | R10 | yes |
-| pin edges | every pin on its edge, none in the east 3% on north and south | R10 | yes |
-| signals on met1 to met4, grid on met4 and met5 | global routing overflows (run R11) | R11 | no |
+| `core_clk` 83.3 MHz at ss, 1.60 V, 100 C, with OCV | worst setup slack -0.10 ns after placement (one endpoint), TNS -0.10 ns | R12 | no, within the trial target |
+| placed worst slack within 5% of the period (-0.6 ns) | -0.10 ns. RS solver -0.10, output port +0.21, correction writer +0.31, every other unit higher | R12 | yes |
+| engine loop positive after placement (DR-12) | iBM solver +0.66 ns | R12 | yes, placed |
+| `ch_clk` 50 MHz | worst setup slack +8.58 ns after placement | R12 | yes, placed |
+| SRAM read paths and output loads (DR-13) | read capture +0.56 ns, largest output load 25.3 fF of 27.6 fF | R12 | yes, placed |
+| setup and hold in both modes at every corner | placed, ideal clocks: func -0.10 / +2.74 / +3.59 ns setup at ss / tt / ff, shift +19.56 ns or more, hold +0.13 ns or more. After the clock trees, func: setup -0.013 ns at ss, hold +0.197 ns at ss and +0.050 ns at ff | R12 | not routed |
+| full scan with clock gates on the row engines and the RS decoder | 8 chains, 13,632 scan flops (641 on `ch_clk`, 1,855 or 1,856 on each `core_clk` chain), none ending on a synchronizer's first stage | R12 | yes |
+| outline 1.5:1, starting utilization 42% | 3,329.5 x 2,219.5 um, 41.91% | R12 | yes |
+| keep-out, one eighth of the height at the northwest corner | 277.4 um square, empty | R12 | yes |
+| pin edges | every pin on its edge, none in the east 3% on north and south | R12 | yes |
+| signals on met1 to met4, grid on met4 and met5 | global routing overflows, 64,772 edges after the clock trees | R11 | no |
 | static IR drop 3% per rail | not run | | open |
 | one input word per `ch_clk` cycle | `in_words_per_cycle` 1.0 | bench | yes |
 | stage 1 within 960 cycles (1,920 with one engine) | 664, an upper bound from the ports | bench | yes |
 | later stage with up to 48 failed rows within 500 cycles (1,000 with one engine) | 665 | R6 | scaled limit yes, locked limit no |
 | cut-through start within 12 cycles | 10 | bench | yes |
-| about 36,000 cells (size check: at most 108,000 without buffers) | 81,678 after synthesis in the flow | R9 | size check yes, plan no |
+| about 36,000 cells (size check: at most 108,000 without buffers) | 75,370 after synthesis in the flow | R12 | size check yes, plan no |
 | revision B | not started | | open |
 
 The row engine count is 1. At the first synthesis, counted unit by unit with Yosys and ABC, the design was about 65,200 cells with one engine, 73,500 with two and 81,800 with three, so one engine came nearest the planned 36,000 cells and the stage limits scale by 2 to 1,920 and 1,000 cycles. The specification's locked limit for a later stage is the two-engine 500 cycles, so that goal is listed in `signoff/pending` with its reason.
 
-In the flow's synthesis of run R9 (ABC speed script) the units count: RS decoder about 45,600 (solver 27,530, search 9,459, fold 7,533), stage sequencer about 17,700 (with the A2 and A3 check of 5,925 and two row tables of 2,605), row engine about 10,700, output port about 3,600, bank switch 1,378, syndrome generator 646, and the input port and top level about 2,100. That is 81,678 cells, more than twice the plan, mostly in the RS decoder.
+In the flow's synthesis of run R12 (ABC speed script) the units count: RS decoder about 39,300 (solver 21,762, search 9,987, fold 7,557), stage sequencer 17,655 (with the A2 and A3 check of 5,925 and two row tables of 2,605), row engine 10,679, output port 3,549, bank switch 1,378, syndrome generator 646, and the input port and top level about 2,100. That is 75,370 cells, about twice the plan, mostly in the RS decoder.
 
 Closed:
 - the specification (`doc/plan.rst`, `doc/interface.rst`) and the design review table, DR-1 to DR-17
@@ -41,16 +41,17 @@ Closed:
 - the full RTL, all twelve testbench runs, and the mutant check (run R9 lists the seven survivors and why each is not seen at the ports or costs only cycles)
 - the input FIFO's reset handshake (DR-16), with its unit test under a metastability model and the reset-domain check on the netlist
 - the parser's start handshake, proved with sby (`make formal`), which the sequencer's registered start rests on
-- the floorplan, power grid, placement and scan chains with every floorplan target met, setup met at placement in both modes at every corner, and `signoff run --early` on the placed database
+- the floorplan, power grid, placement and scan chains with every floorplan target met, placed slack within the trial target in both modes at every corner, and `signoff run --early` on the placed database
+- the stages after placement as scripts: clock trees with setup and hold repair at ss and ff, the clock tree report by branch, global and detailed routing, filler, the final database and the GDS (detailed routing and the GDS have run only on a small example design, run R11)
 
 Open:
-- Routing. Global routing of the placed design overflows (run R11): the wires need three quarters of all met1 to met4 tracks, and the RS solver's 65-lane arrays make up 38% of the placed wire length. Clock trees, detailed routing, GDS and the sign-off run wait for a design that routes.
+- Routing. Global routing after the clock trees overflows (run R11): 64,772 edges with the flow's layer reserve and 11,182 with the smallest reserve tried, on a hot spot over the stage sequencer's row tables. The RS decoder's 64-lane arrays carry the largest share of the wire. Detailed routing, the GDS and the sign-off run wait for a placement that routes.
 - Size. The design is more than twice the planned 36,000 cells, mostly in the RS decoder's 64-lane arrays, though it passes the size check.
-- The repair stage takes about 55 minutes on one thread, most of a CI run, because each repaired net starts a delay update from the roots (run R7).
+- The repair stage takes 33 to 55 minutes on one thread, most of a CI run, because each repaired net starts a delay update from the roots (run R7).
 - Mutant survivors (run R9). Seven survive: three cannot be seen at the ports, and four only cost cycles, far inside every stated limit.
 - At a 6:1 clock ratio the FIFO handshake can give one spurious abort during reconnection (9 of 40 seeds, no data lost). It cannot occur at 20 ns and 12 ns by a timing estimate, which is not proven.
 - `later_stage_cycles` and `stage1_cycles` are measured from the ports, as a mean per stage and an upper bound, because stage ends cannot be seen there.
-- Hold with a clock tree, power and IR drop, DRC and LVS, the hand-off views and revision B.
+- Timing after routing, power and IR drop, DRC and LVS, the scan shift and four-state simulations, coverage, RTL freeze, the hand-off views and revision B.
 
 ## Layout of the repository
 
