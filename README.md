@@ -42,11 +42,12 @@ Closed:
 - the input FIFO's reset handshake (DR-16), with its unit test under a metastability model and the reset-domain check on the netlist
 - the parser's start handshake, proved with sby (`make formal`), which the sequencer's registered start rests on
 - the floorplan, power grid, placement and scan chains with every floorplan target met, placed slack within the trial target in both modes at every corner, and `signoff run --early` on the placed database
-- the stages after placement as scripts: clock trees with setup and hold repair at ss and ff, the clock tree report by branch, global and detailed routing, filler, the final database and the GDS (detailed routing and the GDS have run only on a small example design, run R11)
+- clock trees with setup and hold repair at ss and ff, and the clock tree report by branch (run R12)
 
 Open:
+- The stages after global routing (detailed routing, filler, the final database and the GDS) are scripts that have run only on ORFS's small gcd example (run R11).
 - Routing. Global routing after the clock trees overflows (run R11): 64,772 edges with the flow's layer reserve and 11,182 with the smallest reserve tried, on a hot spot over the stage sequencer's row tables. The RS decoder's 64-lane arrays carry the largest share of the wire. Detailed routing, the GDS and the sign-off run wait for a placement that routes.
-- Size. The design is more than twice the planned 36,000 cells, mostly in the RS decoder's 64-lane arrays, though it passes the size check.
+- Size. The design is about twice the planned 36,000 cells, mostly in the RS decoder's 64-lane arrays, though it passes the size check.
 - The repair stage takes 33 to 55 minutes on one thread, most of a CI run, because each repaired net starts a delay update from the roots (run R7).
 - Mutant survivors (run R9). Seven survive: three cannot be seen at the ports, and four only cost cycles, far inside every stated limit.
 - At a 6:1 clock ratio the FIFO handshake can give one spurious abort during reconnection (9 of 40 seeds, no data lost). It cannot occur at 20 ns and 12 ns by a timing estimate, which is not proven.
