@@ -182,9 +182,24 @@ Clock trees
 
 Releasing ``scan_en`` and ``test_mode`` in the repair stage took the slew violators after the trees from 4,593 (R11) to 8. Five of the eight are the clock inputs: the wire from the ``ch_clk`` pin to its root buffer has a 2.18 ns slew and ``core_clk``'s 1.61 ns, against 1.5 ns, so the root buffers must stand nearer their pins. The core_clk insertion delay is about 7.0 ns at ss, 14 to 15 levels on this die.
 
+Global routing trial
+--------------------
+
+The clock-tree database was routed globally outside the flow with the smallest layer reserve of run R11 (met1 0.15, met2 0.1, met3 and met4 0.05) and 30 congestion iterations, which took 59 minutes on four threads. It overflows more than the R8 netlist did with the same settings (11,182 edges).
+
+.. code-block:: text
+
+   met1           1217182        732643           60.19%             8 /  2 / 12367
+   met2           1171663        712540           60.81%             1 /  9 / 12071
+   met3            919455        428154           46.57%             6 /  1 / 4449
+   met4            579064        166492           28.75%             2 /  4 / 1584
+   [INFO GRT-0018] Total wirelength: 17498558 um
+
+That is 30,471 overflowed edges. The congestion report was not read by location in this run.
+
 Left over
 ---------
 
 - ``scan_en`` and ``test_mode`` have their buffer trees. After legalization two pins of one sequencer net are 0.09 ns over the slew limit and its driver 0.01 pF over its capacitance limit.
-- Global routing of this placement was not run. The R8 netlist, with the same RS solver and row tables, overflows after the clock trees (run R11).
+- Global routing overflows (30,471 edges with the smallest reserve tried), so detailed routing was not started.
 - The clock inputs' slew, above.

@@ -140,12 +140,12 @@ One line per run that decided something. Timing is at ss_100C_1v60 with the func
      - clock trees and global routing trials
    * - R12
      - 99fa601
-     - placement with setup repair
+     - placement with setup repair, clock trees, global routing (overflow)
      - 75,370 synthesized
-     - -0.10
-     - -0.10
-     - +0.62 (ss), +0.13 (ff), ideal clocks
-     - congestion 1.32 (placer estimate)
-     - not routed
+     - -0.10 placed, -0.013 after the clock trees
+     - -0.10 placed, -0.02 after the clock trees
+     - +0.197 (ss), +0.050 (ff) after the clock trees
+     - 30,471 edges after 30 iterations with the smallest reserve
+     - not detail-routed
      - 0.903 mm2 of cells, 3,329.5 x 2,219.5 um die
      - placement of the trial netlist

@@ -22,7 +22,7 @@ This is the trial netlist of revision A: the specification, reference model, ful
 | outline 1.5:1, starting utilization 42% | 3,329.5 x 2,219.5 um, 41.91% | R12 | yes |
 | keep-out, one eighth of the height at the northwest corner | 277.4 um square, empty | R12 | yes |
 | pin edges | every pin on its edge, none in the east 3% on north and south | R12 | yes |
-| signals on met1 to met4, grid on met4 and met5 | global routing overflows, 64,772 edges after the clock trees | R11 | no |
+| signals on met1 to met4, grid on met4 and met5 | global routing overflows after the clock trees: 30,471 edges with the smallest layer reserve tried (R12), 64,772 for the R8 netlist with the flow's reserve (R11) | R11, R12 | no |
 | static IR drop 3% per rail | not run | | open |
 | one input word per `ch_clk` cycle | `in_words_per_cycle` 1.0 | bench | yes |
 | stage 1 within 960 cycles (1,920 with one engine) | 664, an upper bound from the ports | bench | yes |
