@@ -4,14 +4,15 @@ SIGNOFF ?= signoff
 CONFIG := signoff/shrew_gcd.toml
 SIGNOFF_CORES ?= 6
 
-.PHONY: ci ci-function ci-flow model-test cases bench early picture check-resets timing-report corner-report formal
+.PHONY: ci ci-function ci-flow model-test cases bench early picture check-resets timing-report corner-report formal \
+  reset-sim scan-sim scan-sim-broken
 
 # continuous integration
 # The function checks and the flow run side by side.
 ci: model-test
 	$(MAKE) -j2 ci-function ci-flow
 
-ci-function: bench fifo-test formal
+ci-function: bench fifo-test formal reset-sim
 
 ci-flow: check-resets check-floorplan timing-report corner-report early
 
@@ -51,6 +52,56 @@ formal:
 	sby -f formal/parser_handshake.sby -d build/formal/broken broken >build/formal/broken.log 2>&1 || \
 	  { tail -n 20 build/formal/broken.log; exit 1; }
 	grep "DONE" build/formal/proof.log build/formal/broken.log
+
+# four-state reset simulation of the RTL, and of a copy whose out_valid has no reset, which must fail
+RESET_BUILD := build/reset
+RESET_RTL := rtl/shrew_gf_pkg.sv $(filter-out rtl/shrew_gf_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+RESET_BENCH := tb/reset_tb.sv tb/clock_gate_models.v tb/sram_models.v
+
+reset-sim:
+	mkdir -p $(RESET_BUILD)
+	rm -f $(RESET_BUILD)/*.vvp $(RESET_BUILD)/*.log
+	sed "/^      out_valid  <= 1'b0;$$/d" rtl/out_port.sv >$(RESET_BUILD)/out_port.sv
+	! cmp -s rtl/out_port.sv $(RESET_BUILD)/out_port.sv
+	iverilog -g2012 -s reset_tb -o $(RESET_BUILD)/rtl.vvp $(RESET_RTL) $(RESET_BENCH) \
+	  >$(RESET_BUILD)/rtl-compile.log 2>&1 & \
+	iverilog -g2012 -s reset_tb -o $(RESET_BUILD)/broken.vvp $(RESET_RTL:rtl/out_port.sv=$(RESET_BUILD)/out_port.sv) \
+	  $(RESET_BENCH) >$(RESET_BUILD)/broken-compile.log 2>&1 & \
+	wait
+	for design in rtl broken; do for ready in 0 1; do \
+	  vvp -n $(RESET_BUILD)/$$design.vvp +ready=$$ready >$(RESET_BUILD)/$$design-ready$$ready.log 2>&1; \
+	done; done
+	sed -n '/^reset sim:/,/^RESET SIM/p' $(RESET_BUILD)/rtl-ready0.log
+	grep -H "RESET SIM\|unknown in" $(RESET_BUILD)/*-ready*.log
+	grep -q "^RESET SIM PASS" $(RESET_BUILD)/rtl-ready0.log
+	grep -q "^RESET SIM PASS" $(RESET_BUILD)/rtl-ready1.log
+	grep -q "^RESET SIM FAIL" $(RESET_BUILD)/broken-ready0.log
+	grep -q "^RESET SIM FAIL" $(RESET_BUILD)/broken-ready1.log
+
+# scan shift through every chain of the final netlist, or of the database in SCAN_DB
+SCAN_DB ?= build/flow/final.odb
+SCAN_BUILD := build/scan
+
+define scan_netlist
+	mkdir -p $(SCAN_BUILD)
+	SCAN_DB=$(SCAN_DB) SCAN_NETLIST=$(SCAN_BUILD)/shrew_gcd.v openroad -no_init -threads 1 -exit \
+	  scripts/scan_netlist.tcl >$(SCAN_BUILD)/netlist.log 2>&1 || { tail -n 20 $(SCAN_BUILD)/netlist.log; exit 1; }
+endef
+
+scan-sim: $(SCAN_DB)
+	$(scan_netlist)
+	$(PYTHON) scripts/scan_shift.py $(SCAN_BUILD)/shrew_gcd.v --build $(SCAN_BUILD)/netlist
+
+# The same on a copy in which the first scan flop of the file has its scan
+# enable tied low, which must fail. Its model takes as long to build.
+scan-sim-broken: $(SCAN_DB)
+	$(scan_netlist)
+	sed "0,/\.SCE(scan_enable_[0-9]*)/s//.SCE(1'b0)/" $(SCAN_BUILD)/shrew_gcd.v >$(SCAN_BUILD)/broken.v
+	! cmp -s $(SCAN_BUILD)/shrew_gcd.v $(SCAN_BUILD)/broken.v
+	! $(PYTHON) scripts/scan_shift.py $(SCAN_BUILD)/broken.v --build $(SCAN_BUILD)/broken \
+	  >$(SCAN_BUILD)/broken.log 2>&1
+	cat $(SCAN_BUILD)/broken.log
+	grep -q "^chain [0-7]: .*, [1-9][0-9]* mismatches" $(SCAN_BUILD)/broken.log
 
 # worst setup and hold slack by mode and corner after placement
 corner-report: build/flow/4_place.odb

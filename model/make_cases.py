@@ -34,6 +34,7 @@ MISCORRECTS_T2 = {2: MISCORRECTED, 3: CORRECTED}
 MISCORRECTS_T2_FAILS_T3 = {2: MISCORRECTED, 3: FAILED, 4: CORRECTED}
 MISCORRECTS_T2_T3 = {2: MISCORRECTED, 3: MISCORRECTED, 4: CORRECTED}
 MISCORRECTS_T3 = {2: FAILED, 3: MISCORRECTED, 4: CORRECTED}
+MISCORRECTS_T4 = {2: FAILED, 3: FAILED, 4: MISCORRECTED, 5: CORRECTED}
 
 # behaviour of the received pattern inside a row code codeword, from its received syndromes
 C1_ROW_FAILS_T4 = {4: FAILED, 5: CORRECTED}
@@ -160,6 +161,12 @@ def miscorrect():
         received = sector_with(rng, MIXED_PROFILES[index], {row: pattern})
         check_codeword_sector(received, MIXED_PROFILES[index], row, flips, level)
         stream.add_sector(index, 0x3000 + number, received)
+
+    # Five errors that t = 4 moves onto a weight-9 codeword of C2, so the row passes stage 3 with four
+    # flips and stage 4 undoes all four before it decodes the row again at t = 5.
+    rng = random.Random(1014)
+    masks = targeted(rng, [([110], 5, MISCORRECTS_T4)])
+    stream.add_sector(2, 0x3006, sector_with(rng, MIXED_PROFILES[2], masks))
     return stream
 
 
@@ -240,6 +247,12 @@ def uncorrectable():
     masks = light_errors(rng, range(128), 10)
     masks.update(targeted(rng, [([99], 3, FAILS_T2)]))
     stream.add_sector(3, 0x5006, sector_with(rng, (0, 64, 64), masks))
+
+    # 21 syndromes are left after the erasures, so the eleven rows in error give a locator of degree 11
+    # and the decode fails at its capacity check, before the root search
+    rng = random.Random(1015)
+    stream.add_profile(2, (33, 47, 48))
+    stream.add_sector(2, 0x5007, outer_failure(rng, (33, 47, 48), 12, 11))
     return stream
 
 
@@ -255,6 +268,13 @@ def invalid():
     stream.add_sector(1, 0x6004, random_sector(rng, MIXED_PROFILES[1], 2e-3))
     stream.add_profile(2, MIXED_PROFILES[2])
     stream.add_sector(2, 0x6005, random_sector(rng, MIXED_PROFILES[2], 2e-3))
+
+    # sectors of the wrong length on a profile that was never loaded
+    rng = random.Random(1016)
+    rows = random_sector(rng, MIXED_PROFILES[3], 2e-3)
+    stream.add(sector_words(3, 0x6006, rows)[:100])
+    stream.add(sector_words(3, 0x6007, rows) + [0x9ABCDEF0])
+    stream.add_sector(0, 0x6008, random_sector(rng, MIXED_PROFILES[0], 2e-3))
     return stream
 
 

@@ -438,8 +438,9 @@ class CaseTest(unittest.TestCase):
 
     def test_miscorrect(self):
         results = self.results("miscorrect")
-        self.assertEqual([result.outcome for result in results], [sector.CORRECTED] * 5 + [sector.UNCORRECTABLE])
-        self.assertEqual([result.last_stage for result in results], [4] * 6)
+        self.assertEqual([result.outcome for result in results],
+                         [sector.CORRECTED] * 5 + [sector.UNCORRECTABLE, sector.CORRECTED])
+        self.assertEqual([result.last_stage for result in results], [4] * 7)
         self.assertEqual(results[0].stage1_failed, [])
         self.assertEqual([stage.errors for stage in results[1].stages], [3, 1, 0])
         self.assertEqual([stage.errors for stage in results[2].stages], [0, 1, 0])
@@ -447,6 +448,8 @@ class CaseTest(unittest.TestCase):
         self.assertEqual([(stage.erasures, stage.errors) for stage in results[4].stages], [(0, 0), (0, 1), (1, 0)])
         self.assertEqual(results[5].checks, [True, True, False])
         self.assertEqual([(stage.erasures, stage.errors) for stage in results[5].stages], [(0, 0), (0, 0), (0, 1)])
+        self.assertEqual([(stage.erasures, stage.errors) for stage in results[6].stages], [(1, 0), (1, 0), (0, 1)])
+        self.assertEqual(results[6].corrected_bits, 5)
 
     def test_cut_through_records_do_not_depend_on_rows_sent(self):
         for name, stream in self.streams.items():
@@ -472,10 +475,12 @@ class CaseTest(unittest.TestCase):
     def test_uncorrectable(self):
         results = self.results("uncorrectable")
         self.assertEqual([result.outcome for result in results], [sector.UNCORRECTABLE] * 5
-                         + [sector.CORRECTED, sector.UNCORRECTABLE])
-        self.assertEqual([result.last_stage for result in results], [2, 2, 3, 4, 4, 2, 2])
-        self.assertEqual([result.stages[-1].ok for result in results], [False, False, False, True, False, True, False])
-        self.assertEqual([result.failed_rows for result in results], [40, 12, 40, 1, 1, 0, 1])
+                         + [sector.CORRECTED, sector.UNCORRECTABLE, sector.UNCORRECTABLE])
+        self.assertEqual([result.last_stage for result in results], [2, 2, 3, 4, 4, 2, 2, 2])
+        self.assertEqual([result.stages[-1].ok for result in results],
+                         [False, False, False, True, False, True, False, False])
+        self.assertEqual([result.failed_rows for result in results], [40, 12, 40, 1, 1, 0, 1, 12])
+        self.assertEqual((results[7].redundancy[0] - results[7].stages[0].erasures) % 2, 1)
 
     def test_outcome_mix(self):
         outcomes = set()

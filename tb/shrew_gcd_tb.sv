@@ -193,6 +193,7 @@ module shrew_gcd_tb;
   int unsigned output_random = 32'h9ABC_DEF1;
   int unsigned status_random = 32'h0F1E_2D3C;
   int unsigned reset_random = 32'h5A5A_A5A5;
+  int unsigned reopen_random = 32'hC3C3_3C3C;
 
   function automatic int unsigned next_random(inout int unsigned state);
     state = state ^ (state << 13);
@@ -210,8 +211,8 @@ module shrew_gcd_tb;
   endfunction
 
   // Reset edges keep a fraction of 0.0417 ns, so that they never meet a clock edge.
-  function automatic real reset_delay(input int low_ns, input int high_ns);
-    return real'(pick(reset_random, low_ns, high_ns)) + 0.1 * real'(pick(reset_random, 0, 9)) + 0.0417;
+  function automatic real reset_delay(inout int unsigned state, input int low_ns, input int high_ns);
+    return real'(pick(state, low_ns, high_ns)) + 0.1 * real'(pick(state, 0, 9)) + 0.0417;
   endfunction
 
   task automatic fail(input string message);
@@ -606,6 +607,7 @@ module shrew_gcd_tb;
     output_random = output_random ^ (mixed << 1);
     status_random = status_random ^ (mixed << 2);
     reset_random = reset_random ^ (mixed << 3);
+    reopen_random = reopen_random ^ (mixed << 4);
     ch_phase_ns = 3.3 + 2.0 * real'(seed % 5);
 
     sustained_input = test_name == "workload";
@@ -678,13 +680,13 @@ module shrew_gcd_tb;
     forever begin
       wait (reset_request != 0);
       if (reset_request == RESET_CH && reset_between) begin
-        delay = reset_delay(1, 4);
+        delay = reset_delay(reset_random, 1, 4);
       end else if (reset_request == RESET_CH) begin
-        delay = reset_delay(61, 135);
+        delay = reset_delay(reset_random, 61, 135);
       end else if (reset_between) begin
-        delay = reset_delay(1, 135);
+        delay = reset_delay(reset_random, 1, 135);
       end else begin
-        delay = reset_delay(1, 15);
+        delay = reset_delay(reset_random, 1, 15);
       end
       #(delay);
       if (reset_request == RESET_CH) begin
@@ -694,10 +696,22 @@ module shrew_gcd_tb;
       end
       resets_applied++;
       $display("%s reset asserted at %0.1f ns", reset_name(reset_request), $realtime);
-      delay = reset_delay(60, 260);
+      delay = reset_delay(reset_random, 60, 260);
       #(delay);
       ch_rst_n = 1'b1;
       core_rst_n = 1'b1;
+
+      // After the core reset between packets, a second one falls while the input FIFO reopens, 170 to 250 ns
+      // after the release. The channel side is then waiting for the core side to open, and must close again.
+      if (reset_request == RESET_CORE && reset_between) begin
+        delay = reset_delay(reopen_random, 170, 249);
+        #(delay);
+        core_rst_n = 1'b0;
+        $display("core reset asserted again at %0.1f ns, with in_ready %0d", $realtime, in_ready);
+        delay = reset_delay(reopen_random, 60, 260);
+        #(delay);
+        core_rst_n = 1'b1;
+      end
       reset_request = 0;
     end
   end
