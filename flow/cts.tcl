@@ -34,6 +34,13 @@ repair_clock_inverters
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -sink_clustering_enable -repair_clock_nets -apply_ndr none
 report_cts
+
+# clock inputs
+# The roots stand at the middle of their sinks, far from the clock pins on
+# the south edge, and the wire from pin to root broke the slew limit. A
+# shorter length limit also buffers the tree's own trunks, which made the
+# tree deeper and its skew larger (run R13).
+repair_clock_nets -max_wire_length 1500
 estimate_parasitics -placement
 
 # gated branches

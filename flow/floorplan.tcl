@@ -154,6 +154,29 @@ foreach row [list [lrange $banks 0 2] [lrange $banks 3 5]] {
   }
 }
 
+# syndrome stores
+# The stores stand in the band with logic all round them, and a store is
+# closed to wires on met1 to met4. The placer packed row engine logic into
+# the channel between them and against their edges, and global routing then
+# overflowed over the stores (run R13). The channel and a ring round each
+# store are kept free of logic as routing room.
+set stores_west [[$block findInst [lindex $stores 0]] getBBox]
+set stores_east [[$block findInst [lindex $stores end]] getBBox]
+create_blockage -soft -region [list \
+  [expr {[$stores_west xMax] / double($dbu)}] [expr {[$stores_west yMin] / double($dbu)}] \
+  [expr {[$stores_east xMin] / double($dbu)}] [expr {[$stores_east yMax] / double($dbu)}]]
+foreach name $stores {
+  set box [[$block findInst $name] getBBox]
+  set x0 [expr {[$box xMin] / double($dbu)}]
+  set y0 [expr {[$box yMin] / double($dbu)}]
+  set x1 [expr {[$box xMax] / double($dbu)}]
+  set y1 [expr {[$box yMax] / double($dbu)}]
+  create_blockage -soft -region [list [expr {$x0 - $store_halo}] [expr {$y0 - $store_halo}] [expr {$x1 + $store_halo}] $y0]
+  create_blockage -soft -region [list [expr {$x0 - $store_halo}] $y1 [expr {$x1 + $store_halo}] [expr {$y1 + $store_halo}]]
+  create_blockage -soft -region [list [expr {$x0 - $store_halo}] $y0 $x0 $y1]
+  create_blockage -soft -region [list $x1 $y0 [expr {$x1 + $store_halo}] $y1]
+}
+
 # pins
 # Channel input on the west and host DMA output on the east, both level
 # with the band. Status on the north and clocks, resets and scan on the

@@ -114,12 +114,12 @@ $(FLOW_BUILD)/cts.hash: $(FLOW_BUILD)/4_place.odb flow/cts.tcl $(FLOW_TIMED) FOR
 $(FLOW_BUILD)/5_cts.odb: $(FLOW_BUILD)/cts.hash
 	$(call flow_stage,cts)
 
-# global routing and antennas
+# global routing, repair and antennas, on one thread like the repair stage
 $(FLOW_BUILD)/global_route.hash: $(FLOW_BUILD)/5_cts.odb flow/global_route.tcl $(FLOW_TIMED) FORCE
 	$(flow_hash)
 
 $(FLOW_BUILD)/5_1_grt.odb: $(FLOW_BUILD)/global_route.hash
-	$(call flow_stage,global_route)
+	$(call flow_stage,global_route,$(FLOW_OPENROAD_ONE))
 
 # detailed routing
 $(FLOW_BUILD)/detailed_route.hash: $(FLOW_BUILD)/5_1_grt.odb flow/detailed_route.tcl $(FLOW_ROUTE_COMMON) FORCE
@@ -132,7 +132,7 @@ $(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/detailed_route.hash
 $(FLOW_BUILD)/finish.hash: $(FLOW_BUILD)/5_route.odb flow/finish.tcl $(FLOW_ROUTE_COMMON) FORCE
 	$(flow_hash)
 
-$(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.def &: $(FLOW_BUILD)/finish.hash
+$(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.v $(FLOW_BUILD)/final.spef &: $(FLOW_BUILD)/finish.hash
 	$(call flow_stage,finish)
 
 # GDS
@@ -164,3 +164,16 @@ clock-report: $(FLOW_BUILD)/5_cts.odb
 	$(FLOW_OPENROAD) scripts/report_clock_tree.tcl >$(FLOW_BUILD)/logs/clock-report.log 2>&1 || \
 	  { tail -n 30 $(FLOW_BUILD)/logs/clock-report.log; exit 1; }
 	sed -n '/^clock tree by branch/,$$p' $(FLOW_BUILD)/logs/clock-report.log
+
+# hand-off views
+# Each corner's timing model is written in a session of its own, because
+# with both corners loaded the fast model would get slow delays.
+.PHONY: views
+views: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.v $(FLOW_BUILD)/final.spef $(FLOW_BUILD)/final.gds
+	rm -rf build/handoff
+	for corner in slow fast; do \
+	  VIEW_CORNER=$$corner $(FLOW_OPENROAD_ONE) flow/views.tcl >$(FLOW_BUILD)/logs/views-$$corner.log 2>&1 || \
+	    { tail -n 30 $(FLOW_BUILD)/logs/views-$$corner.log; exit 1; }; \
+	done
+	for view in v spef gds; do cp $(FLOW_BUILD)/final.$$view build/handoff/shrew_gcd.$$view; done
+	ls -l build/handoff

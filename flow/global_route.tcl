@@ -18,24 +18,90 @@ file mkdir $build/reports
 
 # layer adjustments
 # met1 holds the cell pins under the rails and met2 their escapes, so both
-# keep a large share of their tracks free for the detailed router. met3 and
-# met4 carry the long wires and lose only what the macros' channels need.
-set_global_routing_layer_adjustment met1 0.45
-set_global_routing_layer_adjustment met2 0.35
-set_global_routing_layer_adjustment met3 0.1
-set_global_routing_layer_adjustment met4 0.1
+# keep some tracks free for the detailed router. Larger reserves overflowed
+# on this design with signals held to met1 to met4 (run R13).
+set_global_routing_layer_adjustment met1 0.2
+set_global_routing_layer_adjustment met2 0.1
+set_global_routing_layer_adjustment met3 0.0
+set_global_routing_layer_adjustment met4 0.0
+
+# overflow
+# A gcell that an SRAM's pin edge cuts keeps almost no vertical capacity,
+# because the macro closes met2 and met4, so two pins in one gcell column
+# overflow it although the detailed router reaches both from above. Up to
+# route_overflow_limit edges are left to the detailed router if the
+# congestion report places every overflowed gcell on such an edge. Any
+# other overflow stops the flow.
+set route_overflow_limit 100
+proc check_overflow {route_log report_file} {
+  if {![regexp {\nTotal\s+\d+\s+\d+\s+\S+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $route_log -> overflow]} {
+    error "global route: no congestion summary found"
+  }
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set edges {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend edges [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+        [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+    }
+  }
+  set report [open $report_file]
+  set text [read $report]
+  close $report
+  set pin_edge 0
+  set elsewhere 0
+  set pattern {overflow:(\d+)\s+bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)}
+  foreach {match amount x0 y0 x1 y1} [regexp -all -inline $pattern $text] {
+    set cut 0
+    foreach edge $edges {
+      lassign $edge left bottom right top
+      if {$x1 > $left && $x0 < $right && (($y0 < $bottom && $bottom < $y1) || ($y0 < $top && $top < $y1))} {
+        set cut 1
+      }
+      if {$y1 > $bottom && $y0 < $top && (($x0 < $left && $left < $x1) || ($x0 < $right && $right < $x1))} {
+        set cut 1
+      }
+    }
+    if {$cut} {
+      incr pin_edge $amount
+    } else {
+      incr elsewhere $amount
+    }
+  }
+  if {[regexp -all {violation type:} $text] != [llength [regexp -all -inline $pattern $text]] / 6} {
+    error "global route: a congestion entry of $report_file could not be read"
+  }
+  puts "global route: overflow $overflow, in the congestion report $pin_edge on gcells cut by a macro edge and $elsewhere elsewhere"
+  if {$overflow > 0 && ($elsewhere > 0 || $overflow > $::route_overflow_limit)} {
+    write_db $::build/5_1_grt-failed.odb
+    error "global route: $overflow overflowed edges, see $report_file"
+  }
+}
 
 # global routing
 tee -variable route_log [list global_route -congestion_iterations 30 -allow_congestion -verbose \
   -congestion_report_file $build/reports/congestion.rpt]
-if {![regexp {\nTotal\s+\d+\s+\d+\s+\S+%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)} $route_log -> horizontal vertical overflow]} {
-  error "global route: no congestion report found"
-}
-puts "global route: overflow $overflow (at most $horizontal on a horizontal edge, $vertical on a vertical one)"
-if {$overflow > 0} {
-  write_db $build/5_1_grt-failed.odb
-  error "global route: $overflow overflowed edges, see $build/reports/congestion.rpt"
-}
+check_overflow $route_log $build/reports/congestion.rpt
+
+# repair on global-route parasitics
+# Wires after global routing are longer than the placement estimate, so
+# slew, setup and hold are repaired again at both corners. Only the nets
+# that the repairs and legalization touch are routed again.
+estimate_parasitics -global_routing
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion
+estimate_parasitics -global_routing
+repair_timing -setup -repair_tns 100 -max_iterations $setup_iterations
+repair_timing -hold -hold_margin $hold_margin
+global_route -start_incremental
+detailed_placement
+tee -variable route_log [list global_route -end_incremental -allow_congestion \
+  -congestion_report_file $build/reports/congestion_repair.rpt]
+check_overflow $route_log $build/reports/congestion_repair.rpt
 
 # antennas
 # The ratio margin leaves room for the detours that detailed routing adds.

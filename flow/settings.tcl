@@ -30,6 +30,7 @@ set macro_spacing 60.0
 set macro_setback 20.0
 set store_offset 0.12
 set store_spacing 120.0
+set store_halo 20.0
 set macro_row_pitch 6.9
 set macro_row_offset 0.8
 set east_reserve 0.03
@@ -48,4 +49,4 @@ set met5_pitch 27.2
 set signal_layers met1-met4
 set clock_layers met3-met4
 set supply_layers {met4 met5}
-set place_density 0.5
+set place_density 0.38
