@@ -113,15 +113,16 @@ corner-report: build/flow/4_place.odb
 	grep -h "^mode " build/flow/logs/corner-*.log
 	test $$(grep -h "^mode " build/flow/logs/corner-*.log | wc -l) -eq 6
 
-# layout picture of the placed design
+# placement map of the placed design
 picture: build/flow/4_place.odb
-	echo "read_db build/flow/4_place.odb; write_def build/flow/4_place.def" >build/flow/write_def.tcl
-	openroad -no_init -exit build/flow/write_def.tcl >build/flow/logs/write_def.log 2>&1
-	klayout -zz -r scripts/layout_picture.py -rd design=build/flow/4_place.def -rd out=doc/layout.png
+	MAP_DB=build/flow/4_place.odb MAP_CELLS=build/flow/placement_map.txt openroad -no_init -exit \
+	  scripts/placement_map.tcl >build/flow/logs/placement_map.log 2>&1 || { tail -n 20 build/flow/logs/placement_map.log; exit 1; }
+	$(PYTHON) scripts/placement_map.py build/flow/placement_map.txt doc/layout.png
 
-# sign-off of the final layout, with the clock tree by branch
+# sign-off of the final layout, after the project's own checks
 .PHONY: signoff
-signoff: final clock-report
+signoff: final views
+	$(MAKE) check-floorplan clock-report reset-sim scan-sim
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES)
 
 include flow/flow.mk

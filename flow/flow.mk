@@ -114,7 +114,7 @@ $(FLOW_BUILD)/cts.hash: $(FLOW_BUILD)/4_place.odb flow/cts.tcl $(FLOW_TIMED) FOR
 $(FLOW_BUILD)/5_cts.odb: $(FLOW_BUILD)/cts.hash
 	$(call flow_stage,cts)
 
-# global routing, repair and antennas, on one thread like the repair stage
+# global routing and antennas, on one thread
 $(FLOW_BUILD)/global_route.hash: $(FLOW_BUILD)/5_cts.odb flow/global_route.tcl $(FLOW_TIMED) FORCE
 	$(flow_hash)
 

@@ -13,6 +13,7 @@ source $platform/setRC.tcl
 set ::clock_tree_built 1
 read_sdc $sdc
 set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $dont_use
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 file mkdir $build/reports
 
@@ -104,11 +105,10 @@ tee -variable route_log [list global_route -end_incremental -allow_congestion \
 check_overflow $route_log $build/reports/congestion_repair.rpt
 
 # antennas
-# The ratio margin leaves room for the detours that detailed routing adds.
-repair_antennas $diode_master -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
-global_connect
+# Diodes wait for the detailed route. Here repair_antennas found 6,956
+# violations on the guides, inserted 18,466 diodes and 5,248 jumpers, and
+# its rerouting had not ended after 40 minutes (run R13).
 check_placement -verbose
-check_antennas -report_file $build/reports/antennas_global.rpt
 
 # timing
 estimate_parasitics -global_routing

@@ -148,3 +148,33 @@ With the kept reserve every overflowed gcell in the congestion report lies on an
    Total          4054650       1899899           46.86%             2 /  2 / 91
 
 Each such gcell holds 0.8 um of the macro, where met2 is closed and met4 open only at the pins, so two pins in one gcell column overflow its vertical edge although the detailed router reaches each pin from above. Shifting the routing grid by 0.8 um or by half a gcell (``-grid_origin``) changed nothing. The routing stage therefore leaves up to 100 overflowed edges to the detailed router when the congestion report places every overflowed gcell on a macro edge, and fails on any other overflow. On the congestion reports of R12 (28,479 elsewhere) and of the first R13 trial (118 elsewhere) it fails, as it must.
+
+Unit slack after placement (``scripts/report_placed_timing.tcl``, ss): RS solver +0.03 ns, flip syndrome +0.05, correction writer +0.07, output port +0.09, sequencer +0.19, iBM solver +0.27 (the engine loop of DR-12), row engine +0.37, and every other unit above +1 ns. SRAM read capture is +1.34 ns or more, and the largest SRAM output load 25.2 fF of 27.6 fF.
+
+The routing stage
+-----------------
+
+The stage as first committed (``720af2e``) repaired on global-route parasitics and then inserted diodes. Both went wrong on this design:
+
+- ``repair_design`` stopped at once with ``[ERROR GRT-0029] Pin u_stage_sequencer/wire13420/X does not have geometries below the max routing layer (met4)``. The stage had not read the flow's list of cells not to use, so the repair chose a ``probe_p`` buffer, whose output lies on met5. The stage now sets that list. Run on the stage's global route in a scratch session, ``repair_design`` then took 98 seconds (288 slew and 91 capacitance violations found, 210 buffers inserted, 252 instances resized).
+- ``repair_antennas`` on the global route found 6,956 violations, inserted 5,248 jumpers and 18,466 diodes, and its rerouting of 6,911 nets had not ended after 40 minutes, so the run was stopped. Diodes now wait for the detailed route, whose stage checks the routed wires and repairs them in one round.
+
+Timing on global-route parasitics, before any repair in the stage, is far below the placement estimate:
+
+.. code-block:: text
+
+   slow: worst setup slack -1.650 ns, setup tns -95.99 ns, worst hold slack -0.120 ns
+   fast: worst setup slack 2.282 ns, setup tns 0.00 ns, worst hold slack -0.066 ns
+   violators: max slew 1324, max capacitance 291
+
+Detailed routing
+----------------
+
+The detailed route stage ran on eight threads on a global route with the kept settings (the same clock-tree database and reserve, 91 overflowed edges), written before the repair and antenna steps, so its figures show routability and not final timing. Pin access took about 5 minutes and the first iteration 35 minutes:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 199610.
+   [INFO DRT-0195] Start 1st optimization iteration.
+
+The second iteration was still running when the run ended, so no routed database, filler, GDS or sign-off run exists from this run.

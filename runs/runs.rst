@@ -1,7 +1,7 @@
 Runs
 ====
 
-One line per run that decided something. Timing is at ss_100C_1v60 with the functional SDC, 5% derates and placement parasitics (no routing yet), so hold is with ideal clocks unless a clock tree is named. Area is the standard-cell area of the scan-inserted netlist unless stated.
+One line per run that decided something. Timing is at ss_100C_1v60 with the functional SDC, 5% derates and placement parasitics unless global-route parasitics are named, and hold is with ideal clocks unless a clock tree is named. Area is the standard-cell area of the scan-inserted netlist unless stated.
 
 .. list-table::
    :header-rows: 1
@@ -149,3 +149,25 @@ One line per run that decided something. Timing is at ss_100C_1v60 with the func
      - not detail-routed
      - 0.903 mm2 of cells, 3,329.5 x 2,219.5 um die
      - placement of the trial netlist
+   * - R13
+     - 720af2e and its routing stage
+     - placement, clock trees, global routing, first detailed route (not converged)
+     - 75,370 synthesized, 90,249 after the trees with taps and buffers
+     - +0.03 placed, -0.104 after the clock trees, -1.650 on global-route parasitics
+     - 0.00 placed, -0.13 after the clock trees, -96.0 on global-route parasitics
+     - +0.181 (ss), +0.050 (ff) after the clock trees
+     - 91 edges, all on gcells cut by an SRAM pin edge
+     - 199,610 router violations after the first of the detailed router's iterations
+     - 0.903 mm2 of cells, 3,329.5 x 2,219.5 um die
+     - room round the syndrome stores
+   * - R14
+     - d47a614
+     - scan shift, reset and coverage
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - scan shift, reset and coverage
