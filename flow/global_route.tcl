@@ -88,8 +88,9 @@ check_overflow $route_log $build/reports/congestion.rpt
 
 # repair on global-route parasitics
 # Wires after global routing are longer than the placement estimate, so
-# slew, setup and hold are repaired again at both corners. Only the nets
-# that the repairs and legalization touch are routed again.
+# slew, setup and hold are repaired again at both corners. An incremental
+# route prints no congestion summary, so the design is routed afresh after
+# the repairs and checked again.
 estimate_parasitics -global_routing
 repair_design
 global_route -start_incremental
@@ -98,9 +99,8 @@ global_route -end_incremental -allow_congestion
 estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100 -max_iterations $setup_iterations
 repair_timing -hold -hold_margin $hold_margin
-global_route -start_incremental
 detailed_placement
-tee -variable route_log [list global_route -end_incremental -allow_congestion \
+tee -variable route_log [list global_route -congestion_iterations 30 -allow_congestion -verbose \
   -congestion_report_file $build/reports/congestion_repair.rpt]
 check_overflow $route_log $build/reports/congestion_repair.rpt
 
