@@ -180,5 +180,7 @@ The detailed route stage ran on eight threads on a global route with the kept se
    [INFO DRT-0195] Start 1st optimization iteration.
    [INFO DRT-0199]   Number of violations = 121210.
    [INFO DRT-0195] Start 2nd optimization iteration.
+   [INFO DRT-0199]   Number of violations = 113390.
+   [INFO DRT-0195] Start 3rd optimization iteration.
 
-The second iteration took 25 minutes. The third was still running when the run ended, so no routed database, filler, GDS or sign-off run exists from this run. At this rate the router would need many more iterations, so the next runs judge wider reserves on met1 and met2 together with a lower density at global routing before they route in detail.
+The second and third iterations took about 25 minutes each. The fourth was still running when the run ended, so no routed database, filler, GDS or sign-off run exists from this run. At this rate the router would need many more iterations, so the next runs judge wider reserves on met1 and met2 together with a lower density at global routing before they route in detail.

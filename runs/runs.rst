@@ -157,7 +157,7 @@ One line per run that decided something. Timing is at ss_100C_1v60 with the func
      - 0.00 placed, -0.13 after the clock trees, -96.0 on global-route parasitics
      - +0.181 (ss), +0.050 (ff) after the clock trees
      - 91 edges, all on gcells cut by an SRAM pin edge
-     - 199,610 and 121,210 router violations after the first two of the detailed router's iterations
+     - 199,610, 121,210 and 113,390 router violations after the first three of the detailed router's iterations
      - 0.903 mm2 of cells, 3,329.5 x 2,219.5 um die
      - room round the syndrome stores
    * - R14

@@ -22,7 +22,7 @@ This is the trial netlist of revision A: the specification, reference model, ful
 | outline 1.5:1, starting utilization 42% | 3,329.5 x 2,219.5 um, 41.91% | R13 | yes |
 | keep-out, one eighth of the height at the northwest corner | 277.4 um square, empty | R13 | yes |
 | pin edges | every pin on its edge, none in the east 3% on north and south | R13 | yes |
-| signals on met1 to met4, grid on met4 and met5 | global routing after the clock trees: 91 overflowed edges, all on gcells cut by an SRAM pin edge (30,471 in R12). The first detailed route had 199,610 violations after its first iteration and 121,210 after its second, and had not converged when the run ended | R13 | no |
+| signals on met1 to met4, grid on met4 and met5 | global routing after the clock trees: 91 overflowed edges, all on gcells cut by an SRAM pin edge (30,471 in R12). The first detailed route had 199,610 violations after its first iteration 121,210 after its second and 113,390 after its third, and had not converged when the run ended | R13 | no |
 | static IR drop 3% per rail | not run | | open |
 | one input word per `ch_clk` cycle | `in_words_per_cycle` 1.0 | bench | yes |
 | stage 1 within 960 cycles (1,920 with one engine) | 664, an upper bound from the ports | bench | yes |
@@ -48,7 +48,7 @@ Closed:
 
 Open:
 - Detailed routing, filler, the final database, the GDS and the hand-off views (`make views`). The stages exist and ran to the end on ORFS's small gcd example (run R11), but not yet on this design.
-- Routing. Global routing leaves 91 overflowed edges on gcells that an SRAM's pin edge cuts, which the routing stage hands to the detailed router (run R13). That router's first two passes on the same global route left 199,610 and 121,210 violations.
+- Routing. Global routing leaves 91 overflowed edges on gcells that an SRAM's pin edge cuts, which the routing stage hands to the detailed router (run R13). That router's first three passes on the same global route left 199,610, 121,210 and 113,390 violations.
 - Timing after routing. On global-route parasitics setup is -1.650 ns at ss with 1,324 slew violators. The routing stage now repairs slew, setup and hold on those parasitics, after its first attempt stopped with GRT-0029 on a probe cell that the stage had not excluded. In a scratch session that repair reached -0.408 ns (TNS -2.54 ns) with 368 slew violators left (run R13).
 - Size. The design is about twice the planned 36,000 cells, mostly in the RS decoder's 64-lane arrays, though it passes the size check.
 - The repair stage takes about 40 minutes on one thread, most of a CI run, because each repaired net starts a delay update from the roots (run R7).
