@@ -49,7 +49,7 @@ Closed:
 Open:
 - Detailed routing, filler, the final database, the GDS and the hand-off views (`make views`). The stages exist and ran to the end on ORFS's small gcd example (run R11), but not yet on this design.
 - Routing. Global routing leaves 91 overflowed edges on gcells that an SRAM's pin edge cuts, which the routing stage hands to the detailed router (run R13). That router's first three passes on the same global route left 199,610, 121,210 and 113,390 violations.
-- Timing after routing. On global-route parasitics setup is -1.650 ns at ss with 1,324 slew violators. The routing stage now repairs slew, setup and hold on those parasitics, after its first attempt stopped with GRT-0029 on a probe cell that the stage had not excluded. In a scratch session that repair reached -0.408 ns (TNS -2.54 ns) with 368 slew violators left (run R13).
+- Timing after routing. On global-route parasitics setup is -1.650 ns at ss with 1,324 slew violators. The routing stage now repairs slew, setup and hold on those parasitics, after its first attempt stopped with GRT-0029 on a probe cell that the stage had not excluded. The stage's own run ends at -0.791 ns (TNS -5.68 ns) at ss and -0.022 ns hold at ff on its fresh route after the repairs, with 601 slew violators and 88 overflowed edges, all on SRAM pin edges (run R13).
 - Size. The design is about twice the planned 36,000 cells, mostly in the RS decoder's 64-lane arrays, though it passes the size check.
 - The repair stage takes about 40 minutes on one thread, most of a CI run, because each repaired net starts a delay update from the roots (run R7).
 - Mutant survivors (run R9). Seven survive: three cannot be seen at the ports, and four only cost cycles, far inside every stated limit.
