@@ -158,7 +158,7 @@ The stage as first committed (``720af2e``) repaired on global-route parasitics a
 
 - ``repair_design`` stopped at once with ``[ERROR GRT-0029] Pin u_stage_sequencer/wire13420/X does not have geometries below the max routing layer (met4)``. The stage had not read the flow's list of cells not to use, so the repair chose a ``probe_p`` buffer, whose output lies on met5. The stage now sets that list. Run on the stage's global route in a scratch session, ``repair_design`` then took 98 seconds (288 slew and 91 capacitance violations found, 210 buffers inserted, 252 instances resized).
 - The same scratch session then ran the stage's ``repair_timing`` for setup and hold (8 minutes in all) and took setup at ss from -1.650 to -0.408 ns (TNS -2.54 ns), with hold +0.216 ns at ss and +0.050 ns at ff and 368 slew violators left. Its closing incremental route printed no congestion summary, which the stage's overflow check needs, so the stage now routes afresh after the repairs and checks that route.
-- The stage with these changes was started on the clock-tree database at 20:42 UTC. Its global route again gave 91 overflowed edges, all on macro pin edges, and its ``repair_design`` found 289 slew and 92 capacitance violations and inserted 216 buffers. Its setup repair took about 25 minutes, against 6 in the scratch session, and reached -0.484 ns at ss (endpoint TNS -2.3 ns), and its hold repair found 195 endpoints. Its hold repair inserted one buffer. The fresh global route after the repairs left 88 overflowed edges, all on macro pin edges, and the stage wrote its database after 63 minutes with these figures on the new route:
+- The stage with these changes was started on the clock-tree database at 20:42 UTC. Its global route again gave 91 overflowed edges, all on macro pin edges, and its ``repair_design`` found 289 slew and 92 capacitance violations and inserted 216 buffers. Its setup repair took about 25 minutes, against 6 in the scratch session, and reached -0.484 ns at ss (endpoint TNS -2.3 ns), and its hold repair found 195 endpoints. Its hold repair inserted one buffer. The fresh global route after the repairs left 88 overflowed edges, all on macro pin edges, and the stage wrote its database after about an hour with these figures on the new route:
 
 .. code-block:: text
 

@@ -153,8 +153,8 @@ One line per run that decided something. Timing is at ss_100C_1v60 with the func
      - 720af2e and its routing stage
      - placement, clock trees, global routing, first detailed route (not converged)
      - 75,370 synthesized, 90,249 after the trees with taps and buffers
-     - +0.03 placed, -0.104 after the clock trees, -1.650 on global-route parasitics
-     - 0.00 placed, -0.13 after the clock trees, -96.0 on global-route parasitics
+     - +0.03 placed, -0.104 after the clock trees, -1.650 on global-route parasitics before the routing stage's repair, -0.791 after it
+     - 0.00 placed, -0.13 after the clock trees, -96.0 and -5.68 on global-route parasitics before and after repair
      - +0.181 (ss), +0.050 (ff) after the clock trees
      - 91 edges, all on gcells cut by an SRAM pin edge
      - 199,610, 121,210 and 113,390 router violations after the first three of the detailed router's iterations
