@@ -8,7 +8,7 @@ Placement map of run R13, drawn by `scripts/placement_map.py` through `make pict
 
 ## Status
 
-This is the trial netlist of revision A: the specification, reference model, full RTL, testbench, constraints and the flow through placement and clock trees, with global routing clean except at the SRAMs' pin edges. Nothing is detail-routed and nothing is signed off. Testbench and coverage figures come from commit `d47a614` (run R14), placement, clock tree and global routing figures from commit `720af2e` and its routing stage (run R13), all recorded in `runs/`.
+This is the trial netlist of revision A: the specification, reference model, full RTL, testbench, constraints and the flow through placement and clock trees, with global routing clean except at the SRAMs' pin edges. Nothing is detail-routed and nothing is signed off. Testbench and coverage figures come from commit `d47a614` (run R14), placement and clock tree figures from commit `720af2e` and global routing figures from the routing stage of commit `3ab6136` (run R13), all recorded in `runs/`.
 
 | Target (requirements) | Measured | Run | Met |
 |---|---|---|---|
