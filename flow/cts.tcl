@@ -185,7 +185,7 @@ foreach {iterm source} $sram_clock_pins {
     foreach pin [clock_loads $best] {
       if {[sta::sta_to_db_pin $pin] eq $iterm} {
         insert_buffer -buffer_cell $clock_root_buffer -load_pins [list $pin] -location $best_location \
-          -buffer_name sram_clock -net_name sram_clock
+          -buffer_name sram_clock -net_name sram_clock_net
         lappend sram_feeds [$pin net]
         lappend sram_buffers [get_full_name [[driver_pin [$pin net]] instance]]
       }
@@ -218,7 +218,7 @@ proc buffer_lone_registers {net} {
       lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
       insert_buffer -buffer_cell $clock_root_buffer -load_pins [list $pin] \
         -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-        -buffer_name clock_leaf -net_name clock_leaf
+        -buffer_name clock_leaf -net_name clock_leaf_net
       puts "leaf buffer for [get_full_name $pin] on [get_full_name $net]"
     }
   }
@@ -264,7 +264,7 @@ proc graft_far_loads {net} {
           [expr {($parent_y + $center_y) / 2.0 / $dbu}]]
         set pins [lmap load $group {lindex $load 0}]
         insert_buffer -buffer_cell $clock_root_buffer -load_pins $pins -location $location \
-          -buffer_name clock_graft -net_name clock_graft
+          -buffer_name clock_graft -net_name clock_graft_net
         set graft [[driver_pin [[lindex $pins 0] net]] instance]
         set graft_input [sta::sta_to_db_pin [lindex [get_pins -of_objects $graft -filter "direction == input"] 0]]
         $graft_input disconnect
@@ -309,7 +309,7 @@ proc repeat_feed {net} {
       [expr {$driver_y / double($dbu) + $scale * $dy}]]
     set pins [lmap load $group {lindex $load 0}]
     insert_buffer -buffer_cell $clock_root_buffer -load_pins $pins -location $location \
-      -buffer_name clock_repeater -net_name clock_repeater
+      -buffer_name clock_repeater -net_name clock_repeater_net
     lappend next [[lindex $pins 0] net]
   }
   foreach pin [clock_loads $net] {
@@ -384,7 +384,7 @@ foreach gate [get_cells -hierarchical -filter "ref_name == $clock_gate_master"] 
   puts [format "gate %s: %d registers, %.3f ns before the free tree" [get_full_name $gate] [llength $gated] $gap]
   for {set count 1} {$gap > $step / 2 && $count <= $gate_delay_limit} {incr count} {
     insert_buffer -buffer_cell $gate_delay_buffer -load_pins $input \
-      -buffer_name gate_delay -net_name gate_delay
+      -buffer_name gate_delay -net_name gate_delay_net
     estimate_parasitics -placement
     set before $gap
     set gap [expr {[mean_arrival $free] - [mean_arrival $gated]}]

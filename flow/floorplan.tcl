@@ -33,6 +33,10 @@ set height [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
 set row_height 2.72
 set site_width 0.46
 set height [expr {ceil($height / $row_height) * $row_height}]
+puts [format "floorplan: the utilization rule gives a height of %.2f um" $height]
+if {[info exists outline_height]} {
+  set height $outline_height
+}
 set width [expr {round($r * $height / $site_width) * $site_width}]
 initialize_floorplan -site unithd -die_area [list 0 0 $width $height] \
   -core_area [list $m $m [expr {$width - $m}] [expr {$height - $m}]]

@@ -24,6 +24,10 @@ set utilization 0.42
 set aspect_ratio 1.5
 set core_margin 10.88
 set keepout_fraction 0.125
+# Revision-A outline, held since RTL freeze: the height that the rule below
+# gave on the synthesized area of run R13. The floorplan stage still prints
+# the height that the rule gives on the current netlist.
+set outline_height 2219.52
 set bank_master sky130_sram_2kbyte_1rw1r_32x512_8
 set store_master sky130_sram_1kbyte_1rw1r_8x1024_8
 set macro_spacing 60.0
