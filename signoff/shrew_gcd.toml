@@ -33,8 +33,8 @@ reason = "scan chains are stitched after placement; in functional mode scan_en a
 # Clock-domain crossings (the plan, section Clocks, resets and modes)
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_in_port.u_async_fifo.write_gray", "u_in_port.u_async_fifo.write_binary[4]", "u_in_port.u_async_fifo.read_gray"]
-reason = "input FIFO pointers, Gray-coded, each through a four-flop synchronizer into the other clock; synthesis shares the write pointer's top bit between its binary and Gray registers, which are equal"
+from = ["u_in_port.u_async_fifo.write_gray", "u_in_port.u_async_fifo.write_binary[4]", "u_in_port.u_async_fifo.read_gray", "u_in_port.u_async_fifo.read_binary[4]"]
+reason = "input FIFO pointers, Gray-coded, each through a four-flop synchronizer into the other clock; synthesis shares a pointer's top bit between its binary and Gray registers, which are equal (the write pointer's in every run, the read pointer's too since arrays are mapped to flops first)"
 
 [[crossing]]
 scheme = "synchroniser"
