@@ -310,7 +310,7 @@ Two modes are signed off. In the functional mode both clocks run at speed. In th
 Floorplan
 ---------
 
-Utilization is the standard-cell area of the scan-inserted netlist (before taps) plus the macro area, over the core area less the keep-out. The starting value is 42%, and the outline is a rectangle 1.5 times as wide as it is high. The macros cover 2.114 mm2 (six of 683.1 x 416.5 um and two of 455.3 x 446.5 um). With H the core height, the keep-out takes (H/8)^2, so the usable area is 1.5 H^2 - H^2 / 64. With about 0.44 mm2 of standard cells the usable core must be (2.114 + 0.44) / 0.42 = 6.08 mm2, which gives H of about 2,020 um, a width of about 3,040 um and a keep-out about 253 um square. The floorplan script computes the outline from the synthesized area, and these figures are only the first estimate.
+Utilization is the standard-cell area of the scan-inserted netlist (before taps) plus the macro area, over the core area less the keep-out. The starting value is 42%, and the outline is a rectangle 1.5 times as wide as it is high. The macros cover 2.114 mm2 (six of 683.1 x 416.5 um and two of 455.3 x 446.5 um). With H the core height, the keep-out takes (H/8)^2, so the usable area is 1.5 H^2 - H^2 / 64. With about 0.44 mm2 of standard cells the usable core must be (2.114 + 0.44) / 0.42 = 6.08 mm2, which gives H of about 2,020 um, a width of about 3,040 um and a keep-out about 253 um square. The floorplan script computed the outline from the synthesized area until RTL freeze, and these figures are only the first estimate. Since freeze it holds the revision-A outline that the rule gave then, 3,329.48 by 2,219.52 um, and prints the height that the rule gives on the current netlist beside it.
 
 The data flow runs west to east, from the channel input through the syndrome stores, the engines and the RS decoder in the middle to the host DMA. Buffer roles rotate, so every unit reaches every bank. The banks therefore stand in a north row (R0, port 0 toward the south) and a south row (MX, port 0 toward the north), with their port-0 faces toward a central band of logic. The syndrome stores use both ports and stand inside the band, toward the west, with logic on both sides.
 

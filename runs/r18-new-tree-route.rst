@@ -138,6 +138,8 @@ ECO stage
 
 On those parasitics ``repair_design`` found 918 slew and 1,190 capacitance violations, resized 808 cells and added 882 buffers on 2,037 nets. ``repair_timing`` then took setup at ss from -1.327 ns (657 endpoints) to -0.357 ns (72 endpoints, TNS -9.2 ns) with 651 cells sized up, 271 pin swaps, seven clones and one buffer, and hold repair added 102 buffers for 103 endpoints, to +0.051 ns. Legalization moved 2,329 new and resized cells, at most 97.8 um. In all 992 cells were added and 6,613 nets are routed again, against 934 and 6,349 in R16.
 
-The second routing pass carries the route on from the bounded route's wires. Its first ten passes left 101,382, 26,917, 23,003, 7,517, 3,216, 1,991, 1,333, 1,001, 833 and 740 violations, against 100,328 to 819 over the same passes in R16, at about five minutes a pass by then. It was still running when this record was written, so the final violation count, the changed nets' global and detailed lengths, the diodes and the routed timing after the ECO are not in it.
+The second routing pass carries the route on from the bounded route's wires. Its first ten passes left 101,382, 26,917, 23,003, 7,517, 3,216, 1,991, 1,333, 1,001, 833 and 740 violations, against 100,328 to 819 over the same passes in R16, at about five minutes a pass by then. It was still running when that part of this record was written.
+
+The ECO stage was run again from the same databases in the next session. Its repairs gave the same counts (992 cells added, 6,613 nets to route again), and its second routing pass repeated the first ten counts exactly, so the stage is repeatable at its pinned thread counts. Passes 11 to 16 then left 488, 382, 336, 307, 303 and 282 violations, at 15 to 25 minutes a pass beside run R20's detailed route. The pass was suspended during R20's route and had not finished when this record was last written, so the final violation count, the changed nets' global and detailed lengths, the diodes and the routed timing after the ECO are not in it.
 
 Not run in R18: the diode stage, filler, the GDS, the hand-off views and the sign-off run.

@@ -206,7 +206,7 @@ One line per run that decided something. Timing is at ss_100C_1v60 with the func
      - kept registers and a new clock tree
    * - R18
      - eac7f9a
-     - synthesis to the bounded detailed route with the rebuilt tree, then the ECO stage's repairs; its second routing pass was at 740 violations after ten of 21 passes when recorded
+     - synthesis to the bounded detailed route with the rebuilt tree, then the ECO stage's repairs; its second routing pass was at 282 violations after 16 of 21 passes when recorded
      - 75,370 synthesized, 92,856 on the routed database, 992 added by the ECO
      - -1.658 bounded route, flow's extraction (ss); -0.357 ECO estimate
      - -279 (same); -9.2 ECO estimate
@@ -226,3 +226,14 @@ One line per run that decided something. Timing is at ss_100C_1v60 with the func
      - n/a
      - 2,934,697 um2 synthesized with the SRAMs, +0.16%
      - register names for the rtl check
+   * - R20
+     - 2a3e014
+     - synthesis with arrays mapped to flops and the RS solver's state kept binary, held outline, renamed clock nets; through global routing, bounded detailed route running when recorded
+     - 75,245 synthesized
+     - -1.059 global route (ss); -0.048 after the clock tree
+     - -28.62 global route
+     - +0.242 (ss), +0.010 (ff), global route
+     - 78, then 75 edges at global route, all on gcells cut by an SRAM pin edge
+     - 121,757 router violations after three of six bounded passes
+     - 3,329.48 x 2,219.52 um die held, 41.97%
+     - flow with registers as the RTL declares them

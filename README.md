@@ -8,7 +8,7 @@ Placement map of run R13, drawn by `scripts/placement_map.py` through `make pict
 
 ## Status
 
-This is revision A after its first full pass to GDS: the specification, reference model, full RTL, testbench, constraints and the flow from synthesis through placement, clock trees, global and detailed routing, a timing ECO on the routed design, diodes, filler, the GDS and the hand-off views, with `make signoff` run on the first pass's result. The RTL is frozen. The first detailed route was stopped with 4,276 violations left, the routed timing missed by 2.39 ns, and the sign-off run ended in SIGNOFF FAIL with 1,152 DRC markers among its misses, so nothing is signed off. A timing ECO on the routed parasitics and a second routing pass then took that route to 47 violations (run R16), but some changed nets detoured and its own extraction gave -20.9 ns. Run R18 rebuilt the design from synthesis with a new clock tree: register skew at ss fell from 1.057 to 0.687 ns at the clock-tree stage, setup on the global route from -0.791 to -0.383 ns, and on the extracted bounded route from -1.955 to -1.658 ns. Its ECO stage repaired that to an estimated -0.357 ns, and its second routing pass was at 740 violations after ten of 21 passes when these figures were taken, so no GDS of R18 exists yet. Testbench and coverage figures come from commit `d47a614` (run R14), the first GDS and sign-off figures from commit `5cc35c6` (run R15), the first ECO's from the stages of commit `3a94202` (run R16), placement figures from commit `720af2e` (run R13, repeated exactly by R18), and the new tree, routing and second ECO figures from commit `eac7f9a` (run R18), all recorded in `runs/`.
+This is revision A after its first full pass to GDS: the specification, reference model, full RTL, testbench, constraints and the flow from synthesis through placement, clock trees, global and detailed routing, a timing ECO on the routed design, diodes, filler, the GDS and the hand-off views, with `make signoff` run on the first pass's result. The RTL is frozen. The first detailed route was stopped with 4,276 violations left, the routed timing missed by 2.39 ns, and the sign-off run ended in SIGNOFF FAIL with 1,152 DRC markers among its misses, so nothing is signed off. A timing ECO on the routed parasitics and a second routing pass then took that route to 47 violations (run R16), but some changed nets detoured and its own extraction gave -20.9 ns. Run R18 rebuilt the design from synthesis with a new clock tree: register skew at ss fell from 1.057 to 0.687 ns at the clock-tree stage, setup on the global route from -0.791 to -0.383 ns, and on the extracted bounded route from -1.955 to -1.658 ns. Its ECO stage repaired that to an estimated -0.357 ns, and its second routing pass, run again in full from the same databases with the same counts, was at 282 violations after 16 of 21 passes when these figures were taken, so no GDS of R18 exists yet. Run R20 then started from synthesis with the flow of commit `2a3e014`: arrays mapped to flops and the RS solver's state kept binary for the rtl check (run R19), the clock-tree stage's nets named apart from their buffers, and the revision-A outline held. It reached global routing (overflow 75 on SRAM pin edges, setup -1.059 ns at ss, hold met) and was in its bounded detailed route when these figures were taken. Testbench and coverage figures come from commit `d47a614` (run R14), the first GDS and sign-off figures from commit `5cc35c6` (run R15), the first ECO's from the stages of commit `3a94202` (run R16), placement figures from commit `720af2e` (run R13, repeated exactly by R18), the new tree, routing and second ECO figures from commit `eac7f9a` (run R18), and the figures of the flow with registers as the RTL declares them from commit `2a3e014` (run R20), all recorded in `runs/`.
 
 ![Routed layout](doc/layout-routed.png)
 
@@ -24,7 +24,7 @@ Routed layout of run R15, drawn from the GDS by `scripts/layout_picture.py` thro
 | setup and hold in both modes at every corner | routed, sign-off: setup -2.386 ns at ss (func and shift), hold -0.052 ns at tt and -0.042 ns at ff on three and two endpoints, every other mode and corner met | R15 | no |
 | slew, capacitance and clocks | routed, sign-off: 9,539 pins over the slew limit and 1,081 over capacitance at ss; port register skew 0.548 ns on `core_clk` and 1.598 ns on `ch_clk`; clock slew 696 ps at tt on 12 FIFO flops (R15). New tree at its own stage: register skew 0.687 ns at ss, port registers 0.195 ns (`core_clk`) and 0.265 ns (`ch_clk`) apart; on the bounded route 6,329 slew and 796 capacitance violators before the ECO stage's repair (R18) | R15, R18 | no |
 | full scan with clock gates on the row engines and the RS decoder | 8 chains, 13,632 scan flops (641 on `ch_clk`, 1,855 or 1,856 on each `core_clk` chain), none ending on a synchronizer's first stage. Scan shift simulation through every chain of the final netlist: 7,810 bits a chain, no mismatch | R13, R15 | yes |
-| outline 1.5:1, starting utilization 42% | 3,329.48 x 2,219.52 um (7.390 mm2), 41.91% | R13 | yes |
+| outline 1.5:1, starting utilization 42% | 3,329.48 x 2,219.52 um (7.390 mm2), 41.91% (R13); held since freeze, 41.97% on R20's netlist | R13, R20 | yes |
 | keep-out, one eighth of the height at the northwest corner | 277.4 um square, empty | R13 | yes |
 | pin edges | every pin on its edge, none in the east 3% on north and south | R13 | yes |
 | signals on met1 to met4, grid on met4 and met5 | every signal on met1 to met4. The bounded detailed route leaves 4,276 (R15) and 4,319 (R18) violations, mostly met1 shorts and spacing; the ECO stage's second pass took R15's route to 47. 3,821 nets break the antenna ratio on R18's bounded route, with no diodes yet | R15, R16, R18 | no |
@@ -33,7 +33,7 @@ Routed layout of run R15, drawn from the GDS by `scripts/layout_picture.py` thro
 | stage 1 within 960 cycles (1,920 with one engine) | 664, an upper bound from the ports | bench | yes |
 | later stage with up to 48 failed rows within 500 cycles (1,000 with one engine) | 665 | R6 | scaled limit yes, locked limit no |
 | cut-through start within 12 cycles | 10 | bench | yes |
-| about 36,000 cells (size check: at most 108,000 without buffers) | 75,370 after synthesis in the flow | R12 | size check yes, plan no |
+| about 36,000 cells (size check: at most 108,000 without buffers) | 75,245 after synthesis in the flow (75,370 before arrays were mapped to flops) | R20, R12 | size check yes, plan no |
 | revision B | not started | | open |
 
 The row engine count is 1. At the first synthesis, counted unit by unit with Yosys and ABC, the design was about 65,200 cells with one engine, 73,500 with two and 81,800 with three, so one engine came nearest the planned 36,000 cells and the stage limits scale by 2 to 1,920 and 1,000 cycles. The specification's locked limit for a later stage is the two-engine 500 cycles, so that goal is listed in `signoff/pending` with its reason.
@@ -53,13 +53,13 @@ Closed:
 - the first pass to GDS (run R15): detailed route, filler, final database, netlist and SPEF, GDS, hand-off views and `make signoff` to the sign-off run's verdict. In that run `signoff` passed lock, size, design, structure, bench, equiv, coverage, grid, gatesim (final netlist too), placement, macros, parasitics, power, mutants, corners, exceptions, constrained, sdc and ir; crossings passed once its five crossings were listed
 - static IR drop, 0.61% at most (run R15)
 - RTL freeze, at the RTL of commit `99fa601`, the last change to `rtl/`. The routed timing miss of run R15 came from the clock tree, not from logic depth (the worst paths lose 0.5 to 1.25 ns to skew), the second routing pass of run R16 took the route to 47 violations, the scan and four-state simulations pass, and coverage has no gap without a written reason, so no RTL change was called for. The rtl check's misses come from synthesis, which recodes and merges registers, and are worked on there. After freeze an RTL change needs a reason from a report, a review or a failing test.
-- The revision-A outline from the floorplan rule (42% starting utilization, 1.5:1), which the limits take as a goal on `die_area_um2`: 3,329.48 x 2,219.52 um, 7,389,847 um2 (run R13). The floorplan stage derives it from the synthesized cell area, which has not changed since.
+- The revision-A outline from the floorplan rule (42% starting utilization, 1.5:1), which the limits take as a goal on `die_area_um2`: 3,329.48 x 2,219.52 um, 7,389,847 um2 (run R13). The floorplan stage held it from commit `2a3e014` on, and prints beside it the height that the rule gives on the current netlist (the same 2,219.52 um in run R20).
 
 Open:
-- Routing. The bounded route leaves about 4,300 violations (4,319 in run R18). The ECO stage's second pass took R15's route to 47 (run R16), and was at 740 after ten of 21 passes on R18's when these figures were taken. The diode stage has not completed on any route, and no GDS has been written from an ECO's route.
+- Routing. The bounded route leaves about 4,300 violations (4,319 in run R18). The ECO stage's second pass took R15's route to 47 (run R16), and was at 282 after 16 of 21 passes on R18's when these figures were taken. Run R20's bounded route was running. The diode stage has not completed on any route, and no GDS has been written from an ECO's route.
 - Antennas. 3,847 nets break the ratio after R16's ECO stage and 3,821 on R18's bounded route.
 - Timing after routing: sign-off measured -2.386 ns setup at ss and hold misses of 0.052 ns at tt and 0.042 ns at ff on R15. On R18's extracted bounded route the flow reads -1.658 ns, mostly from slow edges on long routed nets (a launch flop drives 112 fF with 1.56 ns of slew on the worst path) and about 0.8 ns of skew between two tree branches; the ECO stage repaired it to an estimated -0.357 ns. R16's ECO route detoured some changed nets, and the ECO stage now reports each changed net's global and detailed length to show where.
-- Clock tree. The rebuilt tree gives 0.687 ns of register skew at ss at its own stage (run R18), against 1.057 ns for R15's, but routed branches still differ by about 0.8 ns on the worst path. The tree's `insert_buffer` calls give each new net its buffer's name, so the SPEF's nodes on those nets (such as `clock_graft12974:28`) read as instance pins and OpenSTA dropped 1,001 of them (STA-1652). Those clock nets' parasitics are incomplete in the flow's timing, and the sign-off figures of such a tree are suspect until the nets are renamed, which goes in with the next run from synthesis.
+- Clock tree. The rebuilt tree gives 0.687 ns of register skew at ss at its own stage (run R18), against 1.057 ns for R15's, but routed branches still differ by about 0.8 ns on the worst path. The tree's `insert_buffer` calls give each new net its buffer's name, so the SPEF's nodes on those nets (such as `clock_graft12974:28`) read as instance pins and OpenSTA dropped 1,001 of them (STA-1652). Those clock nets' parasitics are incomplete in the flow's timing, and the sign-off figures of such a tree are suspect. The flow names them apart since commit `2a3e014` (run R20). On R20's tree the project's clock report puts the `core_clk` port registers 0.830 ns apart at ss (R18 0.195 ns): three flops behind the RS decoder's clock gate count among them, one of which now ends scan chain 6.
 - Wire demand. The cells cover about a quarter of the free core, but the route lays 13.5 m of wire, 42% of it driven by the RS decoder, and a global route with larger reserves on met1 and met2 overflowed 24,272 edges (run R15). Routability and timing both point at the RS decoder's size.
 - Size. The design is about twice the planned 36,000 cells, mostly in the RS decoder's 64-lane arrays, though it passes the size check.
 - The repair stage takes about 40 minutes on one thread, most of a CI run, because each repaired net starts a delay update from the roots (run R7).
@@ -68,7 +68,7 @@ Open:
 - `later_stage_cycles` and `stage1_cycles` are measured from the ports, as a mean per stage and an upper bound, because stage ends cannot be seen there.
 - The reset simulation covers the RTL only, and the scan shift simulation is two-state, without delays.
 - LVS finds 299 shorted net groups, the route's shorts, some of them on the supplies (run R15).
-- The rtl check did not prove 5,655 of 13,515 registers equal to the RTL (run R15). Yosys's memory passes fold small arrays into wide words under other names, and the RS solver's state is recoded one-hot. A synthesis that maps arrays to flops first and keeps that state's encoding passed the check on its synthesized netlist (run R19). It goes into the flow with the next run from synthesis, as it changes every later stage.
+- The rtl check did not prove 5,655 of 13,515 registers equal to the RTL (run R15). Yosys's memory passes fold small arrays into wide words under other names, and the RS solver's state is recoded one-hot. A synthesis that maps arrays to flops first and keeps that state's encoding passed the check on its synthesized netlist (run R19), and is in the flow since commit `2a3e014`. Run R20 has not yet reached a final layout for the check to judge.
 - DRC: the kit's KLayout deck found 1,152 markers in eight rules on met1 to met3, at the route's open violations (m1.2 828, m2.2 221 and six others), in 1 hour 48 minutes on one thread (run R15).
 - `runs/signoff.csv` does not exist yet, so the record check reports an error. It is written by a run with `--record` once the route is clean.
 - Revision B.
