@@ -98,7 +98,60 @@ Crossings
 
 ``signoff run --only crossings,structure`` on the placed database (a copy of the configuration with the placed database as its layout) passed structure and failed crossings on one unlisted crossing, ``u_in_port.u_async_fifo.read_binary[4]`` to the read pointer's synchronizer: with arrays mapped first, synthesis shares the read pointer's top bit between its binary and Gray registers, as it did for the write pointer. With that register added to the pointers' entry (commit ``b350821``) the check passed 7 of 7.
 
+Bounded detailed route
+----------------------
+
+Six passes on 12 threads took 1 hour 53 minutes, the first three of them beside R18's ECO stage and this run's CI check. They left 205,869, 128,647, 121,757, 36,701, 14,756 and 8,023 violations, against 196,648 to 4,319 in R18; 13.34 m of wire (R18 13.46 m) and 3,926 nets over the antenna ratio (R18 3,821).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class (router report)
+     - R18
+     - R20
+   * - short, met1
+     - 2,099
+     - 4,090
+   * - short, met2
+     - 553
+     - 1,345
+   * - short, met3 and met4
+     - 58
+     - 152
+   * - metal spacing, met1
+     - 1,205
+     - 1,681
+   * - metal spacing, met2
+     - 351
+     - 584
+   * - metal spacing, met3
+     - 35
+     - 111
+   * - cut spacing and cut shorts
+     - 15
+     - 56
+   * - other (minimum hole, non-sufficient metal, recheck)
+     - 3
+     - 4
+   * - all
+     - 4,319
+     - 8,023
+
+Counted in 200 um bins, 4,386 of R20's violations lie in three bins at x 2,200 to 2,800 um, y 400 to 600 um, and of the net names that those violations list, 6,645 belong to the RS decoder, 4,106 of them to its fold unit (``u_rs_decoder.u_fold``). R18's worst 200 um bins held about 400 each. The cell area there is 35 to 37% of each 100 um bin, against 27 to 35% in R18 at the same place and up to 45% elsewhere, so the cause is the fold's wiring, not its cell density. The global route saw no overflow there (all 75 overflowed edges are on SRAM pin edges), so its met1 and met2 reserves let through more than the detailed router can lay in that spot. Spreading the fold's cells (placement padding on its instances) or a larger reserve in that region is to be judged on the next placement and global route.
+
+Routed timing
+-------------
+
+The flow's extraction of the bounded route, read at both corners with the SPEF loaded for each corner (a script outside the flow, the same reading that the ECO stage starts with):
+
+- setup -1.884 ns at ss (TNS -258.8 ns), against -1.658 ns (TNS -279 ns) on R18's bounded route; fast corner +1.878 ns;
+- hold +0.180 ns at ss and +0.010 ns at ff, against -0.229 ns and -0.181 ns on R18's;
+- 6,312 pins over their slew limit and 862 over their capacitance limit (R18 6,329 and 796);
+- no STA-1652 warning: every SPEF node on the clock-tree stage's nets was found, against 1,001 dropped in R18. The renamed nets take effect.
+
+The worst path runs from ``g_engine[0].u_engine.power_position[7]`` into the flip syndrome unit's ``result_value[35]``. Of its 12.7 ns of data path, 2.7 ns are six repeaters (``wire174`` to ``wire179``) on one long routed net at the end, one of them with 0.86 ns of slew, and the launch and capture clocks part below the engine's clock gate: the launch clock arrives 0.73 ns after the capture clock, with 0.47 ns of reconvergence pessimism credited back. The ECO stage's ``repair_design`` and ``repair_timing`` on these parasitics take up such nets.
+
 Not run in R20 yet
 ------------------
 
-The detailed route and everything after it.
+The ECO stage and everything after it.

@@ -228,12 +228,12 @@ One line per run that decided something. Timing is at ss_100C_1v60 with the func
      - register names for the rtl check
    * - R20
      - 2a3e014
-     - synthesis with arrays mapped to flops and the RS solver's state kept binary, held outline, renamed clock nets; through global routing, bounded detailed route running when recorded
+     - synthesis with arrays mapped to flops and the RS solver's state kept binary, held outline, renamed clock nets; through the bounded detailed route and its extraction
      - 75,245 synthesized
-     - -1.059 global route (ss); -0.048 after the clock tree
-     - -28.62 global route
-     - +0.242 (ss), +0.010 (ff), global route
+     - -1.884 bounded route, flow's extraction (ss); -1.059 global route; -0.048 after the clock tree
+     - -258.8 bounded route; -28.62 global route
+     - +0.180 (ss), +0.010 (ff), bounded route
      - 78, then 75 edges at global route, all on gcells cut by an SRAM pin edge
-     - 121,757 router violations after three of six bounded passes
+     - 8,023 router violations (5,587 shorts, 2,376 metal spacing, 60 others), 4,386 of them in one spot of the RS fold unit; 3,926 antenna nets
      - 3,329.48 x 2,219.52 um die held, 41.97%
      - flow with registers as the RTL declares them
