@@ -140,6 +140,10 @@ On those parasitics ``repair_design`` found 918 slew and 1,190 capacitance viola
 
 The second routing pass carries the route on from the bounded route's wires. Its first ten passes left 101,382, 26,917, 23,003, 7,517, 3,216, 1,991, 1,333, 1,001, 833 and 740 violations, against 100,328 to 819 over the same passes in R16, at about five minutes a pass by then. It was still running when that part of this record was written.
 
-The ECO stage was run again from the same databases in the next session. Its repairs gave the same counts (992 cells added, 6,613 nets to route again), and its second routing pass repeated the first ten counts exactly, so the stage is repeatable at its pinned thread counts. Passes 11 to 16 then left 488, 382, 336, 307, 303 and 282 violations, at 15 to 25 minutes a pass beside run R20's detailed route. The pass was suspended during R20's route and had not finished when this record was last written, so the final violation count, the changed nets' global and detailed lengths, the diodes and the routed timing after the ECO are not in it.
+The ECO stage was run again from the same databases in the next session. Its repairs gave the same counts (992 cells added, 6,613 nets to route again), and its second routing pass repeated the first ten counts exactly, so the stage is repeatable at its pinned thread counts. The remaining eleven passes then left 488, 382, 336, 307, 303, 282, 225, 350, 126, 47 and 45 violations, at 15 to 25 minutes a pass beside run R20's detailed route (the pass was suspended for 30 minutes while R20's route finished). The stage ends with 45 router violations and 3,862 nets over the antenna ratio.
 
-Not run in R18: the diode stage, filler, the GDS, the hand-off views and the sign-off run.
+Its own extraction after the second pass reads setup -24.717 ns at ss (TNS -3,657 ns) and -2.303 ns at ff, hold +0.031 ns at ss and -0.073 ns at ff, and 2,276 slew and 353 capacitance violators. The worst slews are 27 to 33 ns. One of them is on ``u_bank2/u_sram/csb0``: a 2-pin net from a ``clkbuf_1`` that the ECO's ``repair_design`` put 375 um north of the pin (half-perimeter 378 um), globally routed over 7,597 um and detailed over 7,336 um, 1.29 pF in the SPEF.
+
+The wire-length report that the stage now writes names 2,594 changed nets. Of the 1,703 whose names a script outside the flow found in the database (the rest have escaped brackets that it did not match), 122 are longer than three times their pins' half-perimeter plus 200 um: 443.6 mm of wire for 69.0 mm of half-perimeter, the worst 10,713 um for 905 um. Their global and detailed lengths agree, so the detours come from the ECO's incremental global route, which the detailed router follows. Only one of the 122 nets touches an SRAM. By name, 72 are nets that the repairs created (``netNNNNN``), 26 belong to the RS decoder, 14 to the stage sequencer, 7 are scan-enable nets and 3 others. The same mechanism explains R16's -20.9 ns, which was put down to detours without this measurement. The incremental global route already runs with ``-allow_congestion``, so the fix is still to be found; until then the ECO stage's route makes timing worse, not better.
+
+The diode stage, filler, GDS, views and sign-off were not run on R18's ECO route, since its timing rules it out as a sign-off candidate.

@@ -206,13 +206,13 @@ One line per run that decided something. Timing is at ss_100C_1v60 with the func
      - kept registers and a new clock tree
    * - R18
      - eac7f9a
-     - synthesis to the bounded detailed route with the rebuilt tree, then the ECO stage's repairs; its second routing pass was at 282 violations after 16 of 21 passes when recorded
+     - synthesis to the bounded detailed route with the rebuilt tree, then the ECO stage's repairs and second routing pass, 45 violations left
      - 75,370 synthesized, 92,856 on the routed database, 992 added by the ECO
-     - -1.658 bounded route, flow's extraction (ss); -0.357 ECO estimate
-     - -279 (same); -9.2 ECO estimate
-     - -0.229 (ss), -0.181 (ff), bounded route; +0.051 after the ECO's repair
+     - -1.658 bounded route, flow's extraction (ss); -0.357 ECO estimate; -24.717 after the ECO's route, from 122 detoured nets
+     - -279 (same); -9.2 ECO estimate; -3,657 after the ECO's route
+     - -0.229 (ss), -0.181 (ff), bounded route; +0.051 after the ECO's repair; +0.031 (ss), -0.073 (ff) after its route
      - 72, then 81 edges at global route, all on gcells cut by an SRAM pin edge
-     - 4,319 router violations (2,710 shorts, 1,591 metal spacing, 18 others), 3,821 antenna nets
+     - 4,319 router violations (2,710 shorts, 1,591 metal spacing, 18 others), 3,821 antenna nets; 45 and 3,862 after the ECO
      - 3,329.48 x 2,219.52 um die
      - rebuilt clock tree through routing
    * - R19

@@ -8,7 +8,7 @@ Placement map of run R13, drawn by `scripts/placement_map.py` through `make pict
 
 ## Status
 
-This is revision A after its first full pass to GDS: the specification, reference model, full RTL, testbench, constraints and the flow from synthesis through placement, clock trees, global and detailed routing, a timing ECO on the routed design, diodes, filler, the GDS and the hand-off views, with `make signoff` run on the first pass's result. The RTL is frozen. The first detailed route was stopped with 4,276 violations left, the routed timing missed by 2.39 ns, and the sign-off run ended in SIGNOFF FAIL with 1,152 DRC markers among its misses, so nothing is signed off. A timing ECO on the routed parasitics and a second routing pass then took that route to 47 violations (run R16), but some changed nets detoured and its own extraction gave -20.9 ns. Run R18 rebuilt the design from synthesis with a new clock tree: register skew at ss fell from 1.057 to 0.687 ns at the clock-tree stage, setup on the global route from -0.791 to -0.383 ns, and on the extracted bounded route from -1.955 to -1.658 ns. Its ECO stage repaired that to an estimated -0.357 ns, and its second routing pass, run again in full from the same databases with the same counts, was at 282 violations after 16 of 21 passes when these figures were taken, so no GDS of R18 exists yet. Run R20 then started from synthesis with the flow of commit `2a3e014`: arrays mapped to flops and the RS solver's state kept binary for the rtl check (run R19), the clock-tree stage's nets named apart from their buffers, and the revision-A outline held. Its global route overflowed only on SRAM pin edges (75) with setup -1.059 ns at ss, and its bounded detailed route left 8,023 violations, 4,386 of them in one spot of the RS decoder's fold unit. The flow's extraction of that route reads -1.884 ns at ss with hold met at both corners, and finds every SPEF node of the clock nets. R20 has not yet reached its ECO stage. Testbench and coverage figures come from commit `d47a614` (run R14), the first GDS and sign-off figures from commit `5cc35c6` (run R15), the first ECO's from the stages of commit `3a94202` (run R16), placement figures from commit `720af2e` (run R13, repeated exactly by R18), the new tree, routing and second ECO figures from commit `eac7f9a` (run R18), and the figures of the flow with registers as the RTL declares them from commit `2a3e014` (run R20), all recorded in `runs/`.
+This is revision A after its first full pass to GDS: the specification, reference model, full RTL, testbench, constraints and the flow from synthesis through placement, clock trees, global and detailed routing, a timing ECO on the routed design, diodes, filler, the GDS and the hand-off views, with `make signoff` run on the first pass's result. The RTL is frozen. The first detailed route was stopped with 4,276 violations left, the routed timing missed by 2.39 ns, and the sign-off run ended in SIGNOFF FAIL with 1,152 DRC markers among its misses, so nothing is signed off. A timing ECO on the routed parasitics and a second routing pass then took that route to 47 violations (run R16), but some changed nets detoured and its own extraction gave -20.9 ns. Run R18 rebuilt the design from synthesis with a new clock tree: register skew at ss fell from 1.057 to 0.687 ns at the clock-tree stage, setup on the global route from -0.791 to -0.383 ns, and on the extracted bounded route from -1.955 to -1.658 ns. Its ECO stage repaired that to an estimated -0.357 ns, and its second routing pass, run again in full from the same databases with the same counts, ended with 45 violations. Its own extraction then read -24.717 ns at ss: the ECO's incremental global route laid 122 changed nets at more than three times their half-perimeter (443.6 mm of wire for 69.0 mm), and the detailed route followed, which also explains R16's -20.9 ns. R18 was therefore not taken to diodes, GDS or sign-off. Run R20 then started from synthesis with the flow of commit `2a3e014`: arrays mapped to flops and the RS solver's state kept binary for the rtl check (run R19), the clock-tree stage's nets named apart from their buffers, and the revision-A outline held. Its global route overflowed only on SRAM pin edges (75) with setup -1.059 ns at ss, and its bounded detailed route left 8,023 violations, 4,386 of them in one spot of the RS decoder's fold unit. The flow's extraction of that route reads -1.884 ns at ss with hold met at both corners, and finds every SPEF node of the clock nets. R20 has not yet reached its ECO stage. Testbench and coverage figures come from commit `d47a614` (run R14), the first GDS and sign-off figures from commit `5cc35c6` (run R15), the first ECO's from the stages of commit `3a94202` (run R16), placement figures from commit `720af2e` (run R13, repeated exactly by R18), the new tree, routing and second ECO figures from commit `eac7f9a` (run R18), and the figures of the flow with registers as the RTL declares them from commit `2a3e014` (run R20), all recorded in `runs/`.
 
 ![Routed layout](doc/layout-routed.png)
 
@@ -56,9 +56,9 @@ Closed:
 - The revision-A outline from the floorplan rule (42% starting utilization, 1.5:1), which the limits take as a goal on `die_area_um2`: 3,329.48 x 2,219.52 um, 7,389,847 um2 (run R13). The floorplan stage held it from commit `2a3e014` on, and prints beside it the height that the rule gives on the current netlist (the same 2,219.52 um in run R20).
 
 Open:
-- Routing. The bounded route leaves about 4,300 violations (4,319 in run R18). The ECO stage's second pass took R15's route to 47 (run R16), and was at 282 after 16 of 21 passes on R18's when these figures were taken. Run R20's bounded route left 8,023 (5,587 shorts, 2,376 metal spacing, 60 others), 4,386 of them in three 200 um bins over the RS fold unit, which the global route did not flag; spreading the fold's cells is the next thing to judge at placement and global route. The diode stage has not completed on any route, and no GDS has been written from an ECO's route.
+- Routing. The bounded route leaves about 4,300 violations (4,319 in run R18). The ECO stage's second pass took R15's route to 47 (run R16) and R18's to 45, but its incremental global route detours changed nets by millimetres (122 nets, up to 10.7 mm for 0.9 mm of half-perimeter in R18), which costs over 20 ns of setup; that is to be fixed before an ECO route can be signed off. Run R20's bounded route left 8,023 (5,587 shorts, 2,376 metal spacing, 60 others), 4,386 of them in three 200 um bins over the RS fold unit, which the global route did not flag; spreading the fold's cells is the next thing to judge at placement and global route. The diode stage has not completed on any route, and no GDS has been written from an ECO's route.
 - Antennas. 3,847 nets break the ratio after R16's ECO stage and 3,821 on R18's bounded route.
-- Timing after routing: sign-off measured -2.386 ns setup at ss and hold misses of 0.052 ns at tt and 0.042 ns at ff on R15. On R18's extracted bounded route the flow reads -1.658 ns, mostly from slow edges on long routed nets (a launch flop drives 112 fF with 1.56 ns of slew on the worst path) and about 0.8 ns of skew between two tree branches; the ECO stage repaired it to an estimated -0.357 ns. R16's ECO route detoured some changed nets, and the ECO stage now reports each changed net's global and detailed length to show where.
+- Timing after routing: sign-off measured -2.386 ns setup at ss and hold misses of 0.052 ns at tt and 0.042 ns at ff on R15. On R18's extracted bounded route the flow reads -1.658 ns, mostly from slow edges on long routed nets (a launch flop drives 112 fF with 1.56 ns of slew on the worst path) and about 0.8 ns of skew between two tree branches; the ECO stage repaired it to an estimated -0.357 ns. After the ECO's second routing pass R18 reads -24.717 ns at ss, from the detours of its incremental global route; the stage's wire-length report, which lists each changed net's global and detailed length, shows them (run R18).
 - Clock tree. The rebuilt tree gives 0.687 ns of register skew at ss at its own stage (run R18), against 1.057 ns for R15's, but routed branches still differ by about 0.8 ns on the worst path. The tree's `insert_buffer` calls give each new net its buffer's name, so the SPEF's nodes on those nets (such as `clock_graft12974:28`) read as instance pins and OpenSTA dropped 1,001 of them (STA-1652). Those clock nets' parasitics are incomplete in the flow's timing, and the sign-off figures of such a tree are suspect. The flow names them apart since commit `2a3e014`, and on run R20's extracted route no node was dropped. On R20's tree the project's clock report puts the `core_clk` port registers 0.830 ns apart at ss (R18 0.195 ns): three flops behind the RS decoder's clock gate count among them, one of which now ends scan chain 6.
 - Wire demand. The cells cover about a quarter of the free core, but the route lays 13.5 m of wire, 42% of it driven by the RS decoder, and a global route with larger reserves on met1 and met2 overflowed 24,272 edges (run R15). Routability and timing both point at the RS decoder's size.
 - Size. The design is about twice the planned 36,000 cells, mostly in the RS decoder's 64-lane arrays, though it passes the size check.
