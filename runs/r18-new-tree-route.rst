@@ -140,7 +140,7 @@ On those parasitics ``repair_design`` found 918 slew and 1,190 capacitance viola
 
 The second routing pass carries the route on from the bounded route's wires. Its first ten passes left 101,382, 26,917, 23,003, 7,517, 3,216, 1,991, 1,333, 1,001, 833 and 740 violations, against 100,328 to 819 over the same passes in R16, at about five minutes a pass by then. It was still running when that part of this record was written.
 
-The ECO stage was run again from the same databases in the next session. Its repairs gave the same counts (992 cells added, 6,613 nets to route again), and its second routing pass repeated the first ten counts exactly, so the stage is repeatable at its pinned thread counts. The remaining eleven passes then left 488, 382, 336, 307, 303, 282, 225, 350, 126, 47 and 45 violations, at 15 to 25 minutes a pass beside run R20's detailed route (the pass was suspended for 30 minutes while R20's route finished). The stage ends with 45 router violations and 3,862 nets over the antenna ratio.
+The ECO stage was later run again, in full, from the same databases. Its repairs gave the same counts (992 cells added, 6,613 nets to route again), and its second routing pass repeated the first ten counts exactly, so the stage is repeatable at its pinned thread counts. The remaining eleven passes then left 488, 382, 336, 307, 303, 282, 225, 350, 126, 47 and 45 violations, at 15 to 25 minutes a pass beside run R20's detailed route (the pass was suspended for 30 minutes while R20's route finished). The stage ends with 45 router violations and 3,862 nets over the antenna ratio.
 
 Its own extraction after the second pass reads setup -24.717 ns at ss (TNS -3,657 ns) and -2.303 ns at ff, hold +0.031 ns at ss and -0.073 ns at ff, and 2,276 slew and 353 capacitance violators. The worst slews are 27 to 33 ns. One of them is on ``u_bank2/u_sram/csb0``: a 2-pin net from a ``clkbuf_1`` that the ECO's ``repair_design`` put 375 um north of the pin (half-perimeter 378 um), globally routed over 7,597 um and detailed over 7,336 um, 1.29 pF in the SPEF.
 

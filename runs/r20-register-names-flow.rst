@@ -101,7 +101,7 @@ Crossings
 Bounded detailed route
 ----------------------
 
-Six passes on 12 threads took 1 hour 53 minutes, the first three of them beside R18's ECO stage and this run's CI check. They left 205,869, 128,647, 121,757, 36,701, 14,756 and 8,023 violations, against 196,648 to 4,319 in R18; 13.34 m of wire (R18 13.46 m) and 3,926 nets over the antenna ratio (R18 3,821).
+Six passes on 12 threads took 1 hour 53 minutes, the first three of them beside R18's ECO stage and a CI run of the same flow. They left 205,869, 128,647, 121,757, 36,701, 14,756 and 8,023 violations, against 196,648 to 4,319 in R18; 13.34 m of wire (R18 13.46 m) and 3,926 nets over the antenna ratio (R18 3,821).
 
 .. list-table::
    :header-rows: 1
