@@ -57,7 +57,7 @@ Closed:
 
 Open:
 - Routing. The bounded route leaves about 4,300 violations (4,319 in run R18). The ECO stage's second pass took R15's route to 47 (run R16) and R18's to 45, but its incremental global route detours changed nets by millimetres (122 nets, up to 10.7 mm for 0.9 mm of half-perimeter in R18), which costs over 20 ns of setup; that is to be fixed before an ECO route can be signed off. Run R20's bounded route left 8,023 (5,587 shorts, 2,376 metal spacing, 60 others), 4,386 of them in three 200 um bins over the RS fold unit, which the global route did not flag; spreading the fold's cells is the next thing to judge at placement and global route. The diode stage has not completed on any route, and no GDS has been written from an ECO's route.
-- Antennas. 3,847 nets break the ratio after R16's ECO stage and 3,821 on R18's bounded route.
+- Antennas. 3,847 nets break the ratio after R16's ECO stage, 3,821 on R18's bounded route, 3,862 after R18's ECO stage and 3,926 on R20's bounded route.
 - Timing after routing: sign-off measured -2.386 ns setup at ss and hold misses of 0.052 ns at tt and 0.042 ns at ff on R15. On R18's extracted bounded route the flow reads -1.658 ns, mostly from slow edges on long routed nets (a launch flop drives 112 fF with 1.56 ns of slew on the worst path) and about 0.8 ns of skew between two tree branches; the ECO stage repaired it to an estimated -0.357 ns. After the ECO's second routing pass R18 reads -24.717 ns at ss, from the detours of its incremental global route; the stage's wire-length report, which lists each changed net's global and detailed length, shows them (run R18).
 - Clock tree. The rebuilt tree gives 0.687 ns of register skew at ss at its own stage (run R18), against 1.057 ns for R15's, but routed branches still differ by about 0.8 ns on the worst path. The tree's `insert_buffer` calls give each new net its buffer's name, so the SPEF's nodes on those nets (such as `clock_graft12974:28`) read as instance pins and OpenSTA dropped 1,001 of them (STA-1652). Those clock nets' parasitics are incomplete in the flow's timing, and the sign-off figures of such a tree are suspect. The flow names them apart since commit `2a3e014`, and on run R20's extracted route no node was dropped. On R20's tree the project's clock report puts the `core_clk` port registers 0.830 ns apart at ss (R18 0.195 ns): three flops behind the RS decoder's clock gate count among them, one of which now ends scan chain 6.
 - Wire demand. The cells cover about a quarter of the free core, but the route lays 13.5 m of wire, 42% of it driven by the RS decoder, and a global route with larger reserves on met1 and met2 overflowed 24,272 edges (run R15). Routability and timing both point at the RS decoder's size.
