@@ -2,7 +2,12 @@
 # The antenna repair routes globally again for the nets that it changes.
 # Without -allow_congestion it marks the guides of a congested region, and
 # the router then refused to start (DRT-0352, run R16). Each round routes
-# the diodes' nets and carries the route on, as in the ECO stage.
+# the diodes' nets and carries the route on, as in the ECO stage. On the
+# detailed route repair_antennas takes one iteration (GRT-0121); with the
+# five of antenna_iterations, which serve a repair on guides, it gave R18's
+# ECO route 31,872 diodes and 562 jumpers where one gave 21,625 (run R21).
+# The ECO stage places most diodes, so this stage takes what its routing
+# left.
 source flow/settings.tcl
 source flow/settings_route.tcl
 
@@ -23,8 +28,7 @@ set markers unknown
 set antenna_nets [check_antennas -report_file $build/reports/antennas_before.rpt]
 puts "antennas: $antenna_nets nets with violations before diodes"
 for {set round 0} {$round < 2 && $antenna_nets > 0} {incr round} {
-  if {![repair_antennas $diode_master -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin \
-      -allow_congestion]} {
+  if {![repair_antennas $diode_master -iterations 1 -ratio_margin $antenna_ratio_margin -allow_congestion]} {
     break
   }
   global_connect

@@ -3,9 +3,10 @@
 # on global-route parasitics. This stage extracts the routed wires, repairs
 # slew, capacitance, setup and hold at both corners on them, routes the
 # changed nets and carries the route on from the first pass's wires until
-# it is nearly clean. Diodes follow in a stage of their own. The repairs
-# run on one thread, as in the repair stage, and the routing on
-# ROUTE_THREADS, which the Makefile sets.
+# it is nearly clean. Diodes go on the first pass's wires at the start, so
+# that the same routing lays their nets; the diode stage takes what is
+# left. The repairs run on one thread, as in the repair stage, and the
+# routing on ROUTE_THREADS, which the Makefile sets.
 source flow/settings.tcl
 source flow/settings_route.tcl
 define_corners {*}$corners
@@ -33,6 +34,22 @@ proc report_corners {label} {
   puts "$label: violators: max slew [sta::max_slew_violation_count],\
     max capacitance [sta::max_capacitance_violation_count]"
 }
+
+# diodes
+# On the detailed route repair_antennas checks the wires, destroys the
+# wires of each net that it gives diodes and routes that net globally
+# again, in one iteration (more are refused there, GRT-0121). On run R18's
+# ECO route it gave 5,830 nets 21,625 diodes in eight minutes; as a stage
+# of its own after the ECO, that meant a second full routing pass (run
+# R21). Here the ECO's routing pass lays those nets too. Their parasitics
+# below are those of the wires that they had, and the diodes' pins have
+# none.
+set antenna_nets [check_antennas -report_file $build/reports/antennas_eco_before.rpt]
+puts "eco: $antenna_nets nets with antenna violations on the first pass's wires"
+set cells [llength [$block getInsts]]
+repair_antennas $diode_master -iterations 1 -ratio_margin $antenna_ratio_margin -allow_congestion
+global_connect
+puts "eco: [expr {[llength [$block getInsts]] - $cells}] diodes added"
 
 # parasitics
 # The extract stage wrote the bounded route's SPEF in a session of its
@@ -76,7 +93,15 @@ foreach net [$block getNets] {
 # scan_en and test_mode are held by case analysis, which keeps repair_design
 # off their nets, so both are released while the design is repaired, as in
 # the repair stage. Capacitance keeps the 10% margin of that stage.
-global_route -start_incremental
+# The global router counts the first pass's wires against its capacity,
+# which left it 38 to 68% of the routing stage's resources on met1 to met4
+# (run R18), and the changed nets then went round the full edges: R18's
+# ECO laid a two-pin net of 314 um half-perimeter over the whole die. With infinite
+# capacity set at the start of the incremental route, the 2,594 nets of
+# R18's ECO took 689 mm of global wire for 489 mm of half-perimeter, none
+# of them over three times its own, against 1,626 mm and 295 nets as the
+# stage stood (run R21). The detailed router then finds the tracks.
+global_route -start_incremental -allow_congestion -infinite_cap
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -cap_margin 10
 set_case_analysis 0 [get_ports {scan_en test_mode}]
@@ -139,7 +164,85 @@ foreach net $changed {
     odb::dbWire_destroy $wire
   }
 }
-global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/congestion_eco.rpt
+global_route -end_incremental -allow_congestion -infinite_cap -verbose \
+  -congestion_report_file $build/reports/congestion_eco.rpt
+
+# global length of the changed nets
+# Each changed net's global route against the half-perimeter of its pins.
+# A changed net whose pins stay in their gcells is not routed again by the
+# global router (GRT-0241 in the log) and keeps its guides from the routing
+# stage; it is left out.
+proc half_perimeter {net} {
+  set x0 {}
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    if {$x0 eq {}} {
+      lassign [list $x $x $y $y] x0 x1 y0 y1
+    } else {
+      set x0 [expr {min($x0, $x)}]
+      set x1 [expr {max($x1, $x)}]
+      set y0 [expr {min($y0, $y)}]
+      set y1 [expr {max($y1, $y)}]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    foreach pin [$bterm getBPins] {
+      foreach box [$pin getBoxes] {
+        set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+        if {$x0 eq {}} {
+          lassign [list $x $x $y $y] x0 x1 y0 y1
+        } else {
+          set x0 [expr {min($x0, $x)}]
+          set x1 [expr {max($x1, $x)}]
+          set y0 [expr {min($y0, $y)}]
+          set y1 [expr {max($y1, $y)}]
+        }
+      }
+    }
+  }
+  if {$x0 eq {}} {
+    return 0.0
+  }
+  return [expr {(($x1 - $x0) + ($y1 - $y0)) / 1000.0}]
+}
+set global_report $build/reports/eco_global_length.csv
+grt::create_wl_report_file $global_report 0
+foreach net $changed {
+  grt::report_net_wire_length $net 1 0 0 $global_report
+}
+set half_perimeters [dict create]
+foreach net $changed {
+  dict set half_perimeters [string map {\\ {}} [$net getName]] [half_perimeter $net]
+}
+set routed 0
+set global_length 0.0
+set routed_half_perimeter 0.0
+set detours 0
+set report [open $global_report]
+foreach line [split [read $report] "\n"] {
+  if {[llength $line] < 3 || [lindex $line 0] ne "grt:"} {
+    continue
+  }
+  set name [string map {\\ {}} [lindex $line 1]]
+  if {![dict exists $half_perimeters $name]} {
+    error "eco: the global length report names $name, which is not a changed net"
+  }
+  set length [lindex $line 2]
+  set half [dict get $half_perimeters $name]
+  incr routed
+  set global_length [expr {$global_length + $length}]
+  set routed_half_perimeter [expr {$routed_half_perimeter + $half}]
+  if {$length > 3 * $half + 200} {
+    incr detours
+  }
+}
+close $report
+puts [format "eco: %d of %d changed nets routed globally, %.1f mm of global wire for %.1f mm of half-perimeter,\
+  %d over three times their half-perimeter and 200 um" \
+  $routed [llength $changed] [expr {$global_length / 1000}] [expr {$routed_half_perimeter / 1000}] $detours]
 
 # routing
 # The router carries on from the first pass's wires: its first passes
