@@ -144,6 +144,6 @@ The ECO stage was later run again, in full, from the same databases. Its repairs
 
 Its own extraction after the second pass reads setup -24.717 ns at ss (TNS -3,657 ns) and -2.303 ns at ff, hold +0.031 ns at ss and -0.073 ns at ff, and 2,276 slew and 353 capacitance violators. The worst slews are 27 to 33 ns. One of them is on ``u_bank2/u_sram/csb0``: a 2-pin net from a ``clkbuf_1`` that the ECO's ``repair_design`` put 375 um north of the pin (half-perimeter 378 um), globally routed over 7,597 um and detailed over 7,336 um, 1.29 pF in the SPEF.
 
-The wire-length report that the stage now writes names 2,594 changed nets. Of the 1,703 whose names a script outside the flow found in the database (the rest have escaped brackets that it did not match), 122 are longer than three times their pins' half-perimeter plus 200 um: 443.6 mm of wire for 69.0 mm of half-perimeter, the worst 10,713 um for 905 um. Their global and detailed lengths agree, so the detours come from the ECO's incremental global route, which the detailed router follows. Only one of the 122 nets touches an SRAM. By name, 72 are nets that the repairs created (``netNNNNN``), 26 belong to the RS decoder, 14 to the stage sequencer, 7 are scan-enable nets and 3 others. The same mechanism explains R16's -20.9 ns, which was put down to detours without this measurement. The incremental global route already runs with ``-allow_congestion``. Its log has only a congestion warning (GRT-0115): no overflow figures, and the congestion report that the stage names was not written. The wire-length report has lengths for 2,594 of the 6,613 nets that the stage marked for routing again; the global router reports no global route for the others (GRT-0241, 1,000 printed before the message limit), so the detailed router laid those without guides. The session reads the routed database fresh, so the global router starts its incremental mode with no global route of its own. A probe outside the flow ran the stage up to its incremental global route twice on the same databases, once as it stands and once with a full global route (the routing stage's layer adjustments, ``-allow_congestion``) before ``-start_incremental``. Both gave the same result: 2,594 of the 6,613 nets with a global route, and 227 of the 1,703 measured nets globally routed at more than three times their half-perimeter plus 200 um (732.9 mm of global route for 115.5 mm, the worst 12,724 um for 905 um). A missing global route at the start is therefore not the cause. The fix is still to be found, and until then the ECO stage's route makes timing worse, not better.
+The wire-length report that the stage now writes names 2,594 changed nets. Of the 1,703 whose names a script outside the flow found in the database (the rest have escaped brackets that it did not match), 122 are longer than three times their pins' half-perimeter plus 200 um: 443.6 mm of wire for 69.0 mm of half-perimeter, the worst 10,713 um for 905 um. Their global and detailed lengths agree, so the detours come from the ECO's incremental global route, which the detailed router follows. Only one of the 122 nets touches an SRAM. By name, 72 are nets that the repairs created (``netNNNNN``), 26 belong to the RS decoder, 14 to the stage sequencer, 7 are scan-enable nets and 3 others. The same mechanism explains R16's -20.9 ns, which was put down to detours without this measurement. The incremental global route already runs with ``-allow_congestion``. Its log has only a congestion warning (GRT-0115): no overflow figures, and the congestion report that the stage names was not written. The wire-length report has lengths for 2,594 of the 6,613 nets that the stage marked for routing again; the global router reports no global route for the others (GRT-0241, 1,000 printed before the message limit). This record first said that the detailed router laid those without guides; run R21 found that the routed database holds guides for every net, so those nets kept the routing stage's guides. The session reads the routed database fresh, so the global router starts its incremental mode with no global route of its own. A probe outside the flow ran the stage up to its incremental global route twice on the same databases, once as it stands and once with a full global route (the routing stage's layer adjustments, ``-allow_congestion``) before ``-start_incremental``. Both gave the same result: 2,594 of the 6,613 nets with a global route, and 227 of the 1,703 measured nets globally routed at more than three times their half-perimeter plus 200 um (732.9 mm of global route for 115.5 mm, the worst 12,724 um for 905 um). A missing global route at the start is therefore not the cause. Run R21 found the cause, the capacity that the global router leaves for the changed nets, and the fix.
 
 The diode stage, filler, GDS, views and sign-off were not run on R18's ECO route, since its timing rules it out as a sign-off candidate.

@@ -237,3 +237,14 @@ One line per run that decided something. Timing is at ss_100C_1v60 with the func
      - 8,023 router violations (5,587 shorts, 2,376 metal spacing, 60 others), 4,386 of them in one spot of the RS fold unit; 3,926 antenna nets
      - 3,329.48 x 2,219.52 um die held, 41.97%
      - flow with registers as the RTL declares them
+   * - R21
+     - 8cdf466
+     - ECO stage with infinite capacity in its incremental global route and diodes first, on R20's bounded route; routing pass stopped before its end
+     - 75,245 synthesized, 21,061 diodes and 976 ECO cells added
+     - -0.658 estimated by the ECO's repair (ss); -1.884 on the bounded route
+     - -61.6 estimated
+     - +0.054 estimated
+     - changed nets: 2,353.3 mm of global wire for 1,620.7 mm of half-perimeter, 25 over three times their own (R18's databases: 0 of 2,594, against 295 before)
+     - 31,649 router violations after 7 of 21 passes, not converging, stopped
+     - 3,329.48 x 2,219.52 um die held
+     - ECO stage's global route and diodes

@@ -8,7 +8,15 @@ Placement map of run R13, drawn by `scripts/placement_map.py` through `make pict
 
 ## Status
 
-This is revision A after its first full pass to GDS: the specification, reference model, full RTL, testbench, constraints and the flow from synthesis through placement, clock trees, global and detailed routing, a timing ECO on the routed design, diodes, filler, the GDS and the hand-off views, with `make signoff` run on the first pass's result. The RTL is frozen. The first detailed route was stopped with 4,276 violations left, the routed timing missed by 2.39 ns, and the sign-off run ended in SIGNOFF FAIL with 1,152 DRC markers among its misses, so nothing is signed off. A timing ECO on the routed parasitics and a second routing pass then took that route to 47 violations (run R16), but some changed nets detoured and its own extraction gave -20.9 ns. Run R18 rebuilt the design from synthesis with a new clock tree: register skew at ss fell from 1.057 to 0.687 ns at the clock-tree stage, setup on the global route from -0.791 to -0.383 ns, and on the extracted bounded route from -1.955 to -1.658 ns. Its ECO stage repaired that to an estimated -0.357 ns, and its second routing pass, run again in full from the same databases with the same counts, ended with 45 violations. Its own extraction then read -24.717 ns at ss: the ECO's incremental global route laid 122 changed nets at more than three times their half-perimeter (443.6 mm of wire for 69.0 mm), and the detailed route followed, which also explains R16's -20.9 ns. R18 was therefore not taken to diodes, GDS or sign-off. Run R20 then started from synthesis with the flow of commit `2a3e014`: arrays mapped to flops and the RS solver's state kept binary for the rtl check (run R19), the clock-tree stage's nets named apart from their buffers, and the revision-A outline held. Its global route overflowed only on SRAM pin edges (75) with setup -1.059 ns at ss, and its bounded detailed route left 8,023 violations, 4,386 of them in one spot of the RS decoder's fold unit. The flow's extraction of that route reads -1.884 ns at ss with hold met at both corners, and finds every SPEF node of the clock nets. R20 has not yet reached its ECO stage. Testbench and coverage figures come from commit `d47a614` (run R14), the first GDS and sign-off figures from commit `5cc35c6` (run R15), the first ECO's from the stages of commit `3a94202` (run R16), placement figures from commit `720af2e` (run R13, repeated exactly by R18), the new tree, routing and second ECO figures from commit `eac7f9a` (run R18), and the figures of the flow with registers as the RTL declares them from commit `2a3e014` (run R20), all recorded in `runs/`.
+This is revision A after its first full pass to GDS (run R15): the specification, reference model, full RTL, testbench, constraints and the flow from synthesis through placement, clock trees, global and detailed routing, a timing ECO on the routed design, diodes, filler, the GDS and the hand-off views. The RTL is frozen. Nothing is signed off: the one full sign-off run (R15) ended in SIGNOFF FAIL, with the route's open violations, a setup miss of 2.39 ns and 1,152 DRC markers among its misses, and no later layout has reached sign-off yet.
+
+Since R15:
+- R16 and R18: the ECO stage repairs timing on the extracted route and routes again, to 47 and 45 router violations, but its own extraction read -20.9 and -24.7 ns, because its incremental global route sent changed nets round the die.
+- R18: a rebuilt clock tree, with register skew at ss of 0.687 ns at its own stage against 1.057 ns.
+- R20: synthesis that keeps registers as the RTL declares them (run R19, for the rtl check), clock-tree nets named apart from their buffers, and the outline held; its bounded route left 8,023 violations and reads -1.884 ns at ss on the flow's extraction.
+- R21: the detours came from the capacity that the global router leaves beside the first pass's wires, and with infinite capacity no changed net detours (0 of 2,594 against 295 on R18's databases). Diodes now go in at the start of the ECO stage, so that one routing pass lays their nets too. On R20's route, with 21,061 diodes placed first, its routing pass stalled at 31,649 violations after seven passes and was stopped, so R21 reached no ECO route either.
+
+Testbench and coverage figures come from commit `d47a614` (run R14), the first GDS and sign-off figures from `5cc35c6` (run R15), the first ECO's from `3a94202` (run R16), placement figures from `720af2e` (run R13, repeated exactly by R18), the new tree's from `eac7f9a` (run R18), those of the flow with registers as the RTL declares them from `2a3e014` (run R20), and the ECO stage's global route and diodes from `8cdf466` (run R21), all recorded in `runs/`.
 
 ![Routed layout](doc/layout-routed.png)
 
@@ -16,7 +24,7 @@ Routed layout of run R15, drawn from the GDS by `scripts/layout_picture.py` thro
 
 | Target (requirements) | Measured | Run | Met |
 |---|---|---|---|
-| `core_clk` 83.3 MHz at ss, 1.60 V, 100 C, with OCV | routed and extracted, sign-off: worst setup slack -2.386 ns at ss (1,055 endpoints, TNS -542 ns). With the new tree, on the flow's own extraction of the bounded route: -1.658 ns (TNS -279 ns), repaired by the ECO stage to an estimated -0.357 ns before its second routing pass. Placed +0.03 ns, -0.061 ns after the clock trees, -0.383 ns on the routing stage's global route | R15, R18 | no |
+| `core_clk` 83.3 MHz at ss, 1.60 V, 100 C, with OCV | routed and extracted, sign-off: worst setup slack -2.386 ns at ss (1,055 endpoints, TNS -542 ns). With the new tree, on the flow's own extraction of the bounded route: -1.658 ns (TNS -279 ns), repaired by the ECO stage to an estimated -0.357 ns before its second routing pass. Placed +0.03 ns, -0.061 ns after the clock trees, -0.383 ns on the routing stage's global route. With registers as the RTL declares them: -1.884 ns on the bounded route (R20), -0.658 ns estimated after the ECO's repair (R21) | R15, R18, R20, R21 | no |
 | placed worst slack within 5% of the period (-0.6 ns) | +0.03 ns. RS solver +0.03, flip syndrome +0.05, correction writer +0.07, output port +0.09, every other unit higher | R13 | yes |
 | engine loop positive after placement (DR-12) | iBM solver +0.27 ns | R13 | yes, placed |
 | `ch_clk` 50 MHz | worst setup slack +8.81 ns after placement | R13 | yes, placed |
@@ -27,7 +35,7 @@ Routed layout of run R15, drawn from the GDS by `scripts/layout_picture.py` thro
 | outline 1.5:1, starting utilization 42% | 3,329.48 x 2,219.52 um (7.390 mm2), 41.91% (R13); held since freeze, 41.97% on R20's netlist | R13, R20 | yes |
 | keep-out, one eighth of the height at the northwest corner | 277.4 um square, empty | R13 | yes |
 | pin edges | every pin on its edge, none in the east 3% on north and south | R13 | yes |
-| signals on met1 to met4, grid on met4 and met5 | every signal on met1 to met4. The bounded detailed route leaves 4,276 (R15) and 4,319 (R18) violations, mostly met1 shorts and spacing; the ECO stage's second pass took R15's route to 47. 3,821 nets break the antenna ratio on R18's bounded route, with no diodes yet | R15, R16, R18 | no |
+| signals on met1 to met4, grid on met4 and met5 | every signal on met1 to met4. The bounded detailed route leaves 4,276 (R15), 4,319 (R18) and 8,023 (R20) violations, mostly met1 shorts and spacing; the ECO stage's second pass took R15's route to 47. 3,926 nets break the antenna ratio on R20's bounded route; R21's ECO pass with diodes stalled at 31,649 violations | R15, R16, R20, R21 | no |
 | static IR drop 3% per rail | 0.61% on `vccd1` (11.0 mV), 0.58% on `vssd1` (10.4 mV) | R15 | yes |
 | one input word per `ch_clk` cycle | `in_words_per_cycle` 1.0 | bench | yes |
 | stage 1 within 960 cycles (1,920 with one engine) | 664, an upper bound from the ports | bench | yes |
@@ -56,9 +64,9 @@ Closed:
 - The revision-A outline from the floorplan rule (42% starting utilization, 1.5:1), which the limits take as a goal on `die_area_um2`: 3,329.48 x 2,219.52 um, 7,389,847 um2 (run R13). The floorplan stage held it from commit `2a3e014` on, and prints beside it the height that the rule gives on the current netlist (the same 2,219.52 um in run R20).
 
 Open:
-- Routing. The bounded route leaves about 4,300 violations (4,319 in run R18). The ECO stage's second pass took R15's route to 47 (run R16) and R18's to 45, but its incremental global route detours changed nets by millimetres (122 nets, up to 10.7 mm for 0.9 mm of half-perimeter in R18), which costs over 20 ns of setup; that is to be fixed before an ECO route can be signed off. Run R20's bounded route left 8,023 (5,587 shorts, 2,376 metal spacing, 60 others), 4,386 of them in three 200 um bins over the RS fold unit, which the global route did not flag; spreading the fold's cells is the next thing to judge at placement and global route. The diode stage has not completed on any route, and no GDS has been written from an ECO's route.
-- Antennas. 3,847 nets break the ratio after R16's ECO stage, 3,821 on R18's bounded route, 3,862 after R18's ECO stage and 3,926 on R20's bounded route.
-- Timing after routing: sign-off measured -2.386 ns setup at ss and hold misses of 0.052 ns at tt and 0.042 ns at ff on R15. On R18's extracted bounded route the flow reads -1.658 ns, mostly from slow edges on long routed nets (a launch flop drives 112 fF with 1.56 ns of slew on the worst path) and about 0.8 ns of skew between two tree branches; the ECO stage repaired it to an estimated -0.357 ns. After the ECO's second routing pass R18 reads -24.717 ns at ss, from the detours of its incremental global route; the stage's wire-length report, which lists each changed net's global and detailed length, shows them (run R18).
+- Routing. The bounded route leaves about 4,300 violations (4,319 in run R18) and 8,023 in run R20, 4,386 of them over the RS fold unit, which the global route did not flag. The ECO stage's second pass took R15's route to 47 (run R16) and R18's to 45, but its incremental global route detoured changed nets by millimetres. With infinite capacity in that route no changed net detours (run R21), though it lays them on met1 and met2. With 21,061 diodes placed first, R21's routing pass on R20's route went from 283,475 violations to 31,649 in its first seven passes, far slower than R18's (7,517 after four), and was stopped as not converging; whether the diodes' nets or the changed nets' guides on met1 and met2 cause that is to be told apart. No GDS has been written from an ECO's route.
+- Antennas. 3,926 nets break the ratio on R20's bounded route (3,653 of the violated layers on met3). On a detailed route each diode costs its net's whole wire: `repair_antennas` destroys it. The ECO stage now places diodes first (21,061 on R20's route, with a ratio margin of 30; a margin of 0 gave R18's route 11,320 on 3,862 nets instead of 21,625 on 5,830), and the diode stage takes what is left; neither has completed a route yet (run R21).
+- Timing after routing: sign-off measured -2.386 ns setup at ss and hold misses of 0.052 ns at tt and 0.042 ns at ff on R15. On R20's extracted bounded route the flow reads -1.884 ns at ss with hold met; R21's ECO repair estimates -0.658 ns (TNS -61.6 ns, 183 endpoints), worst at the bank switch's SRAM read capture and in the RS solver, before its routing pass. So even a clean ECO route would not meet setup. R20's worst path on the global route, in the RS solver, ends on a scan flop with an enable (`sedfxtp_1`, 0.96 ns of setup time at ss); such flops are the next thing to work on.
 - Clock tree. The rebuilt tree gives 0.687 ns of register skew at ss at its own stage (run R18), against 1.057 ns for R15's, but routed branches still differ by about 0.8 ns on the worst path. The tree's `insert_buffer` calls give each new net its buffer's name, so the SPEF's nodes on those nets (such as `clock_graft12974:28`) read as instance pins and OpenSTA dropped 1,001 of them (STA-1652). Those clock nets' parasitics are incomplete in the flow's timing, and the sign-off figures of such a tree are suspect. The flow names them apart since commit `2a3e014`, and on run R20's extracted route no node was dropped. On R20's tree the project's clock report puts the `core_clk` port registers 0.830 ns apart at ss (R18 0.195 ns): three flops behind the RS decoder's clock gate count among them, one of which now ends scan chain 6.
 - Wire demand. The cells cover about a quarter of the free core, but the route lays 13.5 m of wire, 42% of it driven by the RS decoder, and a global route with larger reserves on met1 and met2 overflowed 24,272 edges (run R15). Routability and timing both point at the RS decoder's size.
 - Size. The design is about twice the planned 36,000 cells, mostly in the RS decoder's 64-lane arrays, though it passes the size check.
@@ -70,7 +78,7 @@ Open:
 - LVS finds 299 shorted net groups, the route's shorts, some of them on the supplies (run R15).
 - The rtl check did not prove 5,655 of 13,515 registers equal to the RTL (run R15). Yosys's memory passes fold small arrays into wide words under other names, and the RS solver's state is recoded one-hot. A synthesis that maps arrays to flops first and keeps that state's encoding passed the check on its synthesized netlist (run R19), and is in the flow since commit `2a3e014`. Run R20 has not yet reached a final layout for the check to judge.
 - DRC: the kit's KLayout deck found 1,152 markers in eight rules on met1 to met3, at the route's open violations (m1.2 828, m2.2 221 and six others), in 1 hour 48 minutes on one thread (run R15).
-- `runs/signoff.csv` does not exist yet, so the record check reports an error. It is written by a run with `--record` once the route is clean.
+- `runs/signoff.csv` does not exist yet, so the record check reports an error. It is to be written by the first full `make signoff` with `--record` on an ECO route, clean or not.
 - Revision B.
 
 ## Layout of the repository
@@ -106,8 +114,8 @@ The project needs the `signoff` command installed on the machine, OpenROAD-flow-
 | `make cts` | clock trees for both clocks with the SRAM clock pins on the register tree's leaves, far loads and clock feeds given repeaters, gated branches balanced against the free tree, then setup and hold repair at ss and ff, into `build/flow/5_cts.odb` |
 | `make clock-report` | insertion delay and skew of every clock branch at both corners, and each SRAM clock pin |
 | `make route` | global routing, which fails on any overflow except up to 100 edges on gcells cut by an SRAM's pin edge, repair of slew, setup and hold on its parasitics and a fresh global route, then detailed routing on 12 threads, stopped after six passes |
-| `make eco` | extraction of that route in a session of its own, repair of slew, capacitance, setup and hold at ss and ff on those parasitics, and a second routing pass of 21 passes that carries the route on, into `build/flow/5_2_eco.odb` |
-| `make antenna` | diodes by `repair_antennas -allow_congestion`, at most two rounds, each routed again, into `build/flow/5_3_antenna.odb` |
+| `make eco` | extraction of that route in a session of its own; diodes on its wires, repair of slew, capacitance, setup and hold at ss and ff on those parasitics, an incremental global route with infinite capacity for the changed nets, and a second routing pass of 21 passes that carries the route on, into `build/flow/5_2_eco.odb` |
+| `make antenna` | diodes for what the ECO stage's route left, by `repair_antennas -allow_congestion` in one iteration, at most two rounds, each routed again, into `build/flow/5_3_antenna.odb` |
 | `make final` | filler and decap, the final database, DEF, netlist and SPEF, and the GDS with the cell and SRAM layouts, which fails if a signal via layer is empty |
 | `make views` | the hand-off views in `build/handoff/`: abstract LEF, a Liberty timing model for ss and for ff (each written in a session of its own), netlist, SPEF and GDS |
 | `make signoff` | `final` and `views`, the floorplan check, the clock tree report, the reset and scan shift simulations, then the full `signoff run` |
