@@ -3,10 +3,9 @@
 # on global-route parasitics. This stage extracts the routed wires, repairs
 # slew, capacitance, setup and hold at both corners on them, routes the
 # changed nets and carries the route on from the first pass's wires until
-# it is nearly clean. Diodes go on the first pass's wires at the start, so
-# that the same routing lays their nets; the diode stage takes what is
-# left. The repairs run on one thread, as in the repair stage, and the
-# routing on ROUTE_THREADS, which the Makefile sets.
+# it is nearly clean. Diodes wait for the diode stage. The repairs run on
+# one thread, as in the repair stage, and the routing on ROUTE_THREADS,
+# which the Makefile sets.
 source flow/settings.tcl
 source flow/settings_route.tcl
 define_corners {*}$corners
@@ -34,22 +33,6 @@ proc report_corners {label} {
   puts "$label: violators: max slew [sta::max_slew_violation_count],\
     max capacitance [sta::max_capacitance_violation_count]"
 }
-
-# diodes
-# On the detailed route repair_antennas checks the wires, destroys the
-# wires of each net that it gives diodes and routes that net globally
-# again, in one iteration (more are refused there, GRT-0121). On run R18's
-# ECO route it gave 5,830 nets 21,625 diodes in eight minutes; as a stage
-# of its own after the ECO, that meant a second full routing pass (run
-# R21). Here the ECO's routing pass lays those nets too. Their parasitics
-# below are those of the wires that they had, and the diodes' pins have
-# none.
-set antenna_nets [check_antennas -report_file $build/reports/antennas_eco_before.rpt]
-puts "eco: $antenna_nets nets with antenna violations on the first pass's wires"
-set cells [llength [$block getInsts]]
-repair_antennas $diode_master -iterations 1 -ratio_margin $antenna_ratio_margin -allow_congestion
-global_connect
-puts "eco: [expr {[llength [$block getInsts]] - $cells}] diodes added"
 
 # parasitics
 # The extract stage wrote the bounded route's SPEF in a session of its
@@ -96,12 +79,14 @@ foreach net [$block getNets] {
 # The global router counts the first pass's wires against its capacity,
 # which left it 38 to 68% of the routing stage's resources on met1 to met4
 # (run R18), and the changed nets then went round the full edges: R18's
-# ECO laid a two-pin net of 314 um half-perimeter over the whole die. With infinite
-# capacity set at the start of the incremental route, the 2,594 nets of
-# R18's ECO took 689 mm of global wire for 489 mm of half-perimeter, none
-# of them over three times its own, against 1,626 mm and 295 nets as the
-# stage stood (run R21). The detailed router then finds the tracks.
-global_route -start_incremental -allow_congestion -infinite_cap
+# ECO laid a two-pin net of 314 um half-perimeter over the whole die. With
+# one congestion iteration instead of the default, the 2,594 nets of R18's
+# ECO took 789 mm of global wire for 489 mm of half-perimeter, 4 of them
+# over three times their own, against 1,626 mm and 295 nets with the
+# default, and spread over met1 to met4. Infinite capacity gave 689 mm but
+# laid them on met1 and met2 only (run R21). The options count only here,
+# at the start of the incremental route.
+global_route -start_incremental -allow_congestion -congestion_iterations 1
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -cap_margin 10
 set_case_analysis 0 [get_ports {scan_en test_mode}]
@@ -164,7 +149,7 @@ foreach net $changed {
     odb::dbWire_destroy $wire
   }
 }
-global_route -end_incremental -allow_congestion -infinite_cap -verbose \
+global_route -end_incremental -allow_congestion -verbose \
   -congestion_report_file $build/reports/congestion_eco.rpt
 
 # global length of the changed nets
@@ -247,14 +232,17 @@ puts [format "eco: %d of %d changed nets routed globally, %.1f mm of global wire
 # routing
 # The router carries on from the first pass's wires: its first passes
 # route the nets without wires and its later ones rip up and reroute where
-# violations remain. On run R15's route after the repairs it went from
-# 100,328 violations after the first pass to 47 after the 21st (run R16).
+# violations remain. On run R18's ECO it left 101,382, 26,917, 23,003,
+# 7,517, 3,216, 1,991, 1,333, 1,001, 833, 740, 488 and 382 violations
+# after its first twelve passes, in 82 minutes, and took 2 h 57 min more
+# for the rest, which ended at 45. The route stops after twelve passes,
+# the last numbered 11, and the sign-off counts what is left.
 # The router stops with DRT-1231 when
 # a pin's access point is taken by an old wire of its own net. The wires
 # of each net that it names are then destroyed and the route starts again,
 # at most route_tries times.
 set_thread_count $::env(ROUTE_THREADS)
-set reroute_end_iteration 20
+set reroute_end_iteration 11
 set route_tries 8
 set drc_report $build/reports/eco_drc.rpt
 source flow/route_procs.tcl
