@@ -105,9 +105,18 @@ tee -variable route_log [list global_route -congestion_iterations 30 -allow_cong
 check_overflow $route_log $build/reports/congestion_repair.rpt
 
 # antennas
-# Diodes wait for the detailed route. Here repair_antennas found 6,956
-# violations on the guides, inserted 18,466 diodes and 5,248 jumpers, and
-# its rerouting had not ended after 40 minutes (run R13).
+# Diodes go in on the guides, so that the detailed route lays their nets
+# with all the others. On a detailed route repair_antennas destroys the
+# wires of every net that it gives diodes, which costs a second full
+# routing pass (run R21). With its defaults on the guides it inserted
+# 18,466 diodes and 5,248 jumpers and its rerouting had not ended after
+# 40 minutes (run R13). With one iteration, no ratio margin and no jumpers
+# it gave R20's global route 12,223 diodes for 4,459 violating nets in
+# 8 minutes and left 626 nets violating on the guides (run R23); the
+# detailed route's own antenna count judges the rest.
+set cells [llength [[ord::get_db_block] getInsts]]
+repair_antennas $diode_master -iterations 1 -ratio_margin 0 -diode_only -allow_congestion
+puts "global route: [expr {[llength [[ord::get_db_block] getInsts]] - $cells}] diodes added on the guides"
 check_placement -verbose
 
 # timing
