@@ -248,3 +248,25 @@ One line per run that decided something. Timing is at ss_100C_1v60 with the func
      - 31,649 router violations after 7 of 21 passes, not converging, stopped
      - 3,329.48 x 2,219.52 um die held
      - ECO stage's global route and diodes
+   * - R22
+     - 4b2c588
+     - ECO route, GDS, full sign-off
+     - n/a
+     - -3.119
+     - n/a
+     - +0.017
+     - n/a
+     - router 1,004; KLayout markers listed in the record
+     - die 7.390 mm2
+     - first sign-off on an ECO route, runs/signoff.csv
+   * - R23
+     - c1984d4
+     - bounded detailed route
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - router 7,471
+     - n/a
+     - diodes on the guides

@@ -16,7 +16,7 @@ Since R15:
 - R20: synthesis that keeps registers as the RTL declares them (run R19, for the rtl check), clock-tree nets named apart from their buffers, and the outline held; its bounded route left 8,023 violations and reads -1.884 ns at ss on the flow's extraction.
 - R21: the detours came from the capacity that the global router leaves beside the first pass's wires, and with infinite capacity no changed net detours (0 of 2,594 against 295 on R18's databases). Diodes now go in at the start of the ECO stage, so that one routing pass lays their nets too. On R20's route, with 21,061 diodes placed first, its routing pass stalled at 31,649 violations after seven passes and was stopped, so R21 reached no ECO route either.
 
-Testbench and coverage figures come from commit `d47a614` (run R14), the first GDS and sign-off figures from `5cc35c6` (run R15), the first ECO's from `3a94202` (run R16), placement figures from `720af2e` (run R13, repeated exactly by R18), the new tree's from `eac7f9a` (run R18), those of the flow with registers as the RTL declares them from `2a3e014` (run R20), and the ECO stage's global route and diodes from `8cdf466` (run R21), all recorded in `runs/`.
+Testbench and coverage figures come from commit `d47a614` (run R14), the first GDS and sign-off figures from `5cc35c6` (run R15), the first ECO's from `3a94202` (run R16), placement figures from `720af2e` (run R13, repeated exactly by R18), the new tree's from `eac7f9a` (run R18), those of the flow with registers as the RTL declares them from `2a3e014` (run R20), the ECO stage's global route and diodes from `8cdf466` (run R21), the first sign-off on an ECO route from `4b2c588` (run R22) and diodes on the guides from `c1984d4` (run R23), all recorded in `runs/`.
 
 ![Routed layout](doc/layout-routed.png)
 
@@ -78,7 +78,8 @@ Open:
 - LVS finds 299 shorted net groups, the route's shorts, some of them on the supplies (run R15).
 - The rtl check did not prove 5,655 of 13,515 registers equal to the RTL (run R15). Yosys's memory passes fold small arrays into wide words under other names, and the RS solver's state is recoded one-hot. A synthesis that maps arrays to flops first and keeps that state's encoding passed the check on its synthesized netlist (run R19), and is in the flow since commit `2a3e014`. Run R20 has not yet reached a final layout for the check to judge.
 - DRC: the kit's KLayout deck found 1,152 markers in eight rules on met1 to met3, at the route's open violations (m1.2 828, m2.2 221 and six others), in 1 hour 48 minutes on one thread (run R15).
-- `runs/signoff.csv` does not exist yet, so the record check reports an error. It is to be written by the first full `make signoff` with `--record` on an ECO route, clean or not.
+- Run R22, the first full sign-off on an ECO route (commit `4b2c588`), ended SIGNOFF FAIL: setup -3.119 ns at ss, 3,949 antenna nets, 1,004 router violations, LVS shorts and DRC markers; it wrote `runs/signoff.csv`. The ECO's own extraction reads -2.495 ns against an estimate of about -0.6 ns, cause not yet found.
+- Run R23 (commit `c1984d4`) places diodes on the guides; its bounded route leaves 7,471 violations and 1,717 antenna nets, and has not yet been through the ECO stage and sign-off.
 - Revision B.
 
 ## Layout of the repository
@@ -114,8 +115,8 @@ The project needs the `signoff` command installed on the machine, OpenROAD-flow-
 | `make cts` | clock trees for both clocks with the SRAM clock pins on the register tree's leaves, far loads and clock feeds given repeaters, gated branches balanced against the free tree, then setup and hold repair at ss and ff, into `build/flow/5_cts.odb` |
 | `make clock-report` | insertion delay and skew of every clock branch at both corners, and each SRAM clock pin |
 | `make route` | global routing, which fails on any overflow except up to 100 edges on gcells cut by an SRAM's pin edge, repair of slew, setup and hold on its parasitics and a fresh global route, then detailed routing on 12 threads, stopped after six passes |
-| `make eco` | extraction of that route in a session of its own; diodes on its wires, repair of slew, capacitance, setup and hold at ss and ff on those parasitics, an incremental global route with infinite capacity for the changed nets, and a second routing pass of 21 passes that carries the route on, into `build/flow/5_2_eco.odb` |
-| `make antenna` | diodes for what the ECO stage's route left, by `repair_antennas -allow_congestion` in one iteration, at most two rounds, each routed again, into `build/flow/5_3_antenna.odb` |
+| `make eco` | extraction of that route in a session of its own; repair of slew, capacitance, setup and hold at ss and ff on those parasitics, an incremental global route with one congestion iteration for the changed nets, and a second routing pass that carries the route on, stopped after twelve passes, into `build/flow/5_2_eco.odb` |
+| `make antenna` | diodes, by `repair_antennas -allow_congestion` in one iteration, at most two rounds, each routed again, only if the ECO stage's route has no violations; otherwise the antenna count stays as it is, into `build/flow/5_3_antenna.odb` |
 | `make final` | filler and decap, the final database, DEF, netlist and SPEF, and the GDS with the cell and SRAM layouts, which fails if a signal via layer is empty |
 | `make views` | the hand-off views in `build/handoff/`: abstract LEF, a Liberty timing model for ss and for ff (each written in a session of its own), netlist, SPEF and GDS |
 | `make signoff` | `final` and `views`, the floorplan check, the clock tree report, the reset and scan shift simulations, then the full `signoff run` |
