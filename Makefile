@@ -125,6 +125,11 @@ KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),$(PYTHON))
 layout-picture: build/flow/final.gds
 	$(KLAYOUT_PYTHON) scripts/layout_picture.py build/flow/final.gds doc/layout-routed.png
 
+# probe of the ECO stage's parasitics on the flow's small gcd design
+.PHONY: eco-probe
+eco-probe:
+	scripts/eco_parasitics_probe.sh
+
 # sign-off of the final layout, after the project's own checks
 .PHONY: signoff
 signoff: final views

@@ -46,6 +46,32 @@ foreach corner $corners {
 }
 report_corners "routed"
 
+# parasitics of the changed nets
+# After read_spef the estimator has no parasitics source, so the repairs
+# left every net they made or changed without parasitics: OpenSTA timed
+# them with no wire at all, and rebuffering had no tree to work on
+# (RSZ-0075). On run R22 the repairs so estimated about -0.6 ns, and the
+# extracted ECO route read -2.495 ns, with slews up to 3.8 ns on the
+# repairs' own nets. A probe on the flow's small gcd design (run R24),
+# after its routed SPEF and a repair_design that made 162 nets, counted
+# 235 drivers unannotated and 79 partly annotated without a source, and 7
+# and 0 with the placement source, with 2 to 6 fF of wire on the new nets
+# where there had been none. With that source the nets that the repairs
+# touch are estimated from their Steiner trees and every other net keeps
+# its extracted parasitics. The stage counts the unannotated drivers
+# before and after the repairs and fails if the repairs added any.
+est::set_parasitics_src placement
+proc unannotated_drivers {} {
+  with_output_to_variable report { report_parasitic_annotation }
+  if {![regexp {Found (\d+) unannotated drivers} $report -> full]
+      || ![regexp {Found (\d+) partially unannotated drivers} $report -> partial]} {
+    error "eco: report_parasitic_annotation printed no driver counts"
+  }
+  return [expr {$full + $partial}]
+}
+set unannotated_before [unannotated_drivers]
+puts "eco: $unannotated_before drivers without full parasitics before the repairs"
+
 # snapshot
 # Each cell's master and place, and each net's pins, before the repairs.
 proc net_pins {net} {
@@ -92,6 +118,12 @@ repair_design -cap_margin 10
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -repair_tns 100 -max_iterations $setup_iterations -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
+set unannotated_after [unannotated_drivers]
+puts "eco: $unannotated_after drivers without full parasitics after the repairs"
+if {$unannotated_after > $unannotated_before} {
+  error "eco: the repairs left [expr {$unannotated_after - $unannotated_before}] more drivers without parasitics"
+}
+report_corners "repaired, estimated"
 
 # legalization
 # Cells that the repairs left alone are locked, so that only new and
