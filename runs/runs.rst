@@ -270,3 +270,14 @@ One line per run that decided something. Timing is at ss_100C_1v60 with the func
      - router 7,471
      - n/a
      - diodes on the guides
+   * - R24
+     - e143483
+     - probe on gcd; flow rebuilt to the bounded route
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - parasitics of the ECO's repaired nets

@@ -1,0 +1,33 @@
+R24: parasitics of the nets that the ECO's repairs touch
+=========================================================
+
+Question: why run R22's ECO stage estimated about -0.6 ns after its repairs, and its extraction of the ECO route read -2.495 ns, with slews up to 3.81 ns on nets that the repairs had made (such as the output of a ``wire`` buffer in the stage sequencer).
+
+Cause. The ECO stage reads the bounded route's SPEF and then runs ``repair_design`` and ``repair_timing``. After ``read_spef`` OpenROAD's estimator has no parasitics source (the stage had not called ``estimate_parasitics``, which would replace the SPEF), so it estimates nothing for the nets that the repairs make or change: OpenSTA times them with pin loads only, and rebuffering has no tree to work on (RSZ-0075 warnings). The repairs' own view of those nets is therefore too good, in slew and in delay.
+
+Probe (``make eco-probe``, commit ``e143483``): the flow's small gcd design on sky130hd, built with the stock settings to its routed database and extracted with the platform's rules. The probe reads the database and the SPEF at tt, counts the drivers that ``report_parasitic_annotation`` finds without parasitics, runs ``repair_design -max_wire_length 25`` (which makes 162 nets), and counts again:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Parasitics source after read_spef
+     - Drivers unannotated / partly annotated before
+     - After the repair
+     - Wire capacitance of three new nets (fF)
+     - Estimated worst setup slack (ns)
+   * - none (as the ECO stage was)
+     - 73 / 0
+     - 235 / 79
+     - 0, 0, 0
+     - -4.062
+   * - placement (``est::set_parasitics_src placement``)
+     - 73 / 0
+     - 7 / 0
+     - 3.4, 2.2, 5.8
+     - -4.381
+
+The 73 drivers unannotated before the repair are nets of gcd's hierarchical netlist that its SPEF names differently; run R20's extracted route of Shrew-GCD dropped no node. With the placement source the nets that the repairs touch are estimated from their Steiner trees, and every other net keeps its extracted parasitics. The probe fails with no source, as it must, and passes with the placement source.
+
+Change (commit ``e143483``): the ECO stage sets the placement source after reading the SPEF, counts the drivers without full parasitics before and after the repairs, fails if the repairs added any, and reports the estimated slack after the repairs.
+
+Not yet shown: that on Shrew-GCD the new estimate comes near the extracted ECO route, and whether that route meets setup. The flow was rebuilt to the bounded route on this commit's flow (the route stages are those of run R23); its ECO stage had not finished when this record was written.

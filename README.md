@@ -8,15 +8,18 @@ Placement map of run R13, drawn by `scripts/placement_map.py` through `make pict
 
 ## Status
 
-This is revision A after its first full pass to GDS (run R15): the specification, reference model, full RTL, testbench, constraints and the flow from synthesis through placement, clock trees, global and detailed routing, a timing ECO on the routed design, diodes, filler, the GDS and the hand-off views. The RTL is frozen. Nothing is signed off: the one full sign-off run (R15) ended in SIGNOFF FAIL, with the route's open violations, a setup miss of 2.39 ns and 1,152 DRC markers among its misses, and no later layout has reached sign-off yet.
+This is revision A after its first full pass to GDS (run R15) and its first sign-off on an ECO route (run R22): the specification, reference model, full RTL, testbench, constraints and the flow from synthesis through placement, clock trees, global and detailed routing, a timing ECO on the routed design, diodes, filler, the GDS and the hand-off views. The RTL is frozen. Nothing is signed off: both full sign-off runs ended in SIGNOFF FAIL, R15 with the route's open violations, a setup miss of 2.39 ns and 1,152 DRC markers among its misses, and R22 with 1,004 router violations, 3,949 antenna nets, a setup miss of 3.12 ns and 228 DRC markers.
 
 Since R15:
 - R16 and R18: the ECO stage repairs timing on the extracted route and routes again, to 47 and 45 router violations, but its own extraction read -20.9 and -24.7 ns, because its incremental global route sent changed nets round the die.
 - R18: a rebuilt clock tree, with register skew at ss of 0.687 ns at its own stage against 1.057 ns.
 - R20: synthesis that keeps registers as the RTL declares them (run R19, for the rtl check), clock-tree nets named apart from their buffers, and the outline held; its bounded route left 8,023 violations and reads -1.884 ns at ss on the flow's extraction.
 - R21: the detours came from the capacity that the global router leaves beside the first pass's wires, and with infinite capacity no changed net detours (0 of 2,594 against 295 on R18's databases). Diodes now go in at the start of the ECO stage, so that one routing pass lays their nets too. On R20's route, with 21,061 diodes placed first, its routing pass stalled at 31,649 violations after seven passes and was stopped, so R21 reached no ECO route either.
+- R22: the ECO stage with one congestion iteration in its incremental global route, stopped after twelve routing passes, took R20's route to 1,004 violations with no detours, and the first sign-off on an ECO route followed (SIGNOFF FAIL, 19 checks passed). Its extraction read -2.495 ns at ss against the repairs' estimate of about -0.6 ns.
+- R23: diodes on the guides in the global-route stage; the bounded route leaves 7,471 violations and 1,717 antenna nets, against 8,023 and 3,926 on R20.
+- R24: the cause of R22's gap. After the SPEF is read the estimator has no parasitics source, so the repairs timed the nets they made or changed with no wire; a probe on the flow's small gcd design shows it (`make eco-probe`), and the ECO stage now estimates those nets from their Steiner trees (commit `e143483`). No ECO has run with it yet.
 
-Testbench and coverage figures come from commit `d47a614` (run R14), the first GDS and sign-off figures from `5cc35c6` (run R15), the first ECO's from `3a94202` (run R16), placement figures from `720af2e` (run R13, repeated exactly by R18), the new tree's from `eac7f9a` (run R18), those of the flow with registers as the RTL declares them from `2a3e014` (run R20), the ECO stage's global route and diodes from `8cdf466` (run R21), the first sign-off on an ECO route from `4b2c588` (run R22) and diodes on the guides from `c1984d4` (run R23), all recorded in `runs/`.
+Testbench and coverage figures come from commit `d47a614` (run R14), the first GDS and sign-off figures from `5cc35c6` (run R15), the first ECO's from `3a94202` (run R16), placement figures from `720af2e` (run R13, repeated exactly by R18), the new tree's from `eac7f9a` (run R18), those of the flow with registers as the RTL declares them from `2a3e014` (run R20), the ECO stage's global route and diodes from `8cdf466` (run R21), the first sign-off on an ECO route from `4b2c588` (run R22), diodes on the guides from `c1984d4` (run R23) and the ECO parasitics probe from `e143483` (run R24), all recorded in `runs/`.
 
 ![Routed layout](doc/layout-routed.png)
 
@@ -24,24 +27,24 @@ Routed layout of run R15, drawn from the GDS by `scripts/layout_picture.py` thro
 
 | Target (requirements) | Measured | Run | Met |
 |---|---|---|---|
-| `core_clk` 83.3 MHz at ss, 1.60 V, 100 C, with OCV | routed and extracted, sign-off: worst setup slack -2.386 ns at ss (1,055 endpoints, TNS -542 ns). With the new tree, on the flow's own extraction of the bounded route: -1.658 ns (TNS -279 ns), repaired by the ECO stage to an estimated -0.357 ns before its second routing pass. Placed +0.03 ns, -0.061 ns after the clock trees, -0.383 ns on the routing stage's global route. With registers as the RTL declares them: -1.884 ns on the bounded route (R20), -0.658 ns estimated after the ECO's repair (R21) | R15, R18, R20, R21 | no |
+| `core_clk` 83.3 MHz at ss, 1.60 V, 100 C, with OCV | sign-off on the ECO route: worst setup slack -3.119 ns at ss (727 endpoints, worst in the RS solver, `g_state[62].psi_below[3]`); the ECO's own extraction -2.495 ns (TNS -189.3 ns), where its repairs had timed their own nets without wire (R22, R24). Routed and extracted, sign-off: worst setup slack -2.386 ns at ss (1,055 endpoints, TNS -542 ns) (R15). With the new tree, on the flow's own extraction of the bounded route: -1.658 ns (TNS -279 ns), repaired by the ECO stage to an estimated -0.357 ns before its second routing pass. Placed +0.03 ns, -0.061 ns after the clock trees, -0.383 ns on the routing stage's global route. With registers as the RTL declares them: -1.884 ns on the bounded route (R20), -0.658 ns estimated after the ECO's repair (R21) | R22, R15, R18, R20, R21, R24 | no |
 | placed worst slack within 5% of the period (-0.6 ns) | +0.03 ns. RS solver +0.03, flip syndrome +0.05, correction writer +0.07, output port +0.09, every other unit higher | R13 | yes |
 | engine loop positive after placement (DR-12) | iBM solver +0.27 ns | R13 | yes, placed |
 | `ch_clk` 50 MHz | worst setup slack +8.81 ns after placement | R13 | yes, placed |
 | SRAM read paths and output loads (DR-13) | placed: read capture +1.34 ns or more, largest output load 25.2 fF of 27.6 fF. Routed: three SRAM outputs drive up to 70.6 fF | R13, R15 | placed yes, routed no |
-| setup and hold in both modes at every corner | routed, sign-off: setup -2.386 ns at ss (func and shift), hold -0.052 ns at tt and -0.042 ns at ff on three and two endpoints, every other mode and corner met | R15 | no |
-| slew, capacitance and clocks | routed, sign-off: 9,539 pins over the slew limit and 1,081 over capacitance at ss; port register skew 0.548 ns on `core_clk` and 1.598 ns on `ch_clk`; clock slew 696 ps at tt on 12 FIFO flops (R15). New tree at its own stage: register skew 0.687 ns at ss, port registers 0.195 ns (`core_clk`) and 0.265 ns (`ch_clk`) apart; on the bounded route 6,329 slew and 796 capacitance violators before the ECO stage's repair (R18) | R15, R18 | no |
+| setup and hold in both modes at every corner | sign-off on the ECO route: setup -3.119 ns at ss, hold met, worst +0.017 ns (R22). Earlier, R15: setup -2.386 ns at ss (func and shift), hold -0.052 ns at tt and -0.042 ns at ff on three and two endpoints | R22, R15 | setup no, hold yes |
+| slew, capacitance and clocks | on the ECO route the stage's own extraction counts 679 slew and 180 capacitance violators, worst slew 3.81 ns on a net that its repairs made in the stage sequencer, and sign-off's electrical and clocks checks stay open (R22). Routed, sign-off: 9,539 pins over the slew limit and 1,081 over capacitance at ss; port register skew 0.548 ns on `core_clk` and 1.598 ns on `ch_clk`; clock slew 696 ps at tt on 12 FIFO flops (R15). New tree at its own stage: register skew 0.687 ns at ss, port registers 0.195 ns (`core_clk`) and 0.265 ns (`ch_clk`) apart; on the bounded route 6,329 slew and 796 capacitance violators before the ECO stage's repair (R18) | R22, R15, R18 | no |
 | full scan with clock gates on the row engines and the RS decoder | 8 chains, 13,632 scan flops (641 on `ch_clk`, 1,855 or 1,856 on each `core_clk` chain), none ending on a synchronizer's first stage. Scan shift simulation through every chain of the final netlist: 7,810 bits a chain, no mismatch | R13, R15 | yes |
 | outline 1.5:1, starting utilization 42% | 3,329.48 x 2,219.52 um (7.390 mm2), 41.91% (R13); held since freeze, 41.97% on R20's netlist | R13, R20 | yes |
 | keep-out, one eighth of the height at the northwest corner | 277.4 um square, empty | R13 | yes |
 | pin edges | every pin on its edge, none in the east 3% on north and south | R13 | yes |
-| signals on met1 to met4, grid on met4 and met5 | every signal on met1 to met4. The bounded detailed route leaves 4,276 (R15), 4,319 (R18) and 8,023 (R20) violations, mostly met1 shorts and spacing; the ECO stage's second pass took R15's route to 47. 3,926 nets break the antenna ratio on R20's bounded route; R21's ECO pass with diodes stalled at 31,649 violations | R15, R16, R20, R21 | no |
+| signals on met1 to met4, grid on met4 and met5 | every signal on met1 to met4. The ECO route of R22 leaves 1,004 router violations and 3,949 antenna nets, and sign-off counts 228 DRC markers and 65 LVS shorts; with diodes on the guides the bounded route leaves 7,471 and 1,717 antenna nets (R23). The bounded detailed route leaves 4,276 (R15), 4,319 (R18) and 8,023 (R20) violations, mostly met1 shorts and spacing; the ECO stage's second pass took R15's route to 47. 3,926 nets break the antenna ratio on R20's bounded route; R21's ECO pass with diodes stalled at 31,649 violations | R22, R23, R15, R16, R20, R21 | no |
 | static IR drop 3% per rail | 0.61% on `vccd1` (11.0 mV), 0.58% on `vssd1` (10.4 mV) | R15 | yes |
 | one input word per `ch_clk` cycle | `in_words_per_cycle` 1.0 | bench | yes |
 | stage 1 within 960 cycles (1,920 with one engine) | 664, an upper bound from the ports | bench | yes |
 | later stage with up to 48 failed rows within 500 cycles (1,000 with one engine) | 665 | R6 | scaled limit yes, locked limit no |
 | cut-through start within 12 cycles | 10 | bench | yes |
-| about 36,000 cells (size check: at most 108,000 without buffers) | 75,245 after synthesis in the flow (75,370 before arrays were mapped to flops) | R20, R12 | size check yes, plan no |
+| about 36,000 cells (size check: at most 108,000 without buffers) | 75,245 after synthesis in the flow, 75,237 by sign-off's count (75,370 before arrays were mapped to flops) | R20, R22, R12 | size check yes, plan no |
 | revision B | not started | | open |
 
 The row engine count is 1. At the first synthesis, counted unit by unit with Yosys and ABC, the design was about 65,200 cells with one engine, 73,500 with two and 81,800 with three, so one engine came nearest the planned 36,000 cells and the stage limits scale by 2 to 1,920 and 1,000 cycles. The specification's locked limit for a later stage is the two-engine 500 cycles, so that goal is listed in `signoff/pending` with its reason.
@@ -75,10 +78,10 @@ Open:
 - At a 6:1 clock ratio the FIFO handshake can give one spurious abort during reconnection (9 of 40 seeds, no data lost). It cannot occur at 20 ns and 12 ns by a timing estimate, which is not proven.
 - `later_stage_cycles` and `stage1_cycles` are measured from the ports, as a mean per stage and an upper bound, because stage ends cannot be seen there.
 - The reset simulation covers the RTL only, and the scan shift simulation is two-state, without delays.
-- LVS finds 299 shorted net groups, the route's shorts, some of them on the supplies (run R15).
-- The rtl check did not prove 5,655 of 13,515 registers equal to the RTL (run R15). Yosys's memory passes fold small arrays into wide words under other names, and the RS solver's state is recoded one-hot. A synthesis that maps arrays to flops first and keeps that state's encoding passed the check on its synthesized netlist (run R19), and is in the flow since commit `2a3e014`. Run R20 has not yet reached a final layout for the check to judge.
-- DRC: the kit's KLayout deck found 1,152 markers in eight rules on met1 to met3, at the route's open violations (m1.2 828, m2.2 221 and six others), in 1 hour 48 minutes on one thread (run R15).
-- Run R22, the first full sign-off on an ECO route (commit `4b2c588`), ended SIGNOFF FAIL: setup -3.119 ns at ss, 3,949 antenna nets, 1,004 router violations, LVS shorts and DRC markers; it wrote `runs/signoff.csv`. The ECO's own extraction reads -2.495 ns against an estimate of about -0.6 ns, cause not yet found.
+- LVS finds 299 shorted net groups, the route's shorts, some of them on the supplies (run R15), and 65 shorts and 704 touching shapes at the edge of a 1 KB syndrome-store SRAM on R22's ECO route.
+- The rtl check did not prove 5,655 of 13,515 registers equal to the RTL (run R15). Yosys's memory passes fold small arrays into wide words under other names, and the RS solver's state is recoded one-hot. A synthesis that maps arrays to flops first and keeps that state's encoding passed the check on its synthesized netlist (run R19), and is in the flow since commit `2a3e014`. On R22, the first final layout of that flow, sign-off reported the rtl check failed with this item still pending; its log is not kept, so whether unproved registers or the pending row itself failed it is to be read on the next sign-off.
+- DRC: the kit's KLayout deck found 1,152 markers in eight rules on met1 to met3, at the route's open violations (m1.2 828, m2.2 221 and six others), in 1 hour 48 minutes on one thread (run R15), and 228 in nine rules on R22's ECO route (m1.2 133, m2.2 60, m1.7 7, m2.7 7, ct.2 5, m2.1 5, m3.2 5, m1.1 4, m4.2 2), in 2 hours.
+- Run R22, the first full sign-off on an ECO route (commit `4b2c588`), ended SIGNOFF FAIL: setup -3.119 ns at ss, 3,949 antenna nets, 1,004 router violations, LVS shorts and DRC markers; it wrote `runs/signoff.csv`. The ECO's own extraction reads -2.495 ns against an estimate of about -0.6 ns: the repairs timed the nets they made or changed with no wire, because the estimator had no parasitics source after the SPEF was read (run R24). The stage now estimates those nets, and fails if the repairs leave more drivers without parasitics; whether a clean ECO route then meets setup is not yet known.
 - Run R23 (commit `c1984d4`) places diodes on the guides; its bounded route leaves 7,471 violations and 1,717 antenna nets, and has not yet been through the ECO stage and sign-off.
 - Revision B.
 
