@@ -8,6 +8,7 @@
 # which the Makefile sets.
 source flow/settings.tcl
 source flow/settings_route.tcl
+source flow/rcx.tcl
 define_corners {*}$corners
 foreach corner $corners {
   foreach lib [set ${corner}_libs] {
@@ -36,13 +37,13 @@ proc report_corners {label} {
 
 # parasitics
 # The extract stage wrote the bounded route's SPEF in a session of its
-# own, with one set of extraction rules for both corners, as in the final
+# own, one for each corner with the sign-off's rules, as in the final
 # stage. The first pass's shorts and spacing misses change little of the
 # wires' length, which sets their load. The fanout check is left out of
 # the reports, because OpenSTA crashed in it (signal 11) on these
 # parasitics.
 foreach corner $corners {
-  read_spef -corner $corner $build/5_route.spef
+  read_spef -corner $corner $build/5_route_$corner.spef
 }
 report_corners "routed"
 
@@ -302,11 +303,9 @@ write_db $build/5_2_eco.odb
 
 # timing
 # Extraction follows the write, because it changes the wires in memory.
-define_process_corner -ext_model_index 0 typical
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/reports/eco_after.spef
+extract_corners $build/reports/eco_after
 foreach corner $corners {
-  read_spef -corner $corner $build/reports/eco_after.spef
+  read_spef -corner $corner $build/reports/eco_after_$corner.spef
 }
 report_corners "after the ECO"
 report_checks -path_delay max -group_path_count 1 -format end

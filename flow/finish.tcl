@@ -32,6 +32,5 @@ write_def $build/final.def
 # Extraction drops the router's patches from the database in memory, so it
 # follows the writes above.
 write_verilog $build/final.v
-define_process_corner -ext_model_index 0 typical
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/final.spef
+source flow/rcx.tcl
+extract_corners $build/final

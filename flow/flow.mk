@@ -131,16 +131,20 @@ $(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/detailed_route.hash
 	$(call flow_stage,detailed_route,$(FLOW_OPENROAD_ROUTE))
 
 # parasitics of the bounded route, in a session of their own
-$(FLOW_BUILD)/extract.hash: $(FLOW_BUILD)/5_route.odb flow/extract.tcl $(FLOW_COMMON) FORCE
+FLOW_SPEF_CORNERS := slow fast
+FLOW_ROUTE_SPEF := $(foreach corner,$(FLOW_SPEF_CORNERS),$(FLOW_BUILD)/5_route_$(corner).spef)
+FLOW_FINAL_SPEF := $(foreach corner,$(FLOW_SPEF_CORNERS),$(FLOW_BUILD)/final_$(corner).spef)
+
+$(FLOW_BUILD)/extract.hash: $(FLOW_BUILD)/5_route.odb flow/extract.tcl flow/rcx.tcl $(FLOW_COMMON) FORCE
 	$(flow_hash)
 
-$(FLOW_BUILD)/5_route.spef: $(FLOW_BUILD)/extract.hash
+$(FLOW_ROUTE_SPEF) &: $(FLOW_BUILD)/extract.hash
 	$(call flow_stage,extract,$(FLOW_OPENROAD_ONE))
 
 # timing ECO and second routing pass: repairs on one thread, routing on
 # FLOW_ROUTE_THREADS
-$(FLOW_BUILD)/eco.hash: $(FLOW_BUILD)/5_route.odb $(FLOW_BUILD)/5_route.spef flow/eco.tcl \
-  flow/route_procs.tcl $(FLOW_TIMED) FORCE
+$(FLOW_BUILD)/eco.hash: $(FLOW_BUILD)/5_route.odb $(FLOW_ROUTE_SPEF) flow/eco.tcl \
+  flow/route_procs.tcl flow/rcx.tcl $(FLOW_TIMED) FORCE
 	$(flow_hash)
 
 $(FLOW_BUILD)/5_2_eco.odb: $(FLOW_BUILD)/eco.hash
@@ -155,10 +159,10 @@ $(FLOW_BUILD)/5_3_antenna.odb: $(FLOW_BUILD)/antenna.hash
 	ROUTE_THREADS=$(FLOW_ROUTE_THREADS) $(call flow_stage,antenna,$(FLOW_OPENROAD_ONE))
 
 # filler and final database
-$(FLOW_BUILD)/finish.hash: $(FLOW_BUILD)/5_3_antenna.odb flow/finish.tcl $(FLOW_ROUTE_COMMON) FORCE
+$(FLOW_BUILD)/finish.hash: $(FLOW_BUILD)/5_3_antenna.odb flow/finish.tcl flow/rcx.tcl $(FLOW_ROUTE_COMMON) FORCE
 	$(flow_hash)
 
-$(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.v $(FLOW_BUILD)/final.spef &: $(FLOW_BUILD)/finish.hash
+$(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.v $(FLOW_FINAL_SPEF) &: $(FLOW_BUILD)/finish.hash
 	$(call flow_stage,finish)
 
 # GDS
@@ -195,11 +199,12 @@ clock-report: $(FLOW_BUILD)/5_cts.odb
 # Each corner's timing model is written in a session of its own, because
 # with both corners loaded the fast model would get slow delays.
 .PHONY: views
-views: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.v $(FLOW_BUILD)/final.spef $(FLOW_BUILD)/final.gds
+views: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.v $(FLOW_FINAL_SPEF) $(FLOW_BUILD)/final.gds
 	rm -rf build/handoff
 	for corner in slow fast; do \
 	  VIEW_CORNER=$$corner $(FLOW_OPENROAD_ONE) flow/views.tcl >$(FLOW_BUILD)/logs/views-$$corner.log 2>&1 || \
 	    { tail -n 30 $(FLOW_BUILD)/logs/views-$$corner.log; exit 1; }; \
 	done
-	for view in v spef gds; do cp $(FLOW_BUILD)/final.$$view build/handoff/shrew_gcd.$$view; done
+	for view in v gds; do cp $(FLOW_BUILD)/final.$$view build/handoff/shrew_gcd.$$view; done
+	for corner in $(FLOW_SPEF_CORNERS); do cp $(FLOW_BUILD)/final_$$corner.spef build/handoff/shrew_gcd_$$corner.spef; done
 	ls -l build/handoff

@@ -25,7 +25,7 @@ close $common
 close $copy
 set ::clock_tree_built 1
 read_sdc $views/sdc/[file tail $sdc]
-read_spef $build/final.spef
+read_spef $build/final_$corner.spef
 write_timing_model -library_name shrew_gcd_$corner -cell_name shrew_gcd $views/shrew_gcd_$corner.lib
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/shrew_gcd.lef
