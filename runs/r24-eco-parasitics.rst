@@ -30,6 +30,6 @@ The 73 drivers unannotated before the repair are nets of gcd's hierarchical netl
 
 Change (commit ``e143483``): the ECO stage sets the placement source after reading the SPEF, counts the drivers without full parasitics before and after the repairs, fails if the repairs added any, and reports the estimated slack after the repairs.
 
-Extraction rules. The sign-off extracts the slow corner with sky130A's maximum RC rules and the fast one with its minimum rules, both from the kit's Calibre figures; the flow extracted both corners with the platform's own rules. On gcd's routed database the extracted totals are 2.00 pF with the platform's rules, 1.97 pF with the nominal, 2.18 pF with the maximum and 1.76 pF with the minimum rules, and the worst setup slack at tt -1.531, -1.530, -1.569 and -1.497 ns. Two extractions with different rules in one session wrote the same SPEFs as two sessions. So on run R22 part of the gap between the ECO stage's -2.495 ns and the sign-off's -3.119 ns is the rules; how much was not measured. Since commit ``cacbc72`` the extract, ECO and final stages write one SPEF for each corner with the sign-off's rules (``flow/rcx.tcl``), and the hand-off views carry both.
+Extraction rules. The sign-off extracts the slow corner with sky130A's maximum RC rules and the fast one with its minimum rules, both from the kit's Calibre figures; the flow extracted both corners with the platform's own rules. On gcd's routed database the extracted totals are 2.00 pF with the platform's rules, 1.97 pF with the nominal, 2.18 pF with the maximum and 1.76 pF with the minimum rules (printed by ``make eco-probe``). Two extractions with different rules in one session wrote the same SPEFs as two sessions. So on run R22 part of the gap between the ECO stage's -2.495 ns and the sign-off's -3.119 ns is the rules; how much was not measured. Since commit ``cacbc72`` the extract, ECO and final stages write one SPEF for each corner with the sign-off's rules (``flow/rcx.tcl``), and the hand-off views carry both.
 
 Not yet shown: that on Shrew-GCD the new estimate comes near the extracted ECO route, and whether that route meets setup. The flow was rebuilt to the bounded route on this commit's flow (the route stages are those of run R23); its ECO stage had not finished when this record was written.
