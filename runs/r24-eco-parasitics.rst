@@ -33,3 +33,5 @@ Change (commit ``e143483``): the ECO stage sets the placement source after readi
 Extraction rules. The sign-off extracts the slow corner with sky130A's maximum RC rules and the fast one with its minimum rules, both from the kit's Calibre figures; the flow extracted both corners with the platform's own rules. On gcd's routed database the extracted totals are 2.00 pF with the platform's rules, 1.97 pF with the nominal, 2.18 pF with the maximum and 1.76 pF with the minimum rules (printed by ``make eco-probe``). Two extractions with different rules in one session wrote the same SPEFs as two sessions. So on run R22 part of the gap between the ECO stage's -2.495 ns and the sign-off's -3.119 ns is the rules; how much was not measured. Since commit ``cacbc72`` the extract, ECO and final stages write one SPEF for each corner with the sign-off's rules (``flow/rcx.tcl``), and the hand-off views carry both.
 
 Not yet shown: that on Shrew-GCD the new estimate comes near the extracted ECO route, and whether that route meets setup. The flow was rebuilt to the bounded route on this commit's flow (the route stages are those of run R23); its ECO stage had not finished when this record was written.
+
+Also tried, on a side branch that is not in the flow: one site of placement padding on each side of the RS fold unit's 7,526 cells (``set_placement_padding -instances``), in global placement and legalization, against the hotspot of 4,386 router violations over that unit on run R20. The global placement's log came out the same as without it, line for line apart from the padding's own message: this OpenROAD's ``global_placement`` takes only padding for all cells (``-pad_left``, ``-pad_right``) and leaves per-instance padding to the detailed placer. The attempt was stopped in its repair stage. Spreading that unit needs global padding or a placement blockage of partial density over its region, to be judged at placement and global route.
