@@ -117,7 +117,11 @@ global_route -start_incremental -allow_congestion -congestion_iterations 1
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -cap_margin 10
 set_case_analysis 0 [get_ports {scan_en test_mode}]
-repair_timing -setup -repair_tns 100 -max_iterations $setup_iterations -verbose
+# Buffer removal merges two nets' global routes, and on run R24's route
+# it stopped the stage with GRT-0703 (no segment at the pin's position)
+# once the placement source was set, after its tenth iteration; the ECO
+# adds and resizes cells but removes none.
+repair_timing -setup -repair_tns 100 -max_iterations $setup_iterations -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
 set unannotated_after [unannotated_drivers]
 puts "eco: $unannotated_after drivers without full parasitics after the repairs"
