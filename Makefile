@@ -125,6 +125,13 @@ KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),$(PYTHON))
 layout-picture: build/flow/final.gds
 	$(KLAYOUT_PYTHON) scripts/layout_picture.py build/flow/final.gds doc/layout-routed.png
 
+# worst setup paths of the bounded route (or of ROUTED_DB) on its extraction
+.PHONY: routed-paths
+routed-paths:
+	$(FLOW_OPENROAD) scripts/report_routed_paths.tcl >build/flow/logs/routed-paths.log 2>&1 || \
+	  { tail -n 30 build/flow/logs/routed-paths.log; exit 1; }
+	sed -n '/^Startpoint/,$$p' build/flow/logs/routed-paths.log
+
 # probe of the ECO stage's parasitics on the flow's small gcd design
 .PHONY: eco-probe
 eco-probe:
