@@ -281,3 +281,14 @@ One line per run that decided something. Timing is at ss_100C_1v60 with the func
      - n/a
      - n/a
      - parasitics of the ECO's repaired nets
+   * - R25
+     - a8d4921 with -timing_driven (side branch)
+     - global route, stopped on overflow
+     - n/a
+     - +0.002 after the clock trees
+     - 0.00
+     - +0.052 at ff
+     - 178 (150 at SRAM pin edges)
+     - n/a
+     - 3.30 mm2 design area after the clock trees
+     - timing-driven global placement
