@@ -1,7 +1,7 @@
 R25: timing-driven global placement, judged at the clock trees and the global route
 =====================================================================================
 
-Question: run R24's bounded route, extracted with the sign-off's rules, reads -4.445 ns at ss, and ``make routed-paths`` shows why on its worst path: the row engine's register ``power_position[3]`` stands at (362, 1,099) um, the flip-syndrome logic that it feeds at about (2,700, 120) um, and the result register at about (1,500, 410) um. Three ``buf_16`` long-wire buffers cross about 1 mm each (one drives 0.842 pF with a 3.85 ns slew at its far end), and six more carry the result back; the logic itself is about 3 ns. The flow's global placement is routability-driven only, so nothing pulls a critical net's cells together.
+Question: run R24's bounded route, extracted with the sign-off's rules, reads -4.445 ns at ss, and ``make routed-paths`` shows why on its worst path: the row engine's register ``power_position[3]`` stands at (362, 1,099) um, the flip-syndrome logic that it feeds at about (2,700, 120) um, and the result register at about (1,500, 410) um. Three ``buf_16`` long-wire buffers cross about 1 mm each (one drives 0.842 pF with a 3.85 ns slew at its far end), and six more carry the result back over about 1.2 mm; between them lies a dozen cells of logic. The flow's global placement is routability-driven only, so nothing pulls a critical net's cells together.
 
 Change (a side branch, not in the flow): ``-timing_driven`` on the second, full ``global_placement`` of the place stage, on the synthesized, scanned and floorplanned database of run R24 (commit ``a8d4921``'s flow, which matches R23's up to detailed routing). Everything else as in the flow.
 
