@@ -32,6 +32,17 @@ Change (commit ``e143483``): the ECO stage sets the placement source after readi
 
 Extraction rules. The sign-off extracts the slow corner with sky130A's maximum RC rules and the fast one with its minimum rules, both from the kit's Calibre figures; the flow extracted both corners with the platform's own rules. On gcd's routed database the extracted totals are 2.00 pF with the platform's rules, 1.97 pF with the nominal, 2.18 pF with the maximum and 1.76 pF with the minimum rules (printed by ``make eco-probe``). Two extractions with different rules in one session wrote the same SPEFs as two sessions. So on run R22 part of the gap between the ECO stage's -2.495 ns and the sign-off's -3.119 ns is the rules; how much was not measured. Since commit ``cacbc72`` the extract, ECO and final stages write one SPEF for each corner with the sign-off's rules (``flow/rcx.tcl``), and the hand-off views carry both.
 
-Not yet shown: that on Shrew-GCD the new estimate comes near the extracted ECO route, and whether that route meets setup. The flow was rebuilt to the bounded route on this commit's flow (the route stages are those of run R23); its ECO stage had not finished when this record was written.
+Flow rebuilt. The flow was rebuilt from synthesis on a new build folder with the route stages of run R23 (the same figures: global-route overflow 78, of which 58 on gcells cut by an SRAM's pin edge, 12,223 diodes on the guides, bounded route 7,471 violations), then the extract stage and the ECO stage of commit ``1c3735b`` (sign-off's rules, placement source, no buffer removal in the setup repair; with buffer removal the setup repair stopped with GRT-0703 after its tenth iteration).
+
+ECO stage on that route (``build/flow/logs/eco.log``):
+
+- Bounded route on its extraction with the sign-off's rules: -4.445 ns at ss (TNS -706.4 ns), hold +0.181 ns at ss and +0.040 ns at ff, 10,438 slew and 1,200 capacitance violators. With the platform's rules the same flow read -1.884 ns on run R20's route.
+- 1,722 drivers without full parasitics before the repairs and 1,722 after, so the stage's check passed.
+- repair_design: 1,404 slew and 1,361 capacitance violations, 1,119 cells resized and 1,096 buffers inserted in 2,671 nets. repair_timing: 709 violating endpoints, ending at an estimated -1.790 ns (TNS -171.0 ns, 345 endpoints) after 559 resizes, 127 buffers, one clone and 286 pin swaps, with no progress over its last 1,600 iterations. Hold after repair +0.132 ns at ss and +0.052 ns at ff; 477 slew and 51 capacitance violators estimated.
+- 1,234 cells added, 8,020 nets to route again, 3,309 routed globally: 1,106.3 mm of global wire for 686.3 mm of half-perimeter, 8 over three times their half-perimeter and 200 um.
+- Routing passes: 119,330, 40,897, 36,808, 16,232, 9,624, 6,958, 5,904, 5,240, 4,285, 3,976, 3,126 and 2,596 violations; 1,728 nets with antenna violations (R22: 1,004 and 3,949).
+- The stage's extraction of its route, with the sign-off's rules: -4.075 ns at ss (TNS -393.1 ns), hold +0.193 ns at ss and +0.050 ns at ff, 854 slew and 82 capacitance violators.
+
+So the repairs' estimate is still 2.3 ns better than the extraction of their route, with the parasitics source set. ``make routed-paths`` on the bounded route and on the ECO's route (``ROUTED_DB=build/flow/5_2_eco.odb ROUTED_SPEF_PREFIX=build/flow/reports/eco_after``) names the same worst path in both, from the row engine's ``power_position[3]`` at (362, 1,099) um to the flip-syndrome result register ``result_value[8]`` or ``[29]``: three ``buf_16`` long-wire buffers cross nets of 1,094, 1,052 and 945 um half-perimeter to the flip-syndrome logic at about (2,550 to 2,680, 110 to 190) um, and seven more carry the result back to about (1,300, 540) um. On the bounded route the first of those nets carries 0.842 pF at ss, 0.77 fF for each micron of its half-perimeter, with a slew of 3.85 ns at its far end. No repair at the ECO can shorten such nets: the miss comes from where the placer put the flip-syndrome logic, 2.2 mm from its engine. Why the Steiner estimates of the repaired nets read so much better than their extraction is not yet measured; the length that the router gave the 0.842 pF net was not read.
 
 Also tried, on a side branch that is not in the flow: one site of placement padding on each side of the RS fold unit's 7,526 cells (``set_placement_padding -instances``), in global placement and legalization, against the hotspot of 4,386 router violations over that unit on run R20. The global placement's log came out the same as without it, line for line apart from the padding's own message: this OpenROAD's ``global_placement`` takes only padding for all cells (``-pad_left``, ``-pad_right``) and leaves per-instance padding to the detailed placer. The attempt was stopped in its repair stage. Spreading that unit needs global padding or a placement blockage of partial density over its region, to be judged at placement and global route.

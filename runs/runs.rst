@@ -271,16 +271,16 @@ One line per run that decided something. Timing is at ss_100C_1v60 with the func
      - n/a
      - diodes on the guides
    * - R24
-     - e143483
-     - probe on gcd; flow rebuilt to the bounded route
-     - n/a
-     - n/a
-     - n/a
-     - n/a
-     - n/a
-     - n/a
-     - n/a
-     - parasitics of the ECO's repaired nets
+     - 1c3735b
+     - ECO route, final database and GDS
+     - 1,234 added by the ECO
+     - -4.075 (flow's extraction, sign-off's rules; -1.790 estimated after repair)
+     - -393.1
+     - +0.050 at ff
+     - 78 (58 at SRAM pin edges)
+     - router 2,596; 1,728 antenna nets
+     - die 7.390 mm2
+     - parasitics of the ECO's repaired nets, extraction rules by corner
    * - R25
      - a8d4921 with -timing_driven (side branch)
      - global route, stopped on overflow
