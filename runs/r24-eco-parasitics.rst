@@ -46,3 +46,15 @@ ECO stage on that route (``build/flow/logs/eco.log``):
 So the repairs' estimate is still 2.3 ns better than the extraction of their route, with the parasitics source set. ``make routed-paths`` on the bounded route and on the ECO's route (``ROUTED_DB=build/flow/5_2_eco.odb ROUTED_SPEF_PREFIX=build/flow/reports/eco_after``) names the same worst path in both, from the row engine's ``power_position[3]`` at (362, 1,099) um to the flip-syndrome result register ``result_value[8]`` or ``[29]``: three ``buf_16`` long-wire buffers cross nets of 1,094, 1,052 and 945 um half-perimeter to the flip-syndrome logic at about (2,550 to 2,680, 110 to 190) um, and seven more carry the result back to about (1,300, 540) um. On the bounded route the first of those nets carries 0.842 pF at ss, 0.77 fF for each micron of its half-perimeter, with a slew of 3.85 ns at its far end. No repair at the ECO can shorten such nets: the miss comes from where the placer put the flip-syndrome logic, 2.2 mm from its engine. Why the Steiner estimates of the repaired nets read so much better than their extraction is not yet measured; the length that the router gave the 0.842 pF net was not read.
 
 Also tried, on a side branch that is not in the flow: one site of placement padding on each side of the RS fold unit's 7,526 cells (``set_placement_padding -instances``), in global placement and legalization, against the hotspot of 4,386 router violations over that unit on run R20. The global placement's log came out the same as without it, line for line apart from the padding's own message: this OpenROAD's ``global_placement`` takes only padding for all cells (``-pad_left``, ``-pad_right``) and leaves per-instance padding to the detailed placer. The attempt was stopped in its repair stage. Spreading that unit needs global padding or a placement blockage of partial density over its region, to be judged at placement and global route.
+
+Final stage, views and sign-off. After the diode stage (no diodes, because the ECO route has violations) the final stage wrote the database, netlist, GDS and one SPEF for each corner, ``make views`` the hand-off views, and ``make layout-picture`` the committed ``doc/layout-routed.png``. The project's own checks passed: the floorplan check, the clock report, the reset simulation and the scan shift through all eight chains of the final netlist (7,808 bits a chain, no mismatch). Then ``signoff run`` with every check but drc (``--only``, from the project's folder, 6 cores, 26 minutes), so no record was written:
+
+- SIGNOFF FAIL, 20 passed; failed: rtl and record; open: routing, antenna, lvs, slack, clocks, electrical and goals; drc not run.
+- rtl: its one fault was the open item itself ("nothing fails under the pending row"); the check proved all but 29 of 41,723 compare points and passed those over 20,000 random cycles. The row is removed.
+- record: setup slack -4.0846 ns and cell area 1.2494e+06 um2 against R22's recorded -3.1187 ns and 1.2117e+06 um2.
+- slack: setup -4.0846 ns at ss in both modes, 644 of 36,107 endpoints, 394.2 ns in all, worst ``power_position[3]`` to ``result_value[29]``; hold met everywhere (figure +0.046 ns). The flow's extraction of the same route read -4.075 ns, so with the sign-off's rules the two agree within 10 ps, where on R22 they were 0.62 ns apart.
+- electrical: slew at ss 1,006 pins (worst 4.608 ns at a chien-search flop's DE, at most 1.5), capacitance at ss 82 (worst 624.8 fF, at most 365.3), at tt 285 and 9 (an SRAM output at 97.47 fF, at most 27.56), at ff 233 (SRAM wmask0 inputs at 1.058 ns against their 0.04 ns) and 3.
+- clocks: ``core_clk`` port registers up to 0.538 ns from their mean at ss (at most 0.5, 32 of 90 over), and one clock pin at 158.97 ps of slew at tt (at most 150).
+- routing: 584 shorts between nets; markers: met1 short 821, met2 short 652, met3 short 311, met4 short 180, met1 spacing 230, met2 spacing 157, met3 spacing 93, met4 spacing 83, mcon cut spacing 6, via cut short 1.
+- antenna: 1,728 nets. lvs: 65 shorts, 4,555 wires touching the inner met1 at 1 KB SRAM edges and 3 touching the inner met2 at a 2 KB SRAM edge.
+- Figures: cell area 1,249,400 um2, wire 13.467 m, power 169.02 mW, hold +0.046 ns, 75,237 cells after synthesis.

@@ -8,7 +8,7 @@ Placement map of run R13, drawn by `scripts/placement_map.py` through `make pict
 
 ## Status
 
-This is revision A after its first full pass to GDS (run R15) and its first sign-off on an ECO route (run R22): the specification, reference model, full RTL, testbench, constraints and the flow from synthesis through placement, clock trees, global and detailed routing, a timing ECO on the routed design, diodes, filler, the GDS and the hand-off views. The RTL is frozen. Nothing is signed off: both full sign-off runs ended in SIGNOFF FAIL, R15 with the route's open violations, a setup miss of 2.39 ns and 1,152 DRC markers among its misses, and R22 with 1,004 router violations, 3,949 antenna nets, a setup miss of 3.12 ns and 228 DRC markers.
+This is revision A after its first full pass to GDS (run R15) and its first sign-off on an ECO route (run R22): the specification, reference model, full RTL, testbench, constraints and the flow from synthesis through placement, clock trees, global and detailed routing, a timing ECO on the routed design, diodes, filler, the GDS and the hand-off views. The RTL is frozen. Nothing is signed off: both full sign-off runs ended in SIGNOFF FAIL, R15 with the route's open violations, a setup miss of 2.39 ns and 1,152 DRC markers among its misses, and R22 with 1,004 router violations, 3,949 antenna nets, a setup miss of 3.12 ns and 228 DRC markers. The sign-off of run R24, without DRC, ended in SIGNOFF FAIL with a setup miss of 4.08 ns, 2,596 router violations and 1,728 antenna nets; its rtl check passed, but for the open item that it no longer needed.
 
 Since R15:
 - R16 and R18: the ECO stage repairs timing on the extracted route and routes again, to 47 and 45 router violations, but its own extraction read -20.9 and -24.7 ns, because its incremental global route sent changed nets round the die.
@@ -28,18 +28,18 @@ Routed layout of run R24 (the ECO stage's route, 2,596 router violations left), 
 
 | Target (requirements) | Measured | Run | Met |
 |---|---|---|---|
-| `core_clk` 83.3 MHz at ss, 1.60 V, 100 C, with OCV | sign-off on the ECO route: worst setup slack -3.119 ns at ss (727 endpoints, worst in the RS solver, `g_state[62].psi_below[3]`); the ECO's own extraction -2.495 ns (TNS -189.3 ns), where its repairs had timed their own nets without wire (R22, R24). Routed and extracted, sign-off: worst setup slack -2.386 ns at ss (1,055 endpoints, TNS -542 ns) (R15). With the new tree, on the flow's own extraction of the bounded route: -1.658 ns (TNS -279 ns), repaired by the ECO stage to an estimated -0.357 ns before its second routing pass. Placed +0.03 ns, -0.061 ns after the clock trees, -0.383 ns on the routing stage's global route. With registers as the RTL declares them: -1.884 ns on the bounded route (R20), -0.658 ns estimated after the ECO's repair (R21) | R22, R15, R18, R20, R21, R24 | no |
+| `core_clk` 83.3 MHz at ss, 1.60 V, 100 C, with OCV | sign-off on R24's ECO route: worst setup slack -4.085 ns at ss (644 endpoints, 394 ns in all), on a path that crosses 2.2 mm from a row engine register to its flip-syndrome logic and back; the flow's own extraction, now with the sign-off's rules, read -4.075 ns (R24). Sign-off on R22's ECO route: worst setup slack -3.119 ns at ss (727 endpoints, worst in the RS solver, `g_state[62].psi_below[3]`); the ECO's own extraction -2.495 ns (TNS -189.3 ns), where its repairs had timed their own nets without wire (R22, R24). Routed and extracted, sign-off: worst setup slack -2.386 ns at ss (1,055 endpoints, TNS -542 ns) (R15). With the new tree, on the flow's own extraction of the bounded route: -1.658 ns (TNS -279 ns), repaired by the ECO stage to an estimated -0.357 ns before its second routing pass. Placed +0.03 ns, -0.061 ns after the clock trees, -0.383 ns on the routing stage's global route. With registers as the RTL declares them: -1.884 ns on the bounded route (R20), -0.658 ns estimated after the ECO's repair (R21) | R24, R22, R15, R18, R20, R21 | no |
 | placed worst slack within 5% of the period (-0.6 ns) | +0.03 ns. RS solver +0.03, flip syndrome +0.05, correction writer +0.07, output port +0.09, every other unit higher | R13 | yes |
 | engine loop positive after placement (DR-12) | iBM solver +0.27 ns | R13 | yes, placed |
 | `ch_clk` 50 MHz | worst setup slack +8.81 ns after placement | R13 | yes, placed |
 | SRAM read paths and output loads (DR-13) | placed: read capture +1.34 ns or more, largest output load 25.2 fF of 27.6 fF. Routed: three SRAM outputs drive up to 70.6 fF | R13, R15 | placed yes, routed no |
-| setup and hold in both modes at every corner | sign-off on the ECO route: setup -3.119 ns at ss, hold met, worst +0.017 ns (R22). Earlier, R15: setup -2.386 ns at ss (func and shift), hold -0.052 ns at tt and -0.042 ns at ff on three and two endpoints | R22, R15 | setup no, hold yes |
-| slew, capacitance and clocks | on the ECO route the stage's own extraction counts 679 slew and 180 capacitance violators, worst slew 3.81 ns on a net that its repairs made in the stage sequencer, and sign-off's electrical and clocks checks stay open (R22). Routed, sign-off: 9,539 pins over the slew limit and 1,081 over capacitance at ss; port register skew 0.548 ns on `core_clk` and 1.598 ns on `ch_clk`; clock slew 696 ps at tt on 12 FIFO flops (R15). New tree at its own stage: register skew 0.687 ns at ss, port registers 0.195 ns (`core_clk`) and 0.265 ns (`ch_clk`) apart; on the bounded route 6,329 slew and 796 capacitance violators before the ECO stage's repair (R18) | R22, R15, R18 | no |
+| setup and hold in both modes at every corner | sign-off on the ECO route: setup -4.085 ns at ss, hold met in both modes at every corner, worst +0.046 ns (R24); setup -3.119 ns, hold +0.017 ns (R22). Earlier, R15: setup -2.386 ns at ss (func and shift), hold -0.052 ns at tt and -0.042 ns at ff on three and two endpoints | R24, R22, R15 | setup no, hold yes |
+| slew, capacitance and clocks | sign-off on R24's ECO route: 1,006 pins over the slew limit and 82 over capacitance at ss, SRAM outputs up to 97.5 fF at tt against 27.6 fF, `core_clk` port registers 0.538 ns from their mean (limit 0.5) and one clock pin at 159 ps of slew at tt (limit 150). On R22's route the ECO stage's own extraction counts 679 slew and 180 capacitance violators, worst slew 3.81 ns on a net that its repairs made in the stage sequencer, and sign-off's electrical and clocks checks stay open (R22). Routed, sign-off: 9,539 pins over the slew limit and 1,081 over capacitance at ss; port register skew 0.548 ns on `core_clk` and 1.598 ns on `ch_clk`; clock slew 696 ps at tt on 12 FIFO flops (R15). New tree at its own stage: register skew 0.687 ns at ss, port registers 0.195 ns (`core_clk`) and 0.265 ns (`ch_clk`) apart; on the bounded route 6,329 slew and 796 capacitance violators before the ECO stage's repair (R18) | R24, R22, R15, R18 | no |
 | full scan with clock gates on the row engines and the RS decoder | 8 chains, 13,632 scan flops (641 on `ch_clk`, 1,855 or 1,856 on each `core_clk` chain), none ending on a synchronizer's first stage. Scan shift simulation through every chain of the final netlist: 7,810 bits a chain, no mismatch | R13, R15 | yes |
 | outline 1.5:1, starting utilization 42% | 3,329.48 x 2,219.52 um (7.390 mm2), 41.91% (R13); held since freeze, 41.97% on R20's netlist | R13, R20 | yes |
 | keep-out, one eighth of the height at the northwest corner | 277.4 um square, empty | R13 | yes |
 | pin edges | every pin on its edge, none in the east 3% on north and south | R13 | yes |
-| signals on met1 to met4, grid on met4 and met5 | every signal on met1 to met4. The ECO route of R22 leaves 1,004 router violations and 3,949 antenna nets, and sign-off counts 228 DRC markers and 65 LVS shorts; with diodes on the guides the bounded route leaves 7,471 and 1,717 antenna nets (R23). The bounded detailed route leaves 4,276 (R15), 4,319 (R18) and 8,023 (R20) violations, mostly met1 shorts and spacing; the ECO stage's second pass took R15's route to 47. 3,926 nets break the antenna ratio on R20's bounded route; R21's ECO pass with diodes stalled at 31,649 violations | R22, R23, R15, R16, R20, R21 | no |
+| signals on met1 to met4, grid on met4 and met5 | every signal on met1 to met4. The ECO route of R24 leaves 2,596 router violations (sign-off: 584 shorts between nets, most markers over the RS fold unit), 1,728 antenna nets and 65 LVS shorts; DRC was not run on it. The ECO route of R22 leaves 1,004 router violations and 3,949 antenna nets, and sign-off counts 228 DRC markers and 65 LVS shorts; with diodes on the guides the bounded route leaves 7,471 and 1,717 antenna nets (R23). The bounded detailed route leaves 4,276 (R15), 4,319 (R18) and 8,023 (R20) violations, mostly met1 shorts and spacing; the ECO stage's second pass took R15's route to 47. 3,926 nets break the antenna ratio on R20's bounded route; R21's ECO pass with diodes stalled at 31,649 violations | R24, R22, R23, R15, R16, R20, R21 | no |
 | static IR drop 3% per rail | 0.61% on `vccd1` (11.0 mV), 0.58% on `vssd1` (10.4 mV) | R15 | yes |
 | one input word per `ch_clk` cycle | `in_words_per_cycle` 1.0 | bench | yes |
 | stage 1 within 960 cycles (1,920 with one engine) | 664, an upper bound from the ports | bench | yes |
@@ -66,6 +66,7 @@ Closed:
 - static IR drop, 0.61% at most (run R15)
 - RTL freeze, at the RTL of commit `99fa601`, the last change to `rtl/`. The routed timing miss of run R15 came from the clock tree, not from logic depth (the worst paths lose 0.5 to 1.25 ns to skew), the second routing pass of run R16 took the route to 47 violations, the scan and four-state simulations pass, and coverage has no gap without a written reason, so no RTL change was called for. The rtl check's misses come from synthesis, which recodes and merges registers, and are worked on there. After freeze an RTL change needs a reason from a report, a review or a failing test.
 - The revision-A outline from the floorplan rule (42% starting utilization, 1.5:1), which the limits take as a goal on `die_area_um2`: 3,329.48 x 2,219.52 um, 7,389,847 um2 (run R13). The floorplan stage held it from commit `2a3e014` on, and prints beside it the height that the rule gives on the current netlist (the same 2,219.52 um in run R20).
+- The rtl check: the final netlist matches the RTL (run R24), all but 29 of 41,723 compare points proved and those 29 over 20,000 random cycles. It had failed on 5,655 of 13,515 registers (run R15), because Yosys's memory passes folded small arrays into wide words and the RS solver's state was recoded one-hot; the flow maps arrays to flops first and keeps that encoding since commit `2a3e014`.
 
 Open:
 - Routing. The bounded route leaves about 4,300 violations (4,319 in run R18) and 8,023 in run R20, 4,386 of them over the RS fold unit, which the global route did not flag. The ECO stage's second pass took R15's route to 47 (run R16) and R18's to 45, but its incremental global route detoured changed nets by millimetres. With infinite capacity in that route no changed net detours (run R21), though it lays them on met1 and met2. With 21,061 diodes placed first, R21's routing pass on R20's route went from 283,475 violations to 31,649 in its first seven passes, far slower than R18's (7,517 after four), and was stopped as not converging; whether the diodes' nets or the changed nets' guides on met1 and met2 cause that is to be told apart. No GDS has been written from an ECO's route.
@@ -79,9 +80,8 @@ Open:
 - At a 6:1 clock ratio the FIFO handshake can give one spurious abort during reconnection (9 of 40 seeds, no data lost). It cannot occur at 20 ns and 12 ns by a timing estimate, which is not proven.
 - `later_stage_cycles` and `stage1_cycles` are measured from the ports, as a mean per stage and an upper bound, because stage ends cannot be seen there.
 - The reset simulation covers the RTL only, and the scan shift simulation is two-state, without delays.
-- LVS finds 299 shorted net groups, the route's shorts, some of them on the supplies (run R15), and 65 shorts and 704 touching shapes at the edge of a 1 KB syndrome-store SRAM on R22's ECO route.
-- The rtl check did not prove 5,655 of 13,515 registers equal to the RTL (run R15). Yosys's memory passes fold small arrays into wide words under other names, and the RS solver's state is recoded one-hot. A synthesis that maps arrays to flops first and keeps that state's encoding passed the check on its synthesized netlist (run R19), and is in the flow since commit `2a3e014`. On R22, the first final layout of that flow, sign-off reported the rtl check failed with this item still pending; its log is not kept, so whether unproved registers or the pending row itself failed it is to be read on the next sign-off.
-- DRC: the kit's KLayout deck found 1,152 markers in eight rules on met1 to met3, at the route's open violations (m1.2 828, m2.2 221 and six others), in 1 hour 48 minutes on one thread (run R15), and 228 in nine rules on R22's ECO route (m1.2 133, m2.2 60, m1.7 7, m2.7 7, ct.2 5, m2.1 5, m3.2 5, m1.1 4, m4.2 2), in 2 hours.
+- LVS finds 299 shorted net groups, the route's shorts, some of them on the supplies (run R15), 65 shorts and 704 touching shapes at the edge of a 1 KB syndrome-store SRAM on R22's ECO route, and 65 shorts (one joining both supplies to a signal net) and 4,558 touching shapes at SRAM edges on R24's.
+- DRC: the kit's KLayout deck found 1,152 markers in eight rules on met1 to met3, at the route's open violations (m1.2 828, m2.2 221 and six others), in 1 hour 48 minutes on one thread (run R15), and 228 in nine rules on R22's ECO route (m1.2 133, m2.2 60, m1.7 7, m2.7 7, ct.2 5, m2.1 5, m3.2 5, m1.1 4, m4.2 2), in 2 hours. DRC was not run on R24's GDS.
 - Run R22, the first full sign-off on an ECO route (commit `4b2c588`), ended SIGNOFF FAIL: setup -3.119 ns at ss, 3,949 antenna nets, 1,004 router violations, LVS shorts and DRC markers; it wrote `runs/signoff.csv`. The ECO's own extraction reads -2.495 ns against an estimate of about -0.6 ns: the repairs timed the nets they made or changed with no wire, because the estimator had no parasitics source after the SPEF was read (run R24). The stage now estimates those nets, and fails if the repairs leave more drivers without parasitics; whether a clean ECO route then meets setup is not yet known.
 - Run R23 (commit `c1984d4`) places diodes on the guides; its bounded route leaves 7,471 violations and 1,717 antenna nets, and has not yet been through the ECO stage and sign-off.
 - Revision B.
