@@ -132,6 +132,14 @@ routed-paths:
 	  { tail -n 30 build/flow/logs/routed-paths.log; exit 1; }
 	sed -n '/^Startpoint/,$$p' build/flow/logs/routed-paths.log
 
+# where one unit's cells stand against the cells it connects to
+# (UNIT_PREFIX, a literal instance-name prefix; UNIT_DB, default the placed database)
+.PHONY: unit-placement
+unit-placement:
+	$(FLOW_OPENROAD_ONE) scripts/report_unit_placement.tcl >build/flow/logs/unit-placement.log 2>&1 || \
+	  { tail -n 20 build/flow/logs/unit-placement.log; exit 1; }
+	grep -E "^unit|connects" build/flow/logs/unit-placement.log
+
 # probe of the ECO stage's parasitics on the flow's small gcd design
 .PHONY: eco-probe
 eco-probe:
