@@ -4,6 +4,10 @@ SIGNOFF ?= signoff
 CONFIG := signoff/shrew_gcd.toml
 SIGNOFF_CORES ?= 6
 
+# placed database of the reports and the early sign-off; CI stops at global placement
+PLACED_DB ?= build/flow/4_place.odb
+CI_PLACED_DB := build/flow/4_1_global.odb
+
 .PHONY: ci ci-function ci-flow model-test cases bench early picture check-resets timing-report corner-report formal \
   reset-sim scan-sim scan-sim-broken
 
@@ -14,7 +18,8 @@ ci: model-test
 
 ci-function: bench fifo-test formal reset-sim
 
-ci-flow: check-resets check-floorplan timing-report corner-report early
+ci-flow: check-resets
+	$(MAKE) PLACED_DB=$(CI_PLACED_DB) check-floorplan timing-report corner-report early
 
 # reference model
 model-test:
@@ -28,16 +33,16 @@ bench:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out build/signoff-function
 
 # constraints and taps on the placed database
-early: build/flow/4_place.odb
-	$(SIGNOFF) run $(CONFIG) --early build/flow/4_place.odb -j 4 --out build/signoff-early
+early: $(PLACED_DB)
+	$(SIGNOFF) run $(CONFIG) --early $(PLACED_DB) -j 4 --out build/signoff-early
 
 # register resets by clock domain on the synthesized netlist
 check-resets: build/flow/1_synth.v
 	openroad -no_init -exit scripts/check_reset_domains.tcl
 
 # setup slack by unit, SRAM read paths and SRAM output loads after placement
-timing-report: build/flow/4_place.odb
-	openroad -no_init -threads 4 -exit scripts/report_placed_timing.tcl >build/flow/logs/timing-report.log 2>&1 || \
+timing-report: $(PLACED_DB)
+	PLACED_DB=$(PLACED_DB) openroad -no_init -threads 4 -exit scripts/report_placed_timing.tcl >build/flow/logs/timing-report.log 2>&1 || \
 	  { tail -n 40 build/flow/logs/timing-report.log; exit 1; }
 	grep -A40 "^unit setup slack" build/flow/logs/timing-report.log | grep -v "^ *$$" | head -30
 	grep "^SRAM output load" build/flow/logs/timing-report.log
@@ -104,10 +109,10 @@ scan-sim-broken: $(SCAN_DB)
 	grep -q "^chain [0-7]: .*, [1-9][0-9]* mismatches" $(SCAN_BUILD)/broken.log
 
 # worst setup and hold slack by mode and corner after placement
-corner-report: build/flow/4_place.odb
+corner-report: $(PLACED_DB)
 	rm -f build/flow/logs/corner-*.log
 	for mode in func shift; do for corner in ss tt ff; do \
-	  MODE=$$mode CORNER=$$corner openroad -no_init -threads 1 -exit scripts/report_mode_corners.tcl \
+	  PLACED_DB=$(PLACED_DB) MODE=$$mode CORNER=$$corner openroad -no_init -threads 1 -exit scripts/report_mode_corners.tcl \
 	    >build/flow/logs/corner-$$mode-$$corner.log 2>&1 & \
 	done; done; wait
 	grep -h "^mode " build/flow/logs/corner-*.log

@@ -85,8 +85,8 @@ $(FLOW_BUILD)/4_place.odb: $(FLOW_BUILD)/repair.hash
 	$(call flow_stage,repair,$(FLOW_OPENROAD_ONE))
 
 # floorplan and scan targets on the placed design
-check-floorplan: $(FLOW_BUILD)/4_place.odb
-	$(FLOW_OPENROAD) scripts/check_floorplan.tcl
+check-floorplan: $(PLACED_DB)
+	PLACED_DB=$(PLACED_DB) $(FLOW_OPENROAD) scripts/check_floorplan.tcl
 
 # Physical flow from the clock trees to GDS
 
