@@ -32,6 +32,6 @@ Fix. The decoder was rebuilt. It now returns the error magnitude instead of the 
      - 656
      - 340
 
-The engine count was then set by the rule of the plan, to the value whose total comes nearest 36,000 cells. Per unit, with the reworked decoder (Yosys with ABC, each unit alone): RS decoder 37,107, row engine 8,278, stage sequencer 11,846, output port 3,498, input port 1,981, bank switch 1,772, syndrome generator 743. That is about 65,200 cells with one engine, 73,500 with two and 81,800 with three, so ENGINES is 1. The stage limits then scale to 1,920 and 1,000 cycles. The later-stage limit in the specification's locked limits is the two-engine figure of 500, so that goal stays open (see the README).
+The engine count was then set by the rule of the plan, to the value whose total comes nearest 36,000 cells. Per unit, with the reworked decoder (Yosys with ABC, each unit alone): RS decoder 37,107, row engine 8,278, stage sequencer 11,846, output port 3,498, input port 1,981, bank switch 1,772, syndrome generator 743. That is about 65,200 cells with one engine, 73,500 with two and 81,800 with three, so ENGINES is 1. The stage limits then scale to 1,920 and 1,000 cycles. The locked limits then held the two-engine later-stage figure of 500, so that goal stayed open until the limits set the one-engine goals of 1,920 and 1,000 cycles (commit ``c989fb1``).
 
 Not done. The decoder is still about four times its planned 9,000 cells, and the whole design is about 1.8 times the planned 36,000.

@@ -193,3 +193,5 @@ The detailed route stage ran on eight threads on a global route with the kept se
    [INFO DRT-0195] Start 3rd optimization iteration.
 
 The second and third iterations took about 25 minutes each. The fourth was still running when the run ended, so no routed database, filler, GDS or sign-off run exists from this run. At this rate the router would need many more iterations, so the next runs judge wider reserves on met1 and met2 together with a lower density at global routing before they route in detail.
+
+The placement map ``doc/layout.png`` is of this run, drawn by ``make picture``: cell area in 10 um bins, coloured by the unit that holds most of it (RS solver red, RS search orange, RS fold magenta, stage sequencer green, row engine blue, output port cyan, bank switch yellow, the rest grey), with the SRAMs in white. The six sector-buffer banks stand in a north and a south row and the two syndrome stores in the central band, with a free ring and channel round the stores. The keep-out is the empty square at the northwest corner.

@@ -58,5 +58,7 @@ Final stage, views and sign-off. After the diode stage (no diodes, because the E
 - routing: 584 shorts between nets; markers: met1 short 821, met2 short 652, met3 short 311, met4 short 180, met1 spacing 230, met2 spacing 157, met3 spacing 93, met4 spacing 83, mcon cut spacing 6, via cut short 1.
 - antenna: 1,728 nets. lvs: 65 shorts, 4,555 wires touching the inner met1 at 1 KB SRAM edges and 3 touching the inner met2 at a 2 KB SRAM edge.
 - Figures: cell area 1,249,400 um2, wire 13.467 m, power 169.02 mW, hold +0.046 ns, 75,237 cells after synthesis.
+- Passed, among others: bench (all 12 runs; 1.0 input words a cycle, stage 1 at most 664 cycles, later stage at most 665, cut-through start 10), gatesim on the synthesized and final netlists, coverage (99.581% of lines, 99.231% of branches, no place switching it off), mutants (27 of 30 caught, control 16 of 20), size (69,899 cells without buffers and ties, at most 1.08e+05), equiv, crossings, placement, macros, grid and ir (``vccd1`` 0.606%, 10.9 mV, ``vssd1`` 0.574%, 10.3 mV, both at ``u_bank4``). No signal wire lies on li1 or met5, and 0 of 92,383 signal nets are open.
+- The goals item that failed was the later stage's 665 cycles against the 500 of the limits then in force. The limits have set the one-engine goal of 1,000 cycles since commit ``c989fb1``.
 
 Why the flip-syndrome logic stands so far off (``make unit-placement`` with ``UNIT_PREFIX='g_engine\[0\].u_engine.u_flip_syndrome/'``, nets of up to 16 pins). After global placement its 1,416 cells have their centroid at (2,612, 174) um, in the southeast among the RS fold unit's cells, while every unit that it shares such nets with lies 1.3 to 2.1 mm west: the stage sequencer (72 pins, centroid 771, 655), the iBM solver (71 pins, 1,159, 664), the correction writer (52 pins, 1,262, 708), the chien search (15 pins, 1,260, 745) and the bank switch (9 pins, 1,087, 1,267). It has no such net to the RS decoder. After repair and legalization (1,475 cells) the picture is the same. So the global placer put a unit far from all its low-fanout neighbours; whether its high-fanout nets, the density target of 0.38 over a core that the cells fill to about a quarter, or the routability inflation push it there is not yet told apart. Timing-driven placement (run R25) moved its centroid only to (2,361, 217) um.

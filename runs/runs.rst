@@ -292,3 +292,62 @@ One line per run that decided something. Timing is at ss_100C_1v60 with the func
      - n/a
      - 3.30 mm2 design area after the clock trees
      - timing-driven global placement
+
+History
+-------
+
+The README and ``signoff/pending`` give run R24's figures. The earlier figures of each item follow here by topic, oldest first, and each run's record has the detail.
+
+Sign-off runs
+~~~~~~~~~~~~~
+
+- R15 (commit ``5cc35c6``), the first pass to GDS, ended in SIGNOFF FAIL with the route's open violations, a setup miss of 2.386 ns and 1,152 DRC markers among its misses. It passed lock, size, design, structure, bench, equiv, coverage, grid, gatesim (the final netlist too), placement, macros, parasitics, power, mutants, corners, exceptions, constrained, sdc and ir, and crossings passed once its five crossings were listed. The scan shift through every chain of its final netlist gave 7,810 bits a chain and no mismatch.
+- R22 (commit ``4b2c588``), the first sign-off on an ECO route, ended in SIGNOFF FAIL with 19 checks passed, 1,004 router violations, 3,949 antenna nets, a setup miss of 3.119 ns and 228 DRC markers. It wrote ``runs/signoff.csv``, which later runs are compared with.
+- R24 (flow of commit ``1c3735b``, sign-off recorded at ``aeca800``) ran every check but drc and ended in SIGNOFF FAIL with a setup miss of 4.085 ns, 2,596 router violations and 1,728 antenna nets. Its rtl check failed only on its own pending row, which that check no longer needed, and the row was removed. Its goals check failed on the later stage's 665 cycles against the two-engine limit of 500 that the limits then held. Since commit ``c989fb1`` the limits set the one-engine goals of 1,920 and 1,000 cycles, and that pending row is gone.
+
+Setup and hold
+~~~~~~~~~~~~~~
+
+- R13: placed worst slack +0.03 ns (RS solver +0.03, flip syndrome +0.05, correction writer +0.07, output port +0.09, every other unit higher), the iBM solver's engine loop +0.27 ns, ``ch_clk`` +8.81 ns after placement. R18 repeated these placement figures exactly.
+- R15, sign-off on the routed and extracted design: setup -2.386 ns at ss in func and shift (1,055 endpoints, TNS -542 ns), hold -0.052 ns at tt and -0.042 ns at ff on three and two endpoints. The worst paths lost 0.5 to 1.25 ns to clock skew.
+- R18, with the rebuilt tree: -0.061 ns after the clock trees and -0.383 ns on the routing stage's global route. The flow's own extraction of the bounded route read -1.658 ns at ss (TNS -279 ns) and hold -0.229 ns at ss and -0.181 ns at ff, from slow edges on long routed nets and about 0.8 ns of skew between tree branches on the worst path. The ECO stage repaired it to an estimated -0.357 ns and +0.051 ns of hold, but after its second routing pass its extraction read -24.717 ns at ss (TNS -3,657 ns), from the detours of its incremental global route. R16's ECO on R15's route had read -20.902 ns for the same reason.
+- R20, with registers as the RTL declares them: -1.884 ns on the bounded route (TNS -258.8 ns), hold +0.180 ns at ss and +0.010 ns at ff. Its worst path on the global route, in the RS solver, ended on a scan flop with an enable (``sedfxtp_1``, 0.96 ns of setup time at ss).
+- R21: the ECO stage repaired R20's route to an estimated -0.658 ns (TNS -61.6 ns, 183 endpoints, worst at ``u_bank_switch/read_capture[1][12]`` and in the RS solver) and +0.054 ns of hold before its routing pass.
+- R22, sign-off on the ECO route: setup -3.119 ns at ss (727 endpoints, worst ``u_rs_decoder.u_solver/g_state[62].psi_below[3]``), hold +0.017 ns. The ECO's own extraction read -2.495 ns (TNS -189.3 ns) against an estimate of about -0.6 ns, because after ``read_spef`` its repairs timed the nets they made or changed with no wire (found in run R24). Part of the gap to sign-off was the extraction rules, since the flow then extracted both corners with the platform's own rules.
+- R24: with the ECO's parasitics source and the sign-off's rules, the bounded route read -4.445 ns at ss, the repairs estimated -1.790 ns, and the ECO route read -4.075 ns on the flow's extraction, within 10 ps of the sign-off's -4.085 ns.
+- R25, on a side branch: timing-driven global placement gained about 0.45 ns at the clock trees and 2.7% of area, but its global route overflowed 178 edges, 150 of them at SRAM pin edges, past the stage's gate, so it is not in the flow.
+
+Routing and antennas
+~~~~~~~~~~~~~~~~~~~~
+
+- R15: the bounded detailed route left 4,276 violations, which the sign-off counted as 4,073 rule markers and 902 shorts between nets, and 3,809 nets over the antenna ratio. The route laid 13.5 m of wire, 42% of it driven by the RS decoder, and a global route with larger reserves on met1 and met2 overflowed 24,272 edges.
+- R16 and R18: the ECO stage's second routing pass took R15's route to 47 violations and R18's (4,319: 2,099 met1 shorts, 1,205 met1 spacing, 553 met2 shorts, 351 met2 spacing, 111 others) to 45. Its incremental global route laid 122 of R18's changed nets at over three times their half-perimeter, up to 10.7 mm. Antenna nets: 3,847 after R16's ECO, 3,821 on R18's bounded route and 3,862 after its ECO. On R18's ECO route ``repair_antennas`` with a ratio margin of 0 gave the 3,862 violating nets 11,320 diodes, against 21,625 diodes on 5,830 nets with a margin of 30.
+- R20: the bounded route left 8,023 violations (5,587 shorts, 2,376 metal spacing, 60 others), 4,386 of them over the RS fold unit, which the global route did not flag, and 3,926 antenna nets, with 3,653 of the 5,418 violated layers on met3.
+- R21: the detours came from the capacity that the global router leaves beside the first pass's wires. With infinite capacity no changed net detoured (0 of 2,594 on R18's databases, against 295), though they were laid on met1 and met2. With 21,061 diodes placed first (ratio margin 30), the routing pass on R20's route went from 283,475 violations to 31,649 in seven passes, against R18's 7,517 after four, and was stopped as not converging.
+- R22: one congestion iteration in the incremental global route and twelve routing passes took R20's route to 1,004 violations with no detours, and 3,949 antenna nets.
+- R23: 12,223 diodes on R20's guides in the global-route stage, and a bounded route with 7,471 violations and 1,717 antenna nets.
+- R24: one site of placement padding on each side of the RS fold unit's cells had no effect, because this OpenROAD's ``global_placement`` takes padding only for all cells.
+
+Slew, capacitance and clocks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- R13, placed: SRAM read capture +1.34 ns or more, largest SRAM output load 25.2 fF of 27.6 fF.
+- R15, sign-off: 9,539 pins over the slew limit at ss (worst 5.09 ns in the iBM solver) and 1,081 over capacitance (worst 803 fF), three SRAM outputs driving up to 70.6 fF against 27.56 fF, port register skew 0.548 ns on ``core_clk`` (``u_bank_switch/bank_write[0]``, limit 0.5 ns) and 1.598 ns on ``ch_clk`` (the channel reset synchronizer's output flop, limit 0.6 ns), and 696 ps of clock slew at tt on 12 input FIFO flops against 150 ps.
+- R18, the rebuilt tree of commit ``e64de45`` at its own stage: register skew 0.687 ns at ss against 1.057 ns for R15's tree, port registers 0.195 ns (``core_clk``) and 0.265 ns (``ch_clk``) apart. On the bounded route the flow counted 6,329 slew and 796 capacitance violators, and the ECO's ``repair_design`` found 918 and 1,190 and left none in its own count. The tree's ``insert_buffer`` calls gave each new net its buffer's name, so OpenSTA dropped 1,001 SPEF nodes on those clock nets (STA-1652). The flow names them apart since commit ``2a3e014``, and no node was dropped on R20's route.
+- R20: the clock report put the ``core_clk`` port registers 0.830 ns apart at ss, because three flops behind the RS decoder's clock gate count among them, one of which (``u_rs_decoder.u_solver/state[2]``) ends scan chain 6.
+- R22: the ECO's own extraction counted 679 slew and 180 capacitance violators, worst slew 3.81 ns on a repair buffer's net in the stage sequencer, and sign-off's electrical and clocks checks stayed open.
+
+LVS and DRC
+~~~~~~~~~~~
+
+- R15: 299 shorted net groups, some joining ``vccd1`` or ``vssd1`` to signal nets, and 1,152 markers of the KLayout deck in eight rules (m1.2 828, m2.2 221, m1.7 37, m1.1 29, ct.2 25, m3.2 6, m2.7 5, via2.2 1), in 1 hour 48 minutes on one thread.
+- R22: 65 shorts and 704 touching shapes at the edge of a 1 KB syndrome-store SRAM, and 228 DRC markers in nine rules (m1.2 133, m2.2 60, m1.7 7, m2.7 7, ct.2 5, m2.1 5, m3.2 5, m1.1 4, m4.2 2), in 2 hours.
+
+Netlist, size and RTL freeze
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- R1: about 65,200 cells with one row engine, 73,500 with two and 81,800 with three, so the design has one engine.
+- R12 (ABC speed script): RS decoder about 39,300 cells (solver 21,762, search 9,987, fold 7,557), stage sequencer 17,655 (with the A2 and A3 check of 5,925 and two row tables of 2,605), row engine 10,679, output port 3,549, bank switch 1,378, syndrome generator 646, and the input port and top level about 2,100, or 75,370 in all. Its repair stage took 33 minutes on one thread.
+- The RTL was frozen at commit ``99fa601``. R15's routed miss came from the clock tree rather than logic depth, R16's second routing pass reached 47 violations, the scan and four-state simulations passed, and coverage (99.58% of lines and 99.23% of branches in run R14) had no gap without a written reason, so no RTL change was called for.
+- The rtl check failed on 5,655 of 13,515 registers in R15, because Yosys's memory passes folded small arrays into wide words and the RS solver's state was recoded one-hot. Since commit ``2a3e014`` (run R20) the flow maps arrays to flops first and keeps that encoding, which gives 75,245 cells after synthesis, and the check passes on R24's final netlist.
+- The revision-A outline, 3,329.48 x 2,219.52 um at 41.91% (R13), is held from commit ``2a3e014`` on, at 41.97% on the later netlist.
