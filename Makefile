@@ -19,7 +19,7 @@ ci: model-test
 ci-function: bench fifo-test formal reset-sim
 
 ci-flow: check-resets
-	$(MAKE) PLACED_DB=$(CI_PLACED_DB) check-floorplan timing-report corner-report early
+	$(MAKE) PLACED_DB=$(CI_PLACED_DB) check-floorplan corner-report early
 
 # reference model
 model-test:
@@ -153,7 +153,7 @@ eco-probe:
 # sign-off of the final layout, after the project's own checks
 .PHONY: signoff
 signoff: final views
-	$(MAKE) check-floorplan clock-report reset-sim scan-sim
+	$(MAKE) check-floorplan timing-report clock-report reset-sim scan-sim
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES)
 
 include flow/flow.mk

@@ -90,7 +90,7 @@ The project needs the `signoff` command, OpenROAD-flow-scripts in `$FLOW_HOME` w
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, then side by side the function checks (lock, design record, testbench, mutants and coverage through `signoff`, the FIFO unit test, the handshake proof and the reset simulation) and the flow through placement with the reset-domain check, the floorplan check, the placed timing reports and `signoff run --early` |
+| `make ci` | the test command: model tests, then side by side the function checks (lock, design record, testbench, mutants and coverage through `signoff`, the FIFO unit test, the handshake proof and the reset simulation) and the flow through global placement with the reset-domain check, the floorplan check, the corner report and `signoff run --early` on the global placement (the repair stage and the placed timing report run in `make signoff`) |
 | `make model-test` | unit tests of the reference model |
 | `make cases` | regenerates `tests/cases/` |
 | `make bench` | `signoff run signoff/shrew_gcd.toml --only lock,design,bench,mutants,coverage` |
