@@ -21,7 +21,7 @@ file mkdir $build/reports
 set block [ord::get_db_block]
 
 set_thread_count $::env(ROUTE_THREADS)
-set reroute_end_iteration 20
+set reroute_end_iteration 64
 set route_tries 8
 set drc_report $build/reports/antenna_drc.rpt
 source flow/route_procs.tcl

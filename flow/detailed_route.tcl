@@ -10,13 +10,12 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 file mkdir $build/reports
 
 # routing
-# The router stops after route_end_iteration passes even if violations
-# remain. On this design each pass takes about 20 to 30 minutes, and the
-# first three left 199,610, 121,210 and 113,390 violations (run R13), so a
-# bounded route gives the later stages a database to work on.
-set route_end_iteration 5
+# The router runs its own schedule, which ends at zero violations or after
+# 64 passes, and flow/route_watch.sh stops the stage if the counts stop
+# falling. The bounded route of six passes that the flow used before left
+# 4,319 (run R18) to 8,023 (run R20) violations to the ECO stage.
 set drc_report $build/reports/route_drc.rpt
-set route_args [list -output_drc $drc_report -droute_end_iter $route_end_iteration -verbose 1]
+set route_args [list -output_drc $drc_report -verbose 1]
 proc count_markers {drc_report} {
   set markers 0
   set report [open $drc_report]

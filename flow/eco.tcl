@@ -272,14 +272,15 @@ puts [format "eco: %d of %d changed nets routed globally, %.1f mm of global wire
 # violations remain. On run R18's ECO it left 101,382, 26,917, 23,003,
 # 7,517, 3,216, 1,991, 1,333, 1,001, 833, 740, 488 and 382 violations
 # after its first twelve passes, in 82 minutes, and took 2 h 57 min more
-# for the rest, which ended at 45. The route stops after twelve passes,
-# the last numbered 11, and the sign-off counts what is left.
+# for the rest, which ended at 45. The route now runs the router's own
+# schedule to zero violations, and flow/route_watch.sh stops the stage if
+# the counts stop falling.
 # The router stops with DRT-1231 when
 # a pin's access point is taken by an old wire of its own net. The wires
 # of each net that it names are then destroyed and the route starts again,
 # at most route_tries times.
 set_thread_count $::env(ROUTE_THREADS)
-set reroute_end_iteration 11
+set reroute_end_iteration 64
 set route_tries 8
 set drc_report $build/reports/eco_drc.rpt
 source flow/route_procs.tcl

@@ -32,6 +32,15 @@ define flow_stage
 	  { tail -n 30 $(FLOW_BUILD)/logs/$(1).log; exit 1; }
 endef
 
+# A routing stage runs beside flow/route_watch.sh, which stops a detailed
+# route whose violation counts no longer fall. Its third argument names
+# the logs that hold the router's passes.
+define flow_route_stage
+	$(2) flow/$(1).tcl >$(FLOW_BUILD)/logs/$(1).log 2>&1 & stage=$$!; \
+	  flow/route_watch.sh $$stage $(3) >$(FLOW_BUILD)/logs/$(1).watch.log 2>&1 & \
+	  wait $$stage || { tail -n 30 $(FLOW_BUILD)/logs/$(1).log; cat $(FLOW_BUILD)/logs/$(1).watch.log; exit 1; }
+endef
+
 $(FLOW_VIEWS) &: scripts/sram_views.sh
 	scripts/sram_views.sh build/views
 
@@ -124,11 +133,12 @@ $(FLOW_BUILD)/5_1_grt.odb: $(FLOW_BUILD)/global_route.hash
 	$(call flow_stage,global_route,$(FLOW_OPENROAD_ONE))
 
 # detailed routing
-$(FLOW_BUILD)/detailed_route.hash: $(FLOW_BUILD)/5_1_grt.odb flow/detailed_route.tcl $(FLOW_ROUTE_COMMON) FORCE
+$(FLOW_BUILD)/detailed_route.hash: $(FLOW_BUILD)/5_1_grt.odb flow/detailed_route.tcl flow/route_watch.sh \
+  $(FLOW_ROUTE_COMMON) FORCE
 	$(flow_hash)
 
 $(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/detailed_route.hash
-	$(call flow_stage,detailed_route,$(FLOW_OPENROAD_ROUTE))
+	$(call flow_route_stage,detailed_route,$(FLOW_OPENROAD_ROUTE),$(FLOW_BUILD)/logs/detailed_route.log)
 
 # parasitics of the bounded route, in a session of their own
 FLOW_SPEF_CORNERS := slow fast
@@ -144,19 +154,19 @@ $(FLOW_ROUTE_SPEF) &: $(FLOW_BUILD)/extract.hash
 # timing ECO and second routing pass: repairs on one thread, routing on
 # FLOW_ROUTE_THREADS
 $(FLOW_BUILD)/eco.hash: $(FLOW_BUILD)/5_route.odb $(FLOW_ROUTE_SPEF) flow/eco.tcl \
-  flow/route_procs.tcl flow/rcx.tcl $(FLOW_TIMED) FORCE
+  flow/route_procs.tcl flow/route_watch.sh flow/rcx.tcl $(FLOW_TIMED) FORCE
 	$(flow_hash)
 
 $(FLOW_BUILD)/5_2_eco.odb: $(FLOW_BUILD)/eco.hash
-	ROUTE_THREADS=$(FLOW_ROUTE_THREADS) $(call flow_stage,eco,$(FLOW_OPENROAD_ONE))
+	ROUTE_THREADS=$(FLOW_ROUTE_THREADS) $(call flow_route_stage,eco,$(FLOW_OPENROAD_ONE),$(FLOW_BUILD)/logs/route_*.log)
 
 # diodes
-$(FLOW_BUILD)/antenna.hash: $(FLOW_BUILD)/5_2_eco.odb flow/antenna.tcl flow/route_procs.tcl \
+$(FLOW_BUILD)/antenna.hash: $(FLOW_BUILD)/5_2_eco.odb flow/antenna.tcl flow/route_procs.tcl flow/route_watch.sh \
   $(FLOW_ROUTE_COMMON) FORCE
 	$(flow_hash)
 
 $(FLOW_BUILD)/5_3_antenna.odb: $(FLOW_BUILD)/antenna.hash
-	ROUTE_THREADS=$(FLOW_ROUTE_THREADS) $(call flow_stage,antenna,$(FLOW_OPENROAD_ONE))
+	ROUTE_THREADS=$(FLOW_ROUTE_THREADS) $(call flow_route_stage,antenna,$(FLOW_OPENROAD_ONE),$(FLOW_BUILD)/logs/route_*.log)
 
 # filler and final database
 $(FLOW_BUILD)/finish.hash: $(FLOW_BUILD)/5_3_antenna.odb flow/finish.tcl flow/rcx.tcl $(FLOW_ROUTE_COMMON) FORCE
@@ -208,3 +218,22 @@ views: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.v $(FLOW_FINAL_SPEF) $(FLOW_B
 	for view in v gds; do cp $(FLOW_BUILD)/final.$$view build/handoff/shrew_gcd.$$view; done
 	for corner in $(FLOW_SPEF_CORNERS); do cp $(FLOW_BUILD)/final_$$corner.spef build/handoff/shrew_gcd_$$corner.spef; done
 	ls -l build/handoff
+
+# the route watch on two made-up logs: a stalled route must be stopped and
+# a converging one left running
+.PHONY: route-watch-test
+route-watch-test:
+	mkdir -p build/route-watch
+	{ echo "Start detail routing"; for count in 90000 40000 20000 9000 5000 4000 3900 3850 3800 3850 \
+	  3820 3810 3805 3800 3790 3795 3790; do echo "Number of violations = $$count."; done; } >build/route-watch/stalled.log
+	{ echo "Start detail routing"; for count in 90000 40000 20000 9000 5000 4000 3000 2500 2000 1500 \
+	  1200 900 700 500 300 200 100; do echo "Number of violations = $$count."; done; } >build/route-watch/converging.log
+	for log in stalled converging; do \
+	  sleep 30 & sleeper=$$!; \
+	  touch -d '+2 seconds' build/route-watch/$$log.log; \
+	  ROUTE_WATCH_PERIOD=3 timeout 12 flow/route_watch.sh $$sleeper build/route-watch/$$log.log; \
+	  if kill $$sleeper 2>/dev/null; then echo "$$log: left running"; else echo "$$log: stopped"; fi; \
+	done >build/route-watch/result.txt
+	cat build/route-watch/result.txt
+	grep -qx "stalled: stopped" build/route-watch/result.txt
+	grep -qx "converging: left running" build/route-watch/result.txt

@@ -27,13 +27,10 @@ set_global_routing_layer_adjustment met3 0.0
 set_global_routing_layer_adjustment met4 0.0
 
 # overflow
-# A gcell that an SRAM's pin edge cuts keeps almost no vertical capacity,
-# because the macro closes met2 and met4, so two pins in one gcell column
-# overflow it although the detailed router reaches both from above. Up to
-# route_overflow_limit edges are left to the detailed router if the
-# congestion report places every overflowed gcell on such an edge. Any
-# other overflow stops the flow.
-set route_overflow_limit 100
+# Any overflow stops the flow. The congestion report's entries are sorted
+# into gcells cut by an SRAM's pin edge and the rest, which tells a pin
+# access problem from a crowded region.
+set route_overflow_limit 0
 proc check_overflow {route_log report_file} {
   if {![regexp {\nTotal\s+\d+\s+\d+\s+\S+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $route_log -> overflow]} {
     error "global route: no congestion summary found"

@@ -98,9 +98,10 @@ The project needs the `signoff` command, OpenROAD-flow-scripts in `$FLOW_HOME` w
 | `make place` | synthesis, scan, floorplan, power grid, global placement, and repair with legalization |
 | `make cts` | clock trees for both clocks, with the SRAM clock pins on the register tree's leaves and gated branches balanced against the free tree, then setup and hold repair at ss and ff |
 | `make clock-report` | insertion delay and skew of every clock branch at both corners, and each SRAM clock pin |
-| `make route` | global routing, which fails on overflow except up to 100 edges on gcells cut by an SRAM's pin edge, repair on its parasitics, a fresh global route with diodes on the guides, then detailed routing stopped after six passes |
-| `make eco` | extraction of that route with the sign-off's rules for each corner, repair of slew, capacitance, setup and hold at ss and ff on those parasitics with the repaired nets estimated from their Steiner trees, an incremental global route, and a second routing pass stopped after twelve passes. It fails if the repairs leave more drivers without parasitics |
+| `make route` | global routing, which fails on any overflow, repair on its parasitics, a fresh global route with diodes on the guides, then detailed routing on the router's own schedule, which `flow/route_watch.sh` stops (and the stage fails) once the violation count has not fallen by 5% in eight passes |
+| `make eco` | extraction of that route with the sign-off's rules for each corner, repair of slew, capacitance, setup and hold at ss and ff on those parasitics with the repaired nets estimated from their Steiner trees, an incremental global route, and a second routing pass to zero violations under the same watch. It fails if the repairs leave more drivers without parasitics |
 | `make antenna` | diodes in at most two rounds, each routed again, only if the ECO route has no violations |
+| `make route-watch-test` | the route watch on a made-up stalled log, which it must stop, and on a converging one, which it must leave running |
 | `make final` | filler and decap, the final database, DEF, netlist, a SPEF for each corner and the GDS, which fails if a signal via layer is empty |
 | `make views` | the hand-off views in `build/handoff/`: abstract LEF, Liberty for ss and ff, netlist, SPEF and GDS |
 | `make signoff` | `final` and `views`, the floorplan check, the clock tree report, the reset and scan shift simulations, then the full `signoff run` |
