@@ -145,11 +145,19 @@ unit-placement:
 eco-probe:
 	scripts/eco_parasitics_probe.sh
 
-# sign-off of the final layout, after the project's own checks
-.PHONY: signoff
-signoff: final views
-	$(MAKE) check-floorplan clock-report reset-sim scan-sim
-	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES)
+# sign-off of each revision's final layout, after the project's own checks
+# Revision b's frozen check reads revision a's final database, so a goes first.
+SIGNOFF_REVISIONS := a
+SIGNOFF_CONFIG_a := $(CONFIG)
+SIGNOFF_CONFIG_b := signoff/shrew_gcd_revb.toml
+
+.PHONY: signoff signoff-revision
+signoff:
+	for revision in $(SIGNOFF_REVISIONS); do $(MAKE) REVISION=$$revision signoff-revision || exit 1; done
+
+signoff-revision: final views
+	$(MAKE) check-floorplan clock-report reset-sim scan-sim SCAN_DB=$(FLOW_BUILD)/final.odb
+	$(SIGNOFF) run $(SIGNOFF_CONFIG_$(REVISION)) -j $(SIGNOFF_CORES)
 
 include flow/flow.mk
 include tests/fifo.mk

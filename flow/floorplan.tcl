@@ -38,8 +38,22 @@ if {[info exists outline_height]} {
   set height $outline_height
 }
 set width [expr {round($r * $height / $site_width) * $site_width}]
-initialize_floorplan -site unithd -die_area [list 0 0 $width $height] \
-  -core_area [list $m $m [expr {$width - $m}] [expr {$height - $m}]]
+
+# revision
+# Revision B gives up the east 3% of revision A's width, rounded down to
+# whole sites. Its macros stand where revision A's width puts them and its
+# pins come from revision A's pin table, so only the east edge moves.
+set revision a
+if {[info exists ::env(FLOW_REVISION)]} {
+  set revision $::env(FLOW_REVISION)
+}
+switch $revision {
+  a {set die_width $width}
+  b {set die_width [expr {floor((1.0 - $east_reserve) * round($width / $site_width)) * $site_width}]}
+  default {error "floorplan: unknown revision $revision"}
+}
+initialize_floorplan -site unithd -die_area [list 0 0 $die_width $height] \
+  -core_area [list $m $m [expr {$die_width - $m}] [expr {$height - $m}]]
 source $platform/make_tracks.tcl
 
 set core [$block getCoreArea]
@@ -50,8 +64,8 @@ set core_y1 [expr {[$core yMax] / double($dbu)}]
 set keepout [expr {$k * $height}]
 set core_free [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0) \
   - ($keepout - $core_x0) * ($core_y1 - $height + $keepout)}]
-puts [format "floorplan: cells %.0f um2, macros %.0f um2, die %.2f x %.2f um, keep-out %.2f um" \
-  $cell_area $macro_area $width $height $keepout]
+puts [format "floorplan: revision %s, cells %.0f um2, macros %.0f um2, die %.2f x %.2f um, keep-out %.2f um" \
+  $revision $cell_area $macro_area $die_width $height $keepout]
 puts [format "floorplan: utilization %.2f%%" [expr {100.0 * ($cell_area + $macro_area) / $core_free}]]
 
 # keep-out
@@ -134,7 +148,8 @@ set band_y0 [expr {$south_y + $bank_height}]
 set band_y1 $north_y
 set top [snap [expr {($band_y0 + $band_y1 + $store_height) / 2}] $macro_row_pitch $macro_row_offset round]
 set store_y [expr {$top - $store_height}]
-set x [snap [expr {$core_x0 + $store_offset * ($core_x1 - $core_x0)}] $site_width $core_x0 ceil]
+set store_span [expr {$core_x1 + $width - $die_width - $core_x0}]
+set x [snap [expr {$core_x0 + $store_offset * $store_span}] $site_width $core_x0 ceil]
 foreach name $stores {
   place_macro -macro_name $name -location [list $x $store_y] -orientation R0 -exact
   set x [snap [expr {$x + $store_width + $store_spacing}] $site_width $core_x0 ceil]
@@ -196,14 +211,57 @@ foreach bterm [$block getBTerms] {
     default {dict lappend sides south $name}
   }
 }
-set band [format "%.2f-%.2f" [expr {$band_y0 + $pin_clearance}] [expr {$band_y1 - $pin_clearance}]]
-set_io_pin_constraint -region left:$band -group -order -pin_names [lsort -dictionary [dict get $sides west]]
-set_io_pin_constraint -region right:$band -group -order -pin_names [lsort -dictionary [dict get $sides east]]
-set_io_pin_constraint -group -order -pin_names [lsort -dictionary [dict get $sides north]] \
-  -region [format "top:%.2f-%.2f" [expr {$north_end + $pin_clearance}] [expr {$east_limit - $pin_clearance}]]
-set_io_pin_constraint -group -order -pin_names [lsort -dictionary [dict get $sides south]] \
-  -region [format "bottom:%.2f-%.2f" [expr {$south_end + $pin_clearance}] [expr {$east_limit - $pin_clearance}]]
-place_pins -hor_layers met3 -ver_layers met2
+if {$revision eq "a"} {
+  set band [format "%.2f-%.2f" [expr {$band_y0 + $pin_clearance}] [expr {$band_y1 - $pin_clearance}]]
+  set_io_pin_constraint -region left:$band -group -order -pin_names [lsort -dictionary [dict get $sides west]]
+  set_io_pin_constraint -region right:$band -group -order -pin_names [lsort -dictionary [dict get $sides east]]
+  set_io_pin_constraint -group -order -pin_names [lsort -dictionary [dict get $sides north]] \
+    -region [format "top:%.2f-%.2f" [expr {$north_end + $pin_clearance}] [expr {$east_limit - $pin_clearance}]]
+  set_io_pin_constraint -group -order -pin_names [lsort -dictionary [dict get $sides south]] \
+    -region [format "bottom:%.2f-%.2f" [expr {$south_end + $pin_clearance}] [expr {$east_limit - $pin_clearance}]]
+  place_pins -hor_layers met3 -ver_layers met2
+}
+
+# Revision B copies every pin shape from revision A's pin table, which gives
+# each shape's centre on its edge. East pins keep their y on the new edge.
+if {$revision eq "b"} {
+  set die [$block getDieArea]
+  set placed 0
+  set table [open doc/pins-a.csv]
+  foreach line [split [read $table] "\n"] {
+    if {$line eq "" || [string match "#*" $line] || [string match "name,*" $line]} {
+      continue
+    }
+    lassign [split $line ,] name edge layer_name x y shape_width shape_height
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL" || [llength [$bterm getBPins]]} {
+      error "floorplan: pin $name of the table is missing or already placed"
+    }
+    set x [expr {round($x * $dbu)}]
+    set y [expr {round($y * $dbu)}]
+    set across [expr {round($shape_width * $dbu)}]
+    set along [expr {round($shape_height * $dbu)}]
+    if {$edge in {north south}} {
+      lassign [list $along $across] across along
+    }
+    switch $edge {
+      west {set box [list [$die xMin] [expr {$y - $along / 2}] [expr {[$die xMin] + $across}] [expr {$y + $along / 2}]]}
+      east {set box [list [expr {[$die xMax] - $across}] [expr {$y - $along / 2}] [$die xMax] [expr {$y + $along / 2}]]}
+      south {set box [list [expr {$x - $along / 2}] [$die yMin] [expr {$x + $along / 2}] [expr {[$die yMin] + $across}]]}
+      north {set box [list [expr {$x - $along / 2}] [expr {[$die yMax] - $across}] [expr {$x + $along / 2}] [$die yMax]]}
+      default {error "floorplan: pin $name has no edge $edge"}
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [[ord::get_db_tech] findLayer $layer_name] {*}$box
+    $bpin setPlacementStatus PLACED
+    incr placed
+  }
+  close $table
+  set signals [llength [concat {*}[dict values $sides]]]
+  if {$placed != $signals} {
+    error "floorplan: $placed pins in the table, $signals in the design"
+  }
+}
 
 # taps
 tapcell -distance $tap_distance -tapcell_master sky130_fd_sc_hd__tapvpwrvgnd_1 \

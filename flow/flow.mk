@@ -1,19 +1,32 @@
 # Physical flow through global placement, included by the top Makefile
 
-FLOW_BUILD := build/flow
+# revision
+# Revision b is the outline without the east 3% strip. It has its own build
+# folder and starts from revision a's scan-inserted netlist.
+REVISION ?= a
+FLOW_NETLIST_BUILD := build/flow
+FLOW_BUILD_a := build/flow
+FLOW_BUILD_b := build/revb
+FLOW_BUILD := $(FLOW_BUILD_$(REVISION))
+ifeq ($(FLOW_BUILD),)
+$(error REVISION is a or b, not $(REVISION))
+endif
+export FLOW_REVISION := $(REVISION)
+FLOW_PIN_RECORD_b := doc/pins-a.csv
+
 FLOW_THREADS := 4
 FLOW_OPENROAD := openroad -no_init -threads $(FLOW_THREADS) -exit
 FLOW_OPENROAD_ONE := openroad -no_init -threads 1 -exit
-FLOW_ORFS_WORK := $(abspath $(FLOW_BUILD)/orfs)
+FLOW_ORFS_WORK := $(abspath $(FLOW_NETLIST_BUILD)/orfs)
 FLOW_ORFS_RESULT := $(FLOW_ORFS_WORK)/results/sky130hd/shrew_gcd/base/1_2_yosys.v
 FLOW_VIEWS := $(foreach macro,sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_8x1024_8, \
   build/views/$(macro).lef build/views/$(macro).lib)
 FLOW_COMMON := flow/settings.tcl $(FLOW_VIEWS)
 
-.PHONY: synth scan floorplan pdn place check-floorplan FORCE
+.PHONY: synth scan floorplan pdn place check-floorplan check-floorplan-broken pin-table FORCE
 
-synth: $(FLOW_BUILD)/1_synth.v
-scan: $(FLOW_BUILD)/1_scan.odb
+synth: $(FLOW_NETLIST_BUILD)/1_synth.v
+scan: $(FLOW_NETLIST_BUILD)/1_scan.odb
 floorplan: $(FLOW_BUILD)/2_floorplan.odb
 pdn: $(FLOW_BUILD)/3_pdn.odb
 place: $(FLOW_BUILD)/4_place.odb
@@ -28,34 +41,42 @@ define flow_hash
 endef
 
 define flow_stage
-	$(or $(2),$(FLOW_OPENROAD)) flow/$(1).tcl >$(FLOW_BUILD)/logs/$(1).log 2>&1 || \
-	  { tail -n 30 $(FLOW_BUILD)/logs/$(1).log; exit 1; }
+	FLOW_BUILD_DIR=$(@D) $(or $(2),$(FLOW_OPENROAD)) flow/$(1).tcl >$(@D)/logs/$(1).log 2>&1 || \
+	  { tail -n 30 $(@D)/logs/$(1).log; exit 1; }
 endef
 
 $(FLOW_VIEWS) &: scripts/sram_views.sh
 	scripts/sram_views.sh build/views
 
 # synthesis
-$(FLOW_BUILD)/synth.hash: $(sort $(wildcard rtl/*.sv)) flow/config.mk flow/synth_keep.tcl $(FLOW_VIEWS) FORCE
+$(FLOW_NETLIST_BUILD)/synth.hash: $(sort $(wildcard rtl/*.sv)) flow/config.mk flow/synth_keep.tcl $(FLOW_VIEWS) FORCE
 	$(flow_hash)
 
-$(FLOW_BUILD)/1_synth.v: $(FLOW_BUILD)/synth.hash
+$(FLOW_NETLIST_BUILD)/1_synth.v: $(FLOW_NETLIST_BUILD)/synth.hash
 	rm -rf $(FLOW_ORFS_WORK)
 	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(FLOW_ORFS_WORK) \
-	  NUM_CORES=$(FLOW_THREADS) $(FLOW_ORFS_RESULT) >$(FLOW_BUILD)/logs/synth.log 2>&1 || \
-	  { tail -n 30 $(FLOW_BUILD)/logs/synth.log; exit 1; }
+	  NUM_CORES=$(FLOW_THREADS) $(FLOW_ORFS_RESULT) >$(@D)/logs/synth.log 2>&1 || \
+	  { tail -n 30 $(@D)/logs/synth.log; exit 1; }
 	cp $(FLOW_ORFS_RESULT) $@
 	grep -A3 "Chip area for top" $(FLOW_ORFS_WORK)/reports/sky130hd/shrew_gcd/base/synth_stat.txt
 
 # scan flops
-$(FLOW_BUILD)/scan.hash: $(FLOW_BUILD)/1_synth.v flow/scan.tcl $(FLOW_COMMON) FORCE
+$(FLOW_NETLIST_BUILD)/scan.hash: $(FLOW_NETLIST_BUILD)/1_synth.v flow/scan.tcl $(FLOW_COMMON) FORCE
 	$(flow_hash)
 
-$(FLOW_BUILD)/1_scan.odb: $(FLOW_BUILD)/scan.hash
+$(FLOW_NETLIST_BUILD)/1_scan.odb: $(FLOW_NETLIST_BUILD)/scan.hash
 	$(call flow_stage,scan)
 
+ifneq ($(FLOW_BUILD),$(FLOW_NETLIST_BUILD))
+$(FLOW_BUILD)/1_scan.odb: $(FLOW_NETLIST_BUILD)/1_scan.odb
+	mkdir -p $(@D)/logs
+	cp $< $@
+endif
+
 # floorplan
-$(FLOW_BUILD)/floorplan.hash: $(FLOW_BUILD)/1_scan.odb flow/floorplan.tcl $(FLOW_COMMON) FORCE
+# Revision b takes its pins from revision a's table.
+$(FLOW_BUILD)/floorplan.hash: $(FLOW_BUILD)/1_scan.odb flow/floorplan.tcl $(FLOW_COMMON) \
+  $(FLOW_PIN_RECORD_$(REVISION)) FORCE
 	$(flow_hash)
 
 $(FLOW_BUILD)/2_floorplan.odb: $(FLOW_BUILD)/floorplan.hash
@@ -84,9 +105,32 @@ $(FLOW_BUILD)/repair.hash: $(FLOW_BUILD)/4_1_global.odb flow/repair.tcl flow/che
 $(FLOW_BUILD)/4_place.odb: $(FLOW_BUILD)/repair.hash
 	$(call flow_stage,repair,$(FLOW_OPENROAD_ONE))
 
-# floorplan and scan targets on the placed design
-check-floorplan: $(FLOW_BUILD)/4_place.odb
-	$(FLOW_OPENROAD) scripts/check_floorplan.tcl
+# floorplan and scan targets on the placed design, or on CHECK_DB
+CHECK_DB ?= $(FLOW_BUILD)/4_place.odb
+
+check-floorplan: $(CHECK_DB)
+	FLOW_BUILD_DIR=$(FLOW_BUILD) PLACED_DB=$(CHECK_DB) $(FLOW_OPENROAD) scripts/check_floorplan.tcl
+
+# The same check on a copy of CHECK_DB with one west pin moved by a track,
+# which must fail.
+check-floorplan-broken: $(CHECK_DB)
+	FLOW_BUILD_DIR=$(FLOW_BUILD) PLACED_DB=$(CHECK_DB) BROKEN_DB=$(FLOW_BUILD)/broken_pin.odb \
+	  $(FLOW_OPENROAD_ONE) scripts/move_west_pin.tcl >$(FLOW_BUILD)/logs/move-west-pin.log 2>&1 || \
+	  { tail -n 20 $(FLOW_BUILD)/logs/move-west-pin.log; exit 1; }
+	grep "^moved" $(FLOW_BUILD)/logs/move-west-pin.log
+	! FLOW_BUILD_DIR=$(FLOW_BUILD) PLACED_DB=$(FLOW_BUILD)/broken_pin.odb $(FLOW_OPENROAD) \
+	  scripts/check_floorplan.tcl >$(FLOW_BUILD)/logs/check-floorplan-broken.log 2>&1
+	grep "^FAIL\|^check_floorplan" $(FLOW_BUILD)/logs/check-floorplan-broken.log
+	grep -q "^FAIL pin-coordinates" $(FLOW_BUILD)/logs/check-floorplan-broken.log
+	rm $(FLOW_BUILD)/broken_pin.odb
+
+# pin table of the revision's floorplan, or of PIN_DB
+PIN_DB ?= $(FLOW_BUILD)/2_floorplan.odb
+
+pin-table: $(PIN_DB)
+	FLOW_BUILD_DIR=$(FLOW_BUILD) PIN_DB=$(PIN_DB) $(FLOW_OPENROAD_ONE) scripts/write_pin_table.tcl \
+	  >$(FLOW_BUILD)/logs/pin-table.log 2>&1 || { tail -n 20 $(FLOW_BUILD)/logs/pin-table.log; exit 1; }
+	grep "^pin table" $(FLOW_BUILD)/logs/pin-table.log
 
 # Physical flow from the clock trees to GDS
 

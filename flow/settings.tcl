@@ -2,6 +2,9 @@
 
 # files
 set build build/flow
+if {[info exists ::env(FLOW_BUILD_DIR)]} {
+  set build $::env(FLOW_BUILD_DIR)
+}
 set platform $::env(FLOW_HOME)/platforms/sky130hd
 set cell_libs $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 set views build/views

@@ -5,6 +5,14 @@ set placed $build/4_place.odb
 if {[info exists ::env(PLACED_DB)]} {
   set placed $::env(PLACED_DB)
 }
+set revision a
+if {[info exists ::env(FLOW_REVISION)]} {
+  set revision $::env(FLOW_REVISION)
+}
+if {$revision ni {a b}} {
+  error "check_floorplan: unknown revision $revision"
+}
+set limits_file [dict get {a signoff/shrew_gcd.limits.toml b signoff/shrew_gcd_revb.limits.toml} $revision]
 read_db $placed
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
@@ -52,13 +60,37 @@ set inside [expr {max(0, min($x1, [$core xMax]) - max($x0, [$core xMin])) / $dbu
   * max(0, min($y1, [$core yMax]) - max($y0, [$core yMin])) / $dbu}]
 set free [expr {[$core dx] / $dbu * [$core dy] / $dbu - $inside}]
 set value [expr {($cell_area + $macro_area) / $free}]
-result utilization [expr {abs($value - $utilization) <= 0.005}] \
-  [format "%.2f%% (target %.0f%%), cells %.0f um2, macros %.0f um2" [expr {100 * $value}] [expr {100 * $utilization}] $cell_area $macro_area]
+if {$revision eq "a"} {
+  result utilization [expr {abs($value - $utilization) <= 0.005}] \
+    [format "%.2f%% (target %.0f%%), cells %.0f um2, macros %.0f um2" [expr {100 * $value}] [expr {100 * $utilization}] $cell_area $macro_area]
+} else {
+  set most 0.48
+  result utilization [expr {$value <= $most}] \
+    [format "%.2f%% (at most %.0f%%), cells %.0f um2, macros %.0f um2" [expr {100 * $value}] [expr {100 * $most}] $cell_area $macro_area]
+}
 
 # outline
-set ratio [expr {$width / $height}]
-result outline [expr {abs($ratio - $aspect_ratio) <= 0.005 * $aspect_ratio}] \
-  [format "%.2f x %.2f um, %.4f:1" $width $height $ratio]
+# Revision B has revision A's height and its width less the east strip,
+# rounded down to whole sites, and its area is within the limits' goal.
+if {$revision eq "a"} {
+  set ratio [expr {$width / $height}]
+  result outline [expr {abs($ratio - $aspect_ratio) <= 0.005 * $aspect_ratio}] \
+    [format "%.2f x %.2f um, %.4f:1" $width $height $ratio]
+} else {
+  set site [[[lindex [$block getRows] 0] getSite] getWidth]
+  set full_sites [expr {round($aspect_ratio * $outline_height * $dbu / $site)}]
+  set expected_width [expr {int(floor((1.0 - $east_reserve) * $full_sites)) * $site}]
+  set expected_height [expr {round($outline_height * $dbu)}]
+  set limits [read [open $limits_file]]
+  if {![regexp {figure = "die_area_um2"\s+min = (\d+)\s+max = (\d+)} $limits -> area_min area_max]} {
+    error "check_floorplan: no die_area_um2 goal in $limits_file"
+  }
+  set area [expr {$width * $height}]
+  result outline [expr {[$die dx] == $expected_width && [$die dy] == $expected_height \
+    && $area >= $area_min && $area <= $area_max}] \
+    [format "%.2f x %.2f um (expected %.2f x %.2f), %.0f um2 (goal %d to %d)" $width $height \
+      [expr {$expected_width / $dbu}] [expr {$expected_height / $dbu}] $area $area_min $area_max]
+}
 
 # keep-out
 # Nothing placed, no row, strap or pin, and every routing layer obstructed.
@@ -111,9 +143,14 @@ result keep-out [expr {[llength $found] == 0}] \
   [format "%.2f um square, %d intruders %s" $keepout [llength $found] [lrange $found 0 4]]
 
 # pins
+# Pin coordinates are held to revision A's pin table, whose rows give each
+# shape's centre on its edge. Revision B's east pins are held to its y, on
+# the new edge.
 set wrong {}
 set east {}
 set east_limit [expr {(1.0 - $east_reserve) * [$die xMax]}]
+set shapes {}
+set moved {}
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] ne "SIGNAL"} {
     continue
@@ -130,12 +167,18 @@ foreach bterm [$block getBTerms] {
     set actual inside
     if {[$box xMin] == [$die xMin]} {
       set actual west
+      set point [list [$box xMin] [expr {([$box yMin] + [$box yMax]) / 2}]]
     } elseif {[$box xMax] == [$die xMax]} {
       set actual east
+      set point [list [$box xMax] [expr {([$box yMin] + [$box yMax]) / 2}]]
     } elseif {[$box yMin] == [$die yMin]} {
       set actual south
+      set point [list [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin]]
     } elseif {[$box yMax] == [$die yMax]} {
       set actual north
+      set point [list [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMax]]
+    } else {
+      set point {}
     }
     if {$actual ne $side} {
       lappend wrong "$name $actual"
@@ -143,11 +186,54 @@ foreach bterm [$block getBTerms] {
     if {$actual in {north south} && [$box xMax] > $east_limit} {
       lappend east $name
     }
+    set layer [[[lindex [$bpin getBoxes] 0] getTechLayer] getName]
+    if {[dict exists $shapes $name]} {
+      lappend moved $name
+    }
+    dict set shapes $name [list $actual $layer {*}$point [$box dx] [$box dy]]
   }
 }
 result pin-sides [expr {[llength $wrong] == 0}] "[llength $wrong] misplaced [lrange $wrong 0 4]"
-result pin-east-strip [expr {[llength $east] == 0}] \
-  [format "%d north or south pins east of %.2f um %s" [llength $east] [expr {$east_limit / $dbu}] [lrange $east 0 4]]
+if {$revision eq "a"} {
+  result pin-east-strip [expr {[llength $east] == 0}] \
+    [format "%d north or south pins east of %.2f um %s" [llength $east] [expr {$east_limit / $dbu}] [lrange $east 0 4]]
+}
+
+set table [open doc/pins-a.csv]
+set rows {}
+foreach line [split [read $table] "\n"] {
+  if {$line eq "" || [string match "#*" $line] || [string match "name,*" $line]} {
+    continue
+  }
+  lassign [split $line ,] name edge layer x y shape_width shape_height
+  if {$revision eq "b" && $edge eq "east"} {
+    set x [expr {[$die xMax] / $dbu}]
+  }
+  dict set rows $name [list $edge $layer {*}[lmap value [list $x $y $shape_width $shape_height] {expr {round($value * $dbu)}}]]
+}
+close $table
+foreach name [lsort -unique [concat [dict keys $rows] [dict keys $shapes]]] {
+  if {![dict exists $rows $name] || ![dict exists $shapes $name] || [dict get $rows $name] ne [dict get $shapes $name]} {
+    lappend moved $name
+  }
+}
+result pin-coordinates [expr {[llength $moved] == 0}] \
+  [format "%d of %d pins away from revision A's table%s %s" [llength $moved] [dict size $rows] \
+    [expr {$revision eq "b" ? " (east pins on the new edge)" : ""}] [lrange $moved 0 4]]
+
+# East pins in order from south to north, against the table's order.
+set order {}
+foreach source [list $rows $shapes] {
+  set east_pins {}
+  dict for {name shape} $source {
+    if {[lindex $shape 0] eq "east"} {
+      lappend east_pins [list $name [lindex $shape 3]]
+    }
+  }
+  lappend order [lmap pin [lsort -integer -index 1 $east_pins] {lindex $pin 0}]
+}
+result pin-east-order [expr {[llength [lindex $order 1]] > 0 && [lindex $order 0] eq [lindex $order 1]}] \
+  "[llength [lindex $order 1]] east pins, [llength [lindex $order 0]] in the table, [lrange [lindex $order 1] 0 2] ..."
 
 # macros
 set macros {}
@@ -225,8 +311,13 @@ set east_most 0
 foreach inst $macros {
   set east_most [expr {max($east_most, [[$inst getBBox] xMax])}]
 }
-result macro-97-line [expr {$east_most <= $east_limit}] \
-  [format "easternmost macro edge %.2f um, line %.2f um" [expr {$east_most / $dbu}] [expr {$east_limit / $dbu}]]
+if {$revision eq "a"} {
+  result macro-97-line [expr {$east_most <= $east_limit}] \
+    [format "easternmost macro edge %.2f um, line %.2f um" [expr {$east_most / $dbu}] [expr {$east_limit / $dbu}]]
+} else {
+  result macro-core [expr {$east_most <= [$core xMax]}] \
+    [format "easternmost macro edge %.2f um, core edge %.2f um" [expr {$east_most / $dbu}] [expr {[$core xMax] / $dbu}]]
+}
 
 # scan chains
 # Each chain is traced from scan_in through SCD pins, and through any
@@ -321,7 +412,7 @@ result scan-ends [expr {[llength $ends] == 0}] "[llength $ends] chains end on a 
 
 # routing layers
 # The flow's layers against the specification's limits.
-set limits [read [open signoff/shrew_gcd.limits.toml]]
+set limits [read [open $limits_file]]
 regexp {top_layer = "(\w+)"} $limits -> top_layer
 regexp {top_supply_layer = "(\w+)"} $limits -> top_supply_layer
 set high {}
