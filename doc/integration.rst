@@ -24,6 +24,37 @@ The block is a rectangle 1.5 times as wide as it is high, sized from its scan-in
 
 No north or south pin and no macro lies in the east 3% of the width, which the host DMA's command queue takes in revision B. Pins are on met2 (north and south) and met3 (east and west).
 
+Revision B
+----------
+
+Revision B is the same netlist on an outline without the east 3% strip, which the host DMA's command queue takes. Its die is 3,229.20 by 2,219.52 um: revision A's height, and revision A's width of 3,329.48 um less 3%, rounded down to the 0.46 um site grid. The core loses the same 100.28 um on its east side and the starting utilization rises from 41.97% to 43.30% (run R30), within the specification's 48%.
+
+Everything west of the new edge stays where it is in revision A. The keep-out square, the eight macros and every north, south and west pin keep their revision A coordinates exactly, and the 35 east pins (``out_*``) keep their order, layer and y coordinate on the new edge, 100.28 um west of revision A's. The met5 feed points of ``vccd1`` and ``vssd1`` stand at the west edge and at the new east edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (run R30)
+     - Revision A
+     - Revision B
+   * - die (um)
+     - 3,329.48 x 2,219.52
+     - 3,229.20 x 2,219.52
+   * - core (um)
+     - 11.04 to 3,318.44 by 10.88 to 2,208.64
+     - 11.04 to 3,218.16 by 10.88 to 2,208.64
+   * - starting utilization
+     - 41.97%
+     - 43.30%
+   * - x of the east pins (um)
+     - 3,329.48
+     - 3,229.20
+   * - met5 feed points, west and east (``vccd1`` / ``vssd1``)
+     - 70 and 81 / 71 and 82
+     - 70 and 81 / 71 and 82
+
+The pins of each revision are listed in ``doc/pins-a.csv`` and ``doc/pins-b.csv``: name, edge, layer, and the centre of the pin's shape on its edge, with the shape's width and height, all in um. ``make pin-table`` writes revision A's table from its floorplan database, and ``make pin-table REVISION=b`` revision B's. The two tables differ only in the x of the east pins. Revision B's floorplan places its pins from revision A's table, and the floorplan check holds both revisions to it.
+
 Clocks and resets
 -----------------
 

@@ -292,3 +292,14 @@ One line per run that decided something. Timing is at ss_100C_1v60 with the func
      - n/a
      - 3.30 mm2 design area after the clock trees
      - timing-driven global placement
+   * - R30
+     - ba05631
+     - repair and legalization, revision B
+     - 13,198 buffers from repair_design
+     - -0.28
+     - -0.28
+     - +0.69
+     - n/a
+     - n/a
+     - die 7.167 mm2
+     - revision B's floorplan
