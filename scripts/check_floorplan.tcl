@@ -64,9 +64,9 @@ if {$revision eq "a"} {
   result utilization [expr {abs($value - $utilization) <= 0.005}] \
     [format "%.2f%% (target %.0f%%), cells %.0f um2, macros %.0f um2" [expr {100 * $value}] [expr {100 * $utilization}] $cell_area $macro_area]
 } else {
-  set most 0.48
-  result utilization [expr {$value <= $most}] \
-    [format "%.2f%% (at most %.0f%%), cells %.0f um2, macros %.0f um2" [expr {100 * $value}] [expr {100 * $most}] $cell_area $macro_area]
+  set utilization_limit 0.48
+  result utilization [expr {$value <= $utilization_limit}] \
+    [format "%.2f%% (at most %.0f%%), cells %.0f um2, macros %.0f um2" [expr {100 * $value}] [expr {100 * $utilization_limit}] $cell_area $macro_area]
 }
 
 # outline
