@@ -4,9 +4,24 @@ SIGNOFF ?= signoff
 CONFIG := signoff/shrew_gcd.toml
 SIGNOFF_CORES ?= 6
 
+# revision
+# Revision b is the outline without the east 3% strip. It has its own build
+# folder and starts from revision a's scan-inserted netlist.
+REVISION ?= a
+FLOW_NETLIST_BUILD := build/flow
+FLOW_BUILD_a := build/flow
+FLOW_BUILD_b := build/revb
+FLOW_BUILD := $(FLOW_BUILD_$(REVISION))
+ifeq ($(FLOW_BUILD),)
+$(error REVISION is a or b, not $(REVISION))
+endif
+export FLOW_REVISION := $(REVISION)
+export FLOW_BUILD_DIR := $(FLOW_BUILD)
+FLOW_PIN_RECORD_b := doc/pins-a.csv
+
 # placed database of the reports and the early sign-off; CI stops at global placement
-PLACED_DB ?= build/flow/4_place.odb
-CI_PLACED_DB := build/flow/4_1_global.odb
+PLACED_DB ?= $(FLOW_BUILD)/4_place.odb
+CI_PLACED_DB := $(FLOW_BUILD)/4_1_global.odb
 
 .PHONY: ci ci-function ci-flow model-test cases bench early picture check-resets timing-report corner-report formal \
   reset-sim scan-sim scan-sim-broken
@@ -42,10 +57,10 @@ check-resets: build/flow/1_synth.v
 
 # setup slack by unit, SRAM read paths and SRAM output loads after placement
 timing-report: $(PLACED_DB)
-	PLACED_DB=$(PLACED_DB) openroad -no_init -threads 4 -exit scripts/report_placed_timing.tcl >build/flow/logs/timing-report.log 2>&1 || \
-	  { tail -n 40 build/flow/logs/timing-report.log; exit 1; }
-	grep -A40 "^unit setup slack" build/flow/logs/timing-report.log | grep -v "^ *$$" | head -30
-	grep "^SRAM output load" build/flow/logs/timing-report.log
+	PLACED_DB=$(PLACED_DB) openroad -no_init -threads 4 -exit scripts/report_placed_timing.tcl >$(FLOW_BUILD)/logs/timing-report.log 2>&1 || \
+	  { tail -n 40 $(FLOW_BUILD)/logs/timing-report.log; exit 1; }
+	grep -A40 "^unit setup slack" $(FLOW_BUILD)/logs/timing-report.log | grep -v "^ *$$" | head -30
+	grep "^SRAM output load" $(FLOW_BUILD)/logs/timing-report.log
 
 # proof of the parser's start handshake, and its run on a broken parser
 formal:
@@ -110,51 +125,63 @@ scan-sim-broken: $(SCAN_DB)
 
 # worst setup and hold slack by mode and corner after placement
 corner-report: $(PLACED_DB)
-	rm -f build/flow/logs/corner-*.log
+	rm -f $(FLOW_BUILD)/logs/corner-*.log
 	for mode in func shift; do for corner in ss tt ff; do \
 	  PLACED_DB=$(PLACED_DB) MODE=$$mode CORNER=$$corner openroad -no_init -threads 1 -exit scripts/report_mode_corners.tcl \
-	    >build/flow/logs/corner-$$mode-$$corner.log 2>&1 & \
+	    >$(FLOW_BUILD)/logs/corner-$$mode-$$corner.log 2>&1 & \
 	done; done; wait
-	grep -h "^mode " build/flow/logs/corner-*.log
-	test $$(grep -h "^mode " build/flow/logs/corner-*.log | wc -l) -eq 6
+	grep -h "^mode " $(FLOW_BUILD)/logs/corner-*.log
+	test $$(grep -h "^mode " $(FLOW_BUILD)/logs/corner-*.log | wc -l) -eq 6
 
 # placement map of the placed design
-picture: build/flow/4_place.odb
-	MAP_DB=build/flow/4_place.odb MAP_CELLS=build/flow/placement_map.txt openroad -no_init -exit \
-	  scripts/placement_map.tcl >build/flow/logs/placement_map.log 2>&1 || { tail -n 20 build/flow/logs/placement_map.log; exit 1; }
-	$(PYTHON) scripts/placement_map.py build/flow/placement_map.txt doc/layout.png
+PICTURE_a := doc/layout.png
+PICTURE_b := doc/layout-revb.png
+picture: $(FLOW_BUILD)/4_place.odb
+	MAP_DB=$(FLOW_BUILD)/4_place.odb MAP_CELLS=$(FLOW_BUILD)/placement_map.txt openroad -no_init -exit \
+	  scripts/placement_map.tcl >$(FLOW_BUILD)/logs/placement_map.log 2>&1 || { tail -n 20 $(FLOW_BUILD)/logs/placement_map.log; exit 1; }
+	$(PYTHON) scripts/placement_map.py $(FLOW_BUILD)/placement_map.txt $(PICTURE_$(REVISION))
 
 # picture of the routed layout, from the GDS (needs the klayout module)
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),$(PYTHON))
 .PHONY: layout-picture
-layout-picture: build/flow/final.gds
-	$(KLAYOUT_PYTHON) scripts/layout_picture.py build/flow/final.gds doc/layout-routed.png
+LAYOUT_PICTURE_a := doc/layout-routed.png
+LAYOUT_PICTURE_b := doc/layout-routed-revb.png
+layout-picture: $(FLOW_BUILD)/final.gds
+	$(KLAYOUT_PYTHON) scripts/layout_picture.py $(FLOW_BUILD)/final.gds $(LAYOUT_PICTURE_$(REVISION))
 
 # worst setup paths of the bounded route (or of ROUTED_DB) on its extraction
 .PHONY: routed-paths
 routed-paths:
-	$(FLOW_OPENROAD) scripts/report_routed_paths.tcl >build/flow/logs/routed-paths.log 2>&1 || \
-	  { tail -n 30 build/flow/logs/routed-paths.log; exit 1; }
-	sed -n '/^Startpoint/,$$p' build/flow/logs/routed-paths.log
+	$(FLOW_OPENROAD) scripts/report_routed_paths.tcl >$(FLOW_BUILD)/logs/routed-paths.log 2>&1 || \
+	  { tail -n 30 $(FLOW_BUILD)/logs/routed-paths.log; exit 1; }
+	sed -n '/^Startpoint/,$$p' $(FLOW_BUILD)/logs/routed-paths.log
 
 # where one unit's cells stand against the cells it connects to
 # (UNIT_PREFIX, a literal instance-name prefix; UNIT_DB, default the placed database)
 .PHONY: unit-placement
 unit-placement:
-	$(FLOW_OPENROAD_ONE) scripts/report_unit_placement.tcl >build/flow/logs/unit-placement.log 2>&1 || \
-	  { tail -n 20 build/flow/logs/unit-placement.log; exit 1; }
-	grep -E "^unit|connects" build/flow/logs/unit-placement.log
+	$(FLOW_OPENROAD_ONE) scripts/report_unit_placement.tcl >$(FLOW_BUILD)/logs/unit-placement.log 2>&1 || \
+	  { tail -n 20 $(FLOW_BUILD)/logs/unit-placement.log; exit 1; }
+	grep -E "^unit|connects" $(FLOW_BUILD)/logs/unit-placement.log
 
 # probe of the ECO stage's parasitics on the flow's small gcd design
 .PHONY: eco-probe
 eco-probe:
 	scripts/eco_parasitics_probe.sh
 
-# sign-off of the final layout, after the project's own checks
-.PHONY: signoff
-signoff: final views
-	$(MAKE) check-floorplan timing-report clock-report reset-sim scan-sim
-	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES)
+# sign-off of each revision's final layout, after the project's own checks
+# Revision b's frozen check reads revision a's final database, so a goes first.
+SIGNOFF_REVISIONS := a b
+SIGNOFF_CONFIG_a := $(CONFIG)
+SIGNOFF_CONFIG_b := signoff/shrew_gcd_revb.toml
+
+.PHONY: signoff signoff-revision
+signoff:
+	for revision in $(SIGNOFF_REVISIONS); do $(MAKE) REVISION=$$revision signoff-revision || exit 1; done
+
+signoff-revision: final views
+	$(MAKE) check-floorplan timing-report clock-report reset-sim scan-sim SCAN_DB=$(FLOW_BUILD)/final.odb
+	$(SIGNOFF) run $(SIGNOFF_CONFIG_$(REVISION)) -j $(SIGNOFF_CORES)
 
 include flow/flow.mk
 include tests/fifo.mk

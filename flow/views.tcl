@@ -7,13 +7,13 @@ foreach lib [set ${corner}_libs] {
 }
 read_db $build/final.odb
 source $platform/setRC.tcl
-set views build/handoff
+set views $::env(HANDOFF_DIR)
 file mkdir $views/sdc
 
 # constraints
 # The SDC's input driver would count into every arc of the model, so the
-# views are written from a copy without it.
-file copy -force $sdc $views/sdc/
+# views are written from a copy without it. Integration gets both modes.
+file copy -force $sdc [file join [file dirname $sdc] shift.sdc] $views/sdc/
 set common [open [file join [file dirname $sdc] common.sdc]]
 set copy [open $views/sdc/common.sdc w]
 foreach line [split [read $common] "\n"] {

@@ -103,7 +103,7 @@ The project needs the `signoff` command, OpenROAD-flow-scripts in `$FLOW_HOME` w
 | `make antenna` | diodes in at most two rounds, each routed again, only if the ECO route has no violations |
 | `make route-watch-test` | the route watch on a made-up stalled log, which it must stop, and on a converging one, which it must leave running |
 | `make final` | filler and decap, the final database, DEF, netlist, a SPEF for each corner and the GDS, which fails if a signal via layer is empty |
-| `make views` | the hand-off views in `build/handoff/`: abstract LEF, Liberty for ss and ff, netlist, SPEF and GDS |
+| `make views` | the hand-off views of a revision (`REVISION=a` or `b`) in `build/handoff/a/` or `build/handoff/b/`: abstract LEF, Liberty for ss and ff (each from a session with only its corner loaded), netlist, a SPEF for each corner, GDS, and the SDC of both modes |
 | `make signoff` | `final` and `views`, the floorplan check, the clock tree report, the reset and scan shift simulations, then the full `signoff run` |
 | `make routed-paths` | the worst setup paths of the bounded route (or of `ROUTED_DB` with `ROUTED_SPEF_PREFIX`) at each corner, and where the cells along the worst one stand |
 | `make unit-placement` | where the cells of one unit (`UNIT_PREFIX`) stand against the cells they share nets of up to 16 pins with, on the placed database or `UNIT_DB` |
