@@ -18,13 +18,14 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
-# chain order
-# A quick first placement gives the flops the locations that the chains
-# are stitched by, and the full placement then sees the chain wires.
-global_placement -skip_nesterov_place -density $place_density
-source flow/stitch.tcl
-
 # placement
 global_placement -routability_driven -density $place_density
+
+# chain order
+# Chains are stitched on the full placement. Stitched on the quick initial
+# placement, where the flops stand in no useful order, their wires tied far
+# cells together, and the full placement then spread the units apart and
+# inflated the cells by 76% for routability (run R27).
+source flow/stitch.tcl
 write_db $build/4_1_global.odb
 
