@@ -159,7 +159,7 @@ The output port stands beside the bank switch (524 shared pins) and the sequence
 Placed and routed figures
 -------------------------
 
-This commit's ``flow/place.tcl``, then the repair, clock tree and global route stages of the flow unchanged, on R24's power-grid database (``make timing-report`` figures from ``scripts/report_placed_timing.tcl`` on both placed databases):
+The flow of commit ``9c3b8c4`` (the new ``flow/place.tcl``), with the repair, clock tree and global route stages of the flow unchanged, on R24's power-grid database. The unit slacks come from ``scripts/report_placed_timing.tcl`` (``make timing-report``) on both repaired databases.
 
 .. list-table::
    :header-rows: 1
@@ -194,9 +194,18 @@ This commit's ``flow/place.tcl``, then the repair, clock tree and global route s
    * - design area after the clock trees
      - 3,393,119 um2 (47%)
      - 3,248,916 um2 (45%)
-   * - global route: overflow (gcells cut by an SRAM's pin edge), wire
+   * - global route: overflow (on gcells cut by an SRAM's pin edge), wire
      - 78 (58), 15.52 m
      - 20 (1), 8.43 m
+   * - global route after the stage's repairs: overflow (on such gcells)
+     - 75 (56)
+     - 12 (2)
+   * - global route stage: setup and TNS at ss, hold at ff (global-route parasitics)
+     - -1.784 and -58.91 ns, +0.011 ns
+     - -0.138 and -0.42 ns, +0.050 ns
+   * - global route stage: diodes on the guides, slew and capacitance violators
+     - 12,223, 1,060 and 99
+     - 2,844, 104 and 28
 
 The floorplan check (``scripts/check_floorplan.tcl``) passes on the new placed database, with all eight chains complete and balanced (641 ``ch_clk`` flops, then 1,854 or 1,855 a chain) and none ending on a synchronizer. After repair the flip-syndrome logic (1,443 cells) has its centroid at (647, 730) um, with its solver pins at (877, 689) and its correction writer pins at (986, 696). ``doc/placement-r27.png`` is the placement map of the repaired database, drawn by ``scripts/placement_map.py``.
 

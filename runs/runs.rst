@@ -292,3 +292,14 @@ One line per run that decided something. Timing is at ss_100C_1v60 with the func
      - n/a
      - 3.30 mm2 design area after the clock trees
      - timing-driven global placement
+   * - R27
+     - 9c3b8c4
+     - global route
+     - n/a
+     - -0.138 (global-route parasitics, after the stage's repairs)
+     - -0.42
+     - +0.050 at ff
+     - 12 (2 at SRAM pin edges)
+     - n/a
+     - 3.25 mm2 design area after the clock trees
+     - chains stitched on the full placement
