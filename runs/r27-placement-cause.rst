@@ -19,7 +19,26 @@ So the stripes that ``flow/stitch.tcl`` deals the flops into by x are 25 um wide
 
 With 76% inflation at a density target of 0.38 the cells have to spread over the whole core, and the flip-syndrome logic, which has only about 50 small nets to the rest of the engine, ended up where its chain neighbours and the spreading left it.
 
-Fix (``flow/place.tcl``): the full global placement runs first, and the chains are stitched on its result. The quick initial placement is dropped. ``place_density`` stays at 0.38.
+Fix (``flow/place.tcl``): the full global placement runs first, and the chains are stitched on its result. The quick initial placement is dropped. ``place_density`` stays at 0.38. The chain wires then move no unit, because the placer never sees them, and since they follow the real placement they add up to 0.80 m against 2.42 m. ``make unit-placement`` on the global placement, before (trial ``flow``, which is R24's) and after:
+
+.. code-block:: text
+
+   unit g_engine\[0\].u_engine.u_flip_syndrome/: 1416 cells, centroid 2612 174
+     connects to (top level): 14 pins, centroid 495 1003
+     connects to g_engine\[0\].u_engine.u_chien_search: 15 pins, centroid 1260 745
+     connects to g_engine\[0\].u_engine.u_correction_writer: 52 pins, centroid 1262 708
+     connects to g_engine\[0\].u_engine.u_ibm_solver: 71 pins, centroid 1159 664
+     connects to u_bank_switch: 9 pins, centroid 1087 1267
+     connects to u_stage_sequencer: 72 pins, centroid 771 655
+
+   unit g_engine\[0\].u_engine.u_flip_syndrome/: 1416 cells, centroid 648 730
+     connects to (top level): 18 pins, centroid 1003 709
+     connects to g_engine\[0\].u_engine.u_chien_search: 8 pins, centroid 852 692
+     connects to g_engine\[0\].u_engine.u_correction_writer: 57 pins, centroid 986 696
+     connects to g_engine\[0\].u_engine.u_ibm_solver: 61 pins, centroid 875 694
+     connects to u_stage_sequencer: 17 pins, centroid 1088 712
+
+Note that the report counts chain links too. A scan input joins the output net of the flop before it in the chain, so that net and all its loads enter the report, and the pin counts change with the chain order. The 72 sequencer pins of R24 include 17 scan inputs, and the 17 of R27 include 5.
 
 Trials
 ------
@@ -134,9 +153,9 @@ How the causes were told apart:
 - Chain wires. Stitching on the full placement moves the flip-syndrome logic next to its solver and correction writer and halves the wire length, with no other change. The trial ``chains_quick`` stitches the chains on the initial placement but builds the scan enable tree after the full placement, and it is as bad as the flow, so the chain links are the cause and the 49-pin scan enable groups are not.
 - Nets of over 16 pins. The flip-syndrome cells sit on only three kinds: the core reset (1,923 pins, 2 of them in the unit), seven scan enable groups of 49 pins (40 of its flops) and the result registers' enable (42 pins, 41 in the unit), whose driver R24 placed at (619, 779) um, to the west. None pulls the unit east, and ``chains_quick`` rules out the enable groups, so nothing was buffered or weighted.
 - Density. With chains stitched on the initial placement, the trials at 0.5 and 0.6 did not converge. Their overflow stayed near 0.30 after 20 and more routability iterations, and they were stopped after 12 and 16 minutes. With chains stitched on the full placement, 0.5 to 0.7 shorten the wire by 6 to 11% but raise the inflation to +21 and +33% and move the bank switch cells away from the SRAM pins. The density target was not the cause, and it stays at 0.38.
-- Routability inflation. Without ``-routability_driven`` the flip-syndrome logic stays with its engine, but the whole engine moves east, the wire stays 50% longer than with the fix and the bank switch cells stand 1.3 mm from their SRAM pins. The inflation spread the units, but the chain wires caused it, and with the fix it is +8.93%. The routability mode stays.
+- Routability inflation. Without ``-routability_driven``, and with the chains still stitched on the initial placement, the flip-syndrome logic stays with its engine, but the whole engine moves east, the wire stays 50% longer than with the fix and the bank switch cells stand 1.3 mm from their SRAM pins. The inflation spread the units, but the chain wires caused it, and with the fix it is +8.93%. The routability mode stays.
 
-Order of the units. With the fix the units stand west to east as the floorplan section of the plan has them, apart from the output port (``scripts/report_place_spread.tcl``, unit centroids in um):
+Order of the units. With the fix the units stand west to east as the floorplan section of the plan has them, except that the output port stands west of the RS decoder rather than east of it (``scripts/report_place_spread.tcl``, unit centroids in um):
 
 .. code-block:: text
 
