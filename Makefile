@@ -132,6 +132,16 @@ routed-paths:
 	  { tail -n 30 build/flow/logs/routed-paths.log; exit 1; }
 	sed -n '/^Startpoint/,$$p' build/flow/logs/routed-paths.log
 
+# global-route parasitic estimate against the bounded route's extraction
+# (RC_GRT_DB, RC_ROUTED_DB, RC_SPEF_PREFIX, RC_SCRIPT, RC_TOLERANCE, RC_WNS_TOLERANCE)
+.PHONY: rc-correlation
+rc-correlation:
+	RC_STEP=extraction $(FLOW_OPENROAD) scripts/calibrate_rc.tcl >build/flow/logs/rc-extraction.log 2>&1 || \
+	  { tail -n 20 build/flow/logs/rc-extraction.log; exit 1; }
+	RC_STEP=estimate $(FLOW_OPENROAD) scripts/calibrate_rc.tcl >build/flow/logs/rc-correlation.log 2>&1; \
+	  status=$$?; grep "^rc: " build/flow/logs/rc-correlation.log || tail -n 20 build/flow/logs/rc-correlation.log; \
+	  exit $$status
+
 # where one unit's cells stand against the cells it connects to
 # (UNIT_PREFIX, a literal instance-name prefix; UNIT_DB, default the placed database)
 .PHONY: unit-placement
