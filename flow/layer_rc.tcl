@@ -7,25 +7,29 @@
 # to neighbours and the vias, and it lies within 3% of the extraction's
 # figure per micron of detailed-route wire. li1 and met5 carry no signal
 # wire, so they get the rules' figures for an isolated wire.
-# Units are kOhm and pF per um, kOhm per cut.
 
-# slow corner
-set_layer_rc -corner slow -layer li1 -resistance 9.098e-02 -capacitance 9.111e-05
-set_layer_rc -corner slow -layer met1 -resistance 1.665e-03 -capacitance 2.044e-04
-set_layer_rc -corner slow -layer met2 -resistance 1.665e-03 -capacitance 1.855e-04
-set_layer_rc -corner slow -layer met3 -resistance 2.322e-04 -capacitance 2.571e-04
-set_layer_rc -corner slow -layer met4 -resistance 2.322e-04 -capacitance 2.143e-04
-set_layer_rc -corner slow -layer met5 -resistance 2.416e-05 -capacitance 3.006e-04
+# figures by corner
+# layer: resistance in kOhm/um, capacitance in pF/um
+set layer_rc_figures {
+  slow {
+    li1  {9.098e-02 9.111e-05}
+    met1 {1.665e-03 2.044e-04}
+    met2 {1.665e-03 1.855e-04}
+    met3 {2.322e-04 2.571e-04}
+    met4 {2.322e-04 2.143e-04}
+    met5 {2.416e-05 3.006e-04}
+  }
+  fast {
+    li1  {5.114e-02 7.804e-05}
+    met1 {9.367e-04 1.659e-04}
+    met2 {9.367e-04 1.428e-04}
+    met3 {1.270e-04 2.070e-04}
+    met4 {1.270e-04 1.740e-04}
+    met5 {1.436e-05 2.012e-04}
+  }
+}
 
-# fast corner
-set_layer_rc -corner fast -layer li1 -resistance 5.114e-02 -capacitance 7.804e-05
-set_layer_rc -corner fast -layer met1 -resistance 9.367e-04 -capacitance 1.659e-04
-set_layer_rc -corner fast -layer met2 -resistance 9.367e-04 -capacitance 1.428e-04
-set_layer_rc -corner fast -layer met3 -resistance 1.270e-04 -capacitance 2.070e-04
-set_layer_rc -corner fast -layer met4 -resistance 1.270e-04 -capacitance 1.740e-04
-set_layer_rc -corner fast -layer met5 -resistance 1.436e-05 -capacitance 2.012e-04
-
-# vias
+# vias in kOhm per cut
 # The extraction takes each cut's resistance from the technology at both
 # corners, so these are the same figures.
 set_layer_rc -via mcon -resistance 9.249146e-03
@@ -34,10 +38,26 @@ set_layer_rc -via via2 -resistance 3.368786e-03
 set_layer_rc -via via3 -resistance 0.376635e-03
 set_layer_rc -via via4 -resistance 0.00580e-03
 
-# placement wires
+# layers and placement wires
 # Without -corner, set_wire_rc takes the technology's own RC rather than
-# the figures above, so it is given once for each corner.
-foreach corner {slow fast} {
-  set_wire_rc -corner $corner -signal -layer met1
-  set_wire_rc -corner $corner -clock -layer met3
+# the corners' figures, so it is given for each corner. A stage that reads
+# one set of libraries without define_corners (placement, repair, views)
+# gets the figures of rc_corner, the slow corner unless the stage sets it.
+if {[sta::find_scene slow] ne "NULL" && [sta::find_scene fast] ne "NULL"} {
+  foreach rc_figures_corner {slow fast} {
+    dict for {layer figures} [dict get $layer_rc_figures $rc_figures_corner] {
+      lassign $figures resistance capacitance
+      set_layer_rc -corner $rc_figures_corner -layer $layer -resistance $resistance -capacitance $capacitance
+    }
+    set_wire_rc -corner $rc_figures_corner -signal -layer met1
+    set_wire_rc -corner $rc_figures_corner -clock -layer met3
+  }
+} else {
+  set rc_figures_corner [expr {[info exists rc_corner] ? $rc_corner : "slow"}]
+  dict for {layer figures} [dict get $layer_rc_figures $rc_figures_corner] {
+    lassign $figures resistance capacitance
+    set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
+  }
+  set_wire_rc -signal -layer met1
+  set_wire_rc -clock -layer met3
 }

@@ -13,7 +13,7 @@ set grt_db [setting RC_GRT_DB $build/5_1_grt.odb]
 set routed_db [setting RC_ROUTED_DB $build/5_route.odb]
 set spef_prefix [setting RC_SPEF_PREFIX $build/5_route]
 set rc_script [setting RC_SCRIPT flow/layer_rc.tcl]
-set estimate [setting RC_ESTIMATE global_routing]
+set estimator [setting RC_ESTIMATE global_routing]
 set table [setting RC_TABLE $build/reports/rc_extracted.txt]
 set tolerance [setting RC_TOLERANCE 0.05]
 set wns_tolerance [setting RC_WNS_TOLERANCE 0.15]
@@ -22,8 +22,8 @@ set layers {li1 met1 met2 met3 met4 met5}
 if {$step ni {extraction estimate}} {
   error "rc correlation: RC_STEP must be extraction or estimate, not $step"
 }
-if {$estimate ni {global_routing placement}} {
-  error "rc correlation: RC_ESTIMATE must be global_routing or placement, not $estimate"
+if {$estimator ni {global_routing placement}} {
+  error "rc correlation: RC_ESTIMATE must be global_routing or placement, not $estimator"
 }
 
 # design and parasitics
@@ -49,7 +49,7 @@ if {$step eq "extraction"} {
     read_spef -corner $corner ${spef_prefix}_$corner.spef
   }
 } else {
-  estimate_parasitics -$estimate
+  estimate_parasitics -$estimator
 }
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -128,7 +128,8 @@ foreach net $nets {
 # timing
 set timing [dict create]
 foreach corner $corners {
-  dict set timing $corner [list [sta::worst_slack -scene $corner -max] [sta::total_negative_slack -scene $corner -max]]
+  dict set timing $corner [list [sta::worst_slack -scene $corner -max] [sta::total_negative_slack -scene $corner -max] \
+    [sta::worst_slack -scene $corner -min]]
 }
 
 # sampled nets
@@ -216,7 +217,7 @@ if {$step eq "extraction"} {
 
 # comparison
 set out [open [file dirname $table]/rc_estimated.txt w]
-puts $out [list source $grt_db $rc_script $estimate]
+puts $out [list source $grt_db $rc_script $estimator]
 dict for {name values} $net_data {
   puts $out [list net $name {*}$values]
 }
@@ -376,6 +377,39 @@ foreach corner $corners column [lsearch -all $corners *] {
   }
 }
 
+# nets by size
+# Classes by the extracted wire capacitance at the first corner.
+puts "rc: nets by extracted capacitance at [lindex $corners 0]: nets, estimate / extraction by corner,\
+  detailed / global route length, detailed route and global route length / half-perimeter"
+foreach {low high label} {0 10 "under 10 fF" 10 50 "10 to 50 fF" 50 200 "50 to 200 fF" 200 1e9 "200 fF or more"} {
+  set count 0
+  set sums [lrepeat [expr {2 * [llength $corners]}] 0.0]
+  set routed_length 0.0
+  set global_length 0.0
+  set half_perimeters 0.0
+  dict for {name values} $net_data {
+    set routed [dict get $extracted $name]
+    if {[lindex $routed 0] < $low || [lindex $routed 0] >= $high} {
+      continue
+    }
+    incr count
+    foreach column [lsearch -all $corners *] {
+      lset sums [expr {2 * $column}] [expr {[lindex $sums [expr {2 * $column}]] + [lindex $values $column]}]
+      lset sums [expr {2 * $column + 1}] [expr {[lindex $sums [expr {2 * $column + 1}]] + [lindex $routed $column]}]
+    }
+    set routed_length [expr {$routed_length + [lindex $routed $first_layer-2]}]
+    set global_length [expr {$global_length + [lindex $values $first_layer-2]}]
+    set half_perimeters [expr {$half_perimeters + [lindex $values [llength $corners]]}]
+  }
+  set line [format "rc:   %-14s %6d nets," $label $count]
+  foreach {estimate_sum extraction_sum} $sums {
+    append line [format " %.3f" [expr {$estimate_sum / $extraction_sum}]]
+  }
+  append line [format ", %.3f, %.3f %.3f" [expr {$routed_length / $global_length}] \
+    [expr {$routed_length / $half_perimeters}] [expr {$global_length / $half_perimeters}]]
+  puts $line
+}
+
 # topology of the sampled nets
 set sampled [lsort -unique [lmap sink $extracted_sinks {lindex $sink 0}]]
 set global_ratios {}
@@ -440,10 +474,11 @@ foreach corner $corners column [lsearch -all $corners *] {
     [median $delay_ratios] [percentile $delay_ratios 0.1] [percentile $delay_ratios 0.9] \
     [median $slew_ratios] [percentile $slew_ratios 0.1] [percentile $slew_ratios 0.9]]
 
-  lassign [dict get $timing $corner] estimate_wns estimate_tns
-  lassign [dict get $extracted_timing $corner] extraction_wns extraction_tns
+  lassign [dict get $timing $corner] estimate_wns estimate_tns estimate_hold
+  lassign [dict get $extracted_timing $corner] extraction_wns extraction_tns extraction_hold
   puts [format "rc: %s setup: estimate WNS %.3f ns TNS %.2f ns, extraction WNS %.3f ns TNS %.2f ns" \
     $corner $estimate_wns $estimate_tns $extraction_wns $extraction_tns]
+  puts [format "rc: %s hold: estimate worst slack %.3f ns, extraction %.3f ns" $corner $estimate_hold $extraction_hold]
 
   if {abs($total_ratio - 1.0) > $tolerance} {
     lappend failures [format "%s total wire capacitance ratio %.3f" $corner $total_ratio]
@@ -457,7 +492,7 @@ foreach corner $corners column [lsearch -all $corners *] {
 }
 
 if {[llength $failures] > 0} {
-  puts "rc: FAIL with $rc_script, $estimate estimate (capacitance tolerance $tolerance, WNS tolerance $wns_tolerance ns): [join $failures {; }]"
+  puts "rc: FAIL with $rc_script, $estimator estimate (capacitance tolerance $tolerance, WNS tolerance $wns_tolerance ns): [join $failures {; }]"
   exit 1
 }
-puts "rc: PASS with $rc_script, $estimate estimate (capacitance tolerance $tolerance, WNS tolerance $wns_tolerance ns)"
+puts "rc: PASS with $rc_script, $estimator estimate (capacitance tolerance $tolerance, WNS tolerance $wns_tolerance ns)"

@@ -121,6 +121,7 @@ The project needs the `signoff` command installed on the machine, OpenROAD-flow-
 | `make route` | global routing, which fails on any overflow except up to 100 edges on gcells cut by an SRAM's pin edge, repair of slew, setup and hold on its parasitics and a fresh global route, then detailed routing on 12 threads, stopped after six passes |
 | `make eco` | extraction of that route in a session of its own, with the sign-off's rules for each corner; repair of slew, capacitance, setup and hold at ss and ff on those parasitics, with the nets that the repairs touch estimated from their Steiner trees (the stage fails if the repairs leave more drivers without parasitics), an incremental global route with one congestion iteration for the changed nets, and a second routing pass that carries the route on, stopped after twelve passes, into `build/flow/5_2_eco.odb` |
 | `make routed-paths` | the worst setup paths of the bounded route (or of `ROUTED_DB` with `ROUTED_SPEF_PREFIX`) on its extraction at each corner, and where the cells along the worst one stand |
+| `make rc-correlation` | the global-route estimate (`RC_GRT_DB`, with the RC of `RC_SCRIPT`, default `flow/layer_rc.tcl`) against the bounded route's extraction (`RC_ROUTED_DB`, `RC_SPEF_PREFIX`) at each corner: wire capacitance in total, by net, by layer and by net size, wire delay and slew of sampled sinks, and setup and hold slack; it fails if the capacitance is off by more than `RC_TOLERANCE` (default 0.05) or the worst setup slack by more than `RC_WNS_TOLERANCE` (default 0.15 ns) |
 | `make unit-placement` | where one unit's cells stand (`UNIT_PREFIX`, a literal instance-name prefix) against the cells it shares nets of up to 16 pins with, on the placed database or `UNIT_DB` |
 | `make eco-probe` | the ECO stage's parasitics probe on the flow's small gcd design: after its routed SPEF, a repair with no parasitics source must leave new nets without parasitics and fail, and with the placement source, as the ECO stage sets it, must not; it also prints the total extracted capacitance with the platform's rules and with sky130A's nominal, maximum and minimum ones |
 | `make antenna` | diodes, by `repair_antennas -allow_congestion` in one iteration, at most two rounds, each routed again, only if the ECO stage's route has no violations; otherwise the antenna count stays as it is, into `build/flow/5_3_antenna.odb` |
