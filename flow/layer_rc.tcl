@@ -2,29 +2,30 @@
 # Resistance is the RESOVER figure of the sign-off's extraction rules
 # (rules.openrcx.sky130A.max.calibre at slow, min.calibre at fast), which
 # the extractor applies to every routed micron. Capacitance is the
-# extracted wire capacitance per micron of the estimator's own wire, fitted
-# by layer over every net of R24's bounded route. It takes in the coupling
-# to neighbours and the vias, and it lies within 3% of the extraction's
-# figure per micron of detailed-route wire. li1 and met5 carry no signal
-# wire, so they get the rules' figures for an isolated wire.
+# extracted wire capacitance per micron of the estimator's own wire on R24's
+# bounded route, fitted by layer in ratios over the nets of 10 fF or more,
+# so that each of them counts alike. It takes in the coupling to neighbours
+# and the vias. A fit in fF, led by the longest nets, gave up to 11% more
+# on met1 and left the estimate 0.68 ns pessimistic at slow. li1 and met5
+# carry no signal wire, so they get the rules' figures for an isolated wire.
 
 # figures by corner
 # layer: resistance in kOhm/um, capacitance in pF/um
 set layer_rc_figures {
   slow {
     li1  {9.098e-02 9.111e-05}
-    met1 {1.665e-03 2.044e-04}
-    met2 {1.665e-03 1.855e-04}
-    met3 {2.322e-04 2.571e-04}
-    met4 {2.322e-04 2.143e-04}
+    met1 {1.665e-03 1.836e-04}
+    met2 {1.665e-03 1.721e-04}
+    met3 {2.322e-04 2.514e-04}
+    met4 {2.322e-04 2.175e-04}
     met5 {2.416e-05 3.006e-04}
   }
   fast {
     li1  {5.114e-02 7.804e-05}
-    met1 {9.367e-04 1.659e-04}
-    met2 {9.367e-04 1.428e-04}
-    met3 {1.270e-04 2.070e-04}
-    met4 {1.270e-04 1.740e-04}
+    met1 {9.367e-04 1.520e-04}
+    met2 {9.367e-04 1.338e-04}
+    met3 {1.270e-04 2.029e-04}
+    met4 {1.270e-04 1.763e-04}
     met5 {1.436e-05 2.012e-04}
   }
 }

@@ -375,6 +375,26 @@ foreach corner $corners column [lsearch -all $corners *] {
     puts [format "rc:   %-5s %.4f %.4f %.4f  %.3f" [lindex $layers $i] $routed $global $estimate \
       [expr {$estimate / $global}]]
   }
+
+  # The same fits in ratios, every row divided by the net's extracted
+  # capacitance, weigh each net of 10 fF or more alike where the fits above
+  # are led by the longest nets.
+  set estimate_rows {}
+  set extraction_rows {}
+  dict for {name values} $net_data {
+    set extraction [lindex [dict get $extracted $name] $column]
+    if {$extraction >= 10.0} {
+      set scaled [lmap length [lrange $values $first_layer-1 end] {expr {$length / $extraction}}]
+      lappend estimate_rows [list [expr {[lindex $values $column] / $extraction}] {*}$scaled]
+      lappend extraction_rows [list 1.0 {*}$scaled]
+    }
+  }
+  set line "rc: $corner capacitance factor by layer from fits in ratios over [llength $extraction_rows] nets\
+    of 10 fF or more, extraction / estimate:"
+  foreach i $fit_layers global [fit $extraction_rows $layer_columns] estimate [fit $estimate_rows $layer_columns] {
+    append line [format " %s %.3f" [lindex $layers $i] [expr {$global / $estimate}]]
+  }
+  puts $line
 }
 
 # nets by size
