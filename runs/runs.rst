@@ -292,3 +292,14 @@ One line per run that decided something. Timing is at ss_100C_1v60 with the func
      - n/a
      - 3.30 mm2 design area after the clock trees
      - timing-driven global placement
+   * - R26
+     - dae8055, on R24's databases
+     - global-route estimate against the bounded route's extraction
+     - n/a
+     - -4.553 estimated with ``flow/layer_rc.tcl`` (-1.784 with the platform's RC), -4.445 extracted
+     - -555.1 estimated, -706.4 extracted
+     - +0.028 at ff estimated, +0.040 extracted
+     - n/a
+     - n/a
+     - n/a
+     - parasitic estimates calibrated to the sign-off's extraction

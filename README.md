@@ -19,8 +19,9 @@ Since R15:
 - R23: diodes on the guides in the global-route stage; the bounded route leaves 7,471 violations and 1,717 antenna nets, against 8,023 and 3,926 on R20.
 - R24: part of the cause of R22's gap. After the SPEF is read the estimator had no parasitics source, so the repairs timed the nets they made or changed with no wire; a probe on the flow's small gcd design shows it (`make eco-probe`), and the ECO stage now estimates those nets from their Steiner trees. The flow also extracted both corners with the platform's nominal rules, where the sign-off uses sky130A's maximum RC rules at ss and minimum at ff; it now extracts as the sign-off does. With both, the rebuilt flow's bounded route reads -4.445 ns at ss, the ECO's repairs estimate -1.790 ns, and its route reads -4.075 ns, with 2,596 router violations and 1,728 antenna nets. The worst path crosses the die twice: the flip-syndrome logic of the row engine stands 2.2 mm from its engine's registers, which no ECO repair can mend.
 - R25: timing-driven global placement gains about 0.45 ns at the clock trees and 2.7% of area, but its global route overflows 178 edges, 150 at SRAM pin edges, past the stage's gate, so it is not in the flow.
+- R26: the flow's estimates used the platform's RC, about half the sign-off's wire resistance at ss and one capacitance for both corners, so the global-route stage estimated -1.784 ns where the bounded route's extraction reads -4.445 ns. `flow/layer_rc.tcl` takes the resistance from the sign-off's rules and the capacitance per layer and corner from that extraction (`make rc-correlation`): the estimate now reads -4.553 ns, with its total wire capacitance within 3% at both corners. The stages do not use it yet.
 
-Testbench and coverage figures come from commit `d47a614` (run R14), the first GDS and sign-off figures from `5cc35c6` (run R15), the first ECO's from `3a94202` (run R16), placement figures from `720af2e` (run R13, repeated exactly by R18), the new tree's from `eac7f9a` (run R18), those of the flow with registers as the RTL declares them from `2a3e014` (run R20), the ECO stage's global route and diodes from `8cdf466` (run R21), the first sign-off on an ECO route from `4b2c588` (run R22), diodes on the guides from `c1984d4` (run R23), the ECO's parasitics, the extraction rules by corner and the routed layout picture from `1c3735b` (run R24), and timing-driven placement from `a8d4921` with one changed line (run R25), all recorded in `runs/`.
+Testbench and coverage figures come from commit `d47a614` (run R14), the first GDS and sign-off figures from `5cc35c6` (run R15), the first ECO's from `3a94202` (run R16), placement figures from `720af2e` (run R13, repeated exactly by R18), the new tree's from `eac7f9a` (run R18), those of the flow with registers as the RTL declares them from `2a3e014` (run R20), the ECO stage's global route and diodes from `8cdf466` (run R21), the first sign-off on an ECO route from `4b2c588` (run R22), diodes on the guides from `c1984d4` (run R23), the ECO's parasitics, the extraction rules by corner and the routed layout picture from `1c3735b` (run R24), timing-driven placement from `a8d4921` with one changed line (run R25), and the parasitic estimates against the extraction from `dae8055` (run R26), all recorded in `runs/`.
 
 ![Routed layout](doc/layout-routed.png)
 
