@@ -16,7 +16,7 @@ foreach corner $corners {
   }
 }
 read_db $build/5_route.odb
-source $platform/setRC.tcl
+source flow/layer_rc.tcl
 set ::clock_tree_built 1
 read_sdc $sdc
 set_routing_layers -signal $signal_layers -clock $clock_layers

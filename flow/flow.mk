@@ -85,7 +85,7 @@ $(FLOW_BUILD)/3_pdn.odb: $(FLOW_BUILD)/pdn.hash
 	$(call flow_stage,pdn)
 
 # global placement and scan chains
-$(FLOW_BUILD)/place.hash: $(FLOW_BUILD)/3_pdn.odb flow/place.tcl flow/stitch.tcl $(FLOW_COMMON) \
+$(FLOW_BUILD)/place.hash: $(FLOW_BUILD)/3_pdn.odb flow/place.tcl flow/stitch.tcl flow/layer_rc.tcl $(FLOW_COMMON) \
   constraints/func.sdc constraints/common.sdc /opt/signoff/sdc.tcl FORCE
 	$(flow_hash)
 
@@ -93,7 +93,7 @@ $(FLOW_BUILD)/4_1_global.odb: $(FLOW_BUILD)/place.hash
 	$(call flow_stage,place)
 
 # repair and legalization, on one thread
-$(FLOW_BUILD)/repair.hash: $(FLOW_BUILD)/4_1_global.odb flow/repair.tcl flow/checks.tcl $(FLOW_COMMON) \
+$(FLOW_BUILD)/repair.hash: $(FLOW_BUILD)/4_1_global.odb flow/repair.tcl flow/checks.tcl flow/layer_rc.tcl $(FLOW_COMMON) \
   constraints/func.sdc constraints/common.sdc /opt/signoff/sdc.tcl FORCE
 	$(flow_hash)
 
@@ -130,7 +130,7 @@ pin-table: $(PIN_DB)
 FLOW_ROUTE_THREADS := 12
 FLOW_OPENROAD_ROUTE := openroad -no_init -threads $(FLOW_ROUTE_THREADS) -exit
 FLOW_ROUTE_COMMON := $(FLOW_COMMON) flow/settings_route.tcl
-FLOW_TIMED := $(FLOW_ROUTE_COMMON) constraints/func.sdc constraints/common.sdc /opt/signoff/sdc.tcl
+FLOW_TIMED := $(FLOW_ROUTE_COMMON) flow/layer_rc.tcl constraints/func.sdc constraints/common.sdc /opt/signoff/sdc.tcl
 FLOW_MACROS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_8x1024_8
 FLOW_GDS_INPUTS := $(FLOW_HOME)/platforms/sky130hd/gds/sky130_fd_sc_hd.gds \
   $(foreach macro,$(FLOW_MACROS),$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(macro).gds)

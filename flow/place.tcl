@@ -5,7 +5,7 @@ foreach lib $slow_libs {
   read_liberty $lib
 }
 read_db $build/3_pdn.odb
-source $platform/setRC.tcl
+source flow/layer_rc.tcl
 
 # constraints
 # A constraint that names nothing stops the flow.

@@ -8,7 +8,7 @@ foreach lib $slow_libs {
   read_liberty $lib
 }
 read_db $build/4_1_global.odb
-source $platform/setRC.tcl
+source flow/layer_rc.tcl
 read_sdc $sdc
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use

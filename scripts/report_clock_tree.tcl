@@ -14,7 +14,7 @@ foreach corner $corners {
   }
 }
 read_db $clock_db
-source $platform/setRC.tcl
+source flow/layer_rc.tcl
 set ::clock_tree_built 1
 read_sdc $sdc
 estimate_parasitics -placement

@@ -10,7 +10,7 @@ foreach lib $slow_libs {
   read_liberty $lib
 }
 read_db $placed_db
-source $platform/setRC.tcl
+source flow/layer_rc.tcl
 read_sdc $sdc
 estimate_parasitics -placement
 

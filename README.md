@@ -105,6 +105,7 @@ The project needs the `signoff` command, OpenROAD-flow-scripts in `$FLOW_HOME` w
 | `make final` | filler and decap, the final database, DEF, netlist, a SPEF for each corner and the GDS, which fails if a signal via layer is empty |
 | `make views` | the hand-off views of a revision (`REVISION=a` or `b`) in `build/handoff/a/` or `build/handoff/b/`: abstract LEF, Liberty for ss and ff (each from a session with only its corner loaded), netlist, a SPEF for each corner, GDS, and the SDC of both modes |
 | `make signoff` | `final` and `views`, the floorplan check, the clock tree report, the reset and scan shift simulations, then the full `signoff run` |
+| `make rc-correlation` | the global-route estimate with `flow/layer_rc.tcl` against the extraction of the bounded route, by net, layer and corner; it fails if the total or median wire capacitance is more than 5% off, or the worst setup slack more than 0.15 ns |
 | `make routed-paths` | the worst setup paths of the bounded route (or of `ROUTED_DB` with `ROUTED_SPEF_PREFIX`) at each corner, and where the cells along the worst one stand |
 | `make unit-placement` | where the cells of one unit (`UNIT_PREFIX`) stand against the cells they share nets of up to 16 pins with, on the placed database or `UNIT_DB` |
 | `make eco-probe` | the ECO stage's parasitics probe on the flow's small gcd design, which must fail without a parasitics source and pass with the placement source, and the extracted capacitance under each set of rules |
