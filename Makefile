@@ -14,7 +14,7 @@ ci: model-test
 
 ci-function: bench fifo-test formal reset-sim
 
-ci-flow: check-resets check-floorplan timing-report corner-report early
+ci-flow: check-resets check-sram-obs check-floorplan timing-report corner-report early
 
 # reference model
 model-test:
@@ -119,8 +119,21 @@ picture: build/flow/4_place.odb
 	  scripts/placement_map.tcl >build/flow/logs/placement_map.log 2>&1 || { tail -n 20 build/flow/logs/placement_map.log; exit 1; }
 	$(PYTHON) scripts/placement_map.py build/flow/placement_map.txt doc/layout.png
 
+# SRAM obstructions against the macros' GDS
+# The flow's LEF copies must cover all met1 to met4 metal, and the kit's own
+# LEFs, which leave the pin stubs open, must fail with the script's code 3.
+SRAM_MACROS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_8x1024_8
+SRAM_KIT = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+.PHONY: check-sram-obs
+check-sram-obs: $(foreach macro,$(SRAM_MACROS),build/views/$(macro).lef)
+	$(KLAYOUT_PYTHON) scripts/sram_obs.py check $(foreach macro,$(SRAM_MACROS),build/views/$(macro).lef $(SRAM_KIT)/gds/$(macro).gds)
+	status=0; $(KLAYOUT_PYTHON) scripts/sram_obs.py check \
+	  $(foreach macro,$(SRAM_MACROS),$(SRAM_KIT)/lef/$(macro).lef $(SRAM_KIT)/gds/$(macro).gds) || status=$$?; \
+	  test $$status -eq 3
+
 # picture of the routed layout, from the GDS (needs the klayout module)
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),$(PYTHON))
+
 .PHONY: layout-picture
 layout-picture: build/flow/final.gds
 	$(KLAYOUT_PYTHON) scripts/layout_picture.py build/flow/final.gds doc/layout-routed.png

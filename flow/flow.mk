@@ -32,7 +32,7 @@ define flow_stage
 	  { tail -n 30 $(FLOW_BUILD)/logs/$(1).log; exit 1; }
 endef
 
-$(FLOW_VIEWS) &: scripts/sram_views.sh
+$(FLOW_VIEWS) &: scripts/sram_views.sh scripts/sram_obs.py
 	scripts/sram_views.sh build/views
 
 # synthesis
