@@ -138,6 +138,14 @@ KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),$(PYTHON))
 layout-picture: build/flow/final.gds
 	$(KLAYOUT_PYTHON) scripts/layout_picture.py build/flow/final.gds doc/layout-routed.png
 
+# global-route use at the SRAMs' pin faces, and overflow by layer and place, of a routed database
+SRAM_EDGES_DB ?= build/flow/5_1_grt.odb
+.PHONY: sram-edges
+sram-edges:
+	EDGES_DB=$(SRAM_EDGES_DB) openroad -no_init -exit scripts/report_sram_edges.tcl >build/flow/logs/sram-edges.log 2>&1 || \
+	  { tail -n 30 build/flow/logs/sram-edges.log; exit 1; }
+	sed -n '/^cells in gcells/,/^$$/p;/^overflow by layer/,$$p' build/flow/logs/sram-edges.log
+
 # worst setup paths of the bounded route (or of ROUTED_DB) on its extraction
 .PHONY: routed-paths
 routed-paths:

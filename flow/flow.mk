@@ -69,7 +69,7 @@ $(FLOW_BUILD)/3_pdn.odb: $(FLOW_BUILD)/pdn.hash
 	$(call flow_stage,pdn)
 
 # global placement and scan chains
-$(FLOW_BUILD)/place.hash: $(FLOW_BUILD)/3_pdn.odb flow/place.tcl flow/stitch.tcl $(FLOW_COMMON) \
+$(FLOW_BUILD)/place.hash: $(FLOW_BUILD)/3_pdn.odb flow/place.tcl flow/stitch.tcl flow/sram_edges.tcl $(FLOW_COMMON) \
   constraints/func.sdc constraints/common.sdc /opt/signoff/sdc.tcl FORCE
 	$(flow_hash)
 

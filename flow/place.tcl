@@ -17,6 +17,7 @@ if {[regexp {\[(WARNING|ERROR) STA-[0-9]+\][^\n]*} $sdc_log problem]} {
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+source flow/sram_edges.tcl
 
 # chain order
 # A quick first placement gives the flops the locations that the chains
