@@ -146,6 +146,18 @@ sram-edges:
 	  { tail -n 30 build/flow/logs/sram-edges.log; exit 1; }
 	sed -n '/^cells in gcells/,/^$$/p;/^overflow by layer/,$$p' build/flow/logs/sram-edges.log
 
+# first global route of a clock-tree database, with the SRAM edge blockages added and legalized unless SRAM_PROBE_BLOCKAGES=0
+SRAM_PROBE_DB ?= build/flow/5_cts.odb
+SRAM_PROBE_BLOCKAGES ?= 1
+.PHONY: sram-edges-probe
+sram-edges-probe:
+	mkdir -p build/sram-edges
+	PROBE_DB=$(SRAM_PROBE_DB) PROBE_BLOCKAGES=$(SRAM_PROBE_BLOCKAGES) PROBE_OUT=build/sram-edges/route \
+	  openroad -no_init -threads 3 -exit scripts/sram_edges_probe.tcl >build/sram-edges/probe.log 2>&1 || \
+	  { tail -n 30 build/sram-edges/probe.log; exit 1; }
+	grep -E "blockages, |displacement|^Total  |Total wirelength" build/sram-edges/probe.log
+	$(MAKE) sram-edges SRAM_EDGES_DB=build/sram-edges/route.odb
+
 # worst setup paths of the bounded route (or of ROUTED_DB) on its extraction
 .PHONY: routed-paths
 routed-paths:
