@@ -27,16 +27,19 @@ set_global_routing_layer_adjustment met3 0.0
 set_global_routing_layer_adjustment met4 0.0
 
 # overflow
-# A gcell that an SRAM's pin edge cuts keeps almost no vertical capacity,
-# because the macro closes met2 and met4, so two pins in one gcell column
-# overflow it although the detailed router reaches both from above. Up to
-# route_overflow_limit edges are left to the detailed router if the
-# congestion report places every overflowed gcell on such an edge. Any
-# other overflow stops the flow.
-set route_overflow_limit 100
+# The router leaves no capacity in the gcells that an SRAM's north or east
+# edge cuts, and the place stage keeps cells out of them (run R28), so any
+# overflowed edge stops the flow. The check still tells how many lie on
+# gcells cut by a macro edge.
+set route_overflow_limit 0
 proc check_overflow {route_log report_file} {
   if {![regexp {\nTotal\s+\d+\s+\d+\s+\S+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $route_log -> overflow]} {
     error "global route: no congestion summary found"
+  }
+  # The router writes no congestion report when nothing overflows.
+  if {$overflow == 0} {
+    puts "global route: no overflow"
+    return
   }
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]

@@ -292,3 +292,14 @@ One line per run that decided something. Timing is at ss_100C_1v60 with the func
      - n/a
      - 3.30 mm2 design area after the clock trees
      - timing-driven global placement
+   * - R28
+     - 47aa184 (global-route gate of this run)
+     - global-route stage on R24's power grid
+     - n/a
+     - -1.942 (global-route parasitics; -0.253 after the clock trees)
+     - -14.75
+     - +0.008 at ff
+     - 0 and 0 after the repairs (R24's and R25's clock trees legalized clear of the cut gcells: 0 and 0)
+     - n/a
+     - 3.39 mm2 design area after the clock trees
+     - SRAM edges: obstructions over the pin stubs, no cells in the gcells that a north or east edge cuts
