@@ -150,7 +150,7 @@ The fix keeps cells out of those gcells. ``flow/sram_edges.tcl``, sourced by the
 
 The last row ran the flow's place, repair and clock-tree stages of commit ``47aa184`` on R24's power-grid database, then the first global route. Setup at ss read -0.03 ns after repair (R24: -0.28 ns) and -0.253 ns after the clock trees (R24: -0.048 ns, TNS -0.51 against -0.11 ns), hold at ff +0.050 ns (R24: +0.046 ns), with a design area of 3,394,945 um2 (R24: 3,393,119 um2).
 
-The global-route stage of this branch, whose gate now stops the flow on any overflow, then ran on that clock-tree database to the end (``build/flow/logs/global_route.log``):
+The global-route stage with its new gate, which stops the flow on any overflow, then ran on that clock-tree database to the end (``build/flow/logs/global_route.log``):
 
 .. list-table::
    :header-rows: 1

@@ -293,7 +293,7 @@ One line per run that decided something. Timing is at ss_100C_1v60 with the func
      - 3.30 mm2 design area after the clock trees
      - timing-driven global placement
    * - R28
-     - 47aa184 (global-route gate of this run)
+     - 47aa184 with the global-route gate of run R28
      - global-route stage on R24's power grid
      - n/a
      - -1.942 (global-route parasitics; -0.253 after the clock trees)

@@ -19,8 +19,9 @@ Since R15:
 - R23: diodes on the guides in the global-route stage; the bounded route leaves 7,471 violations and 1,717 antenna nets, against 8,023 and 3,926 on R20.
 - R24: part of the cause of R22's gap. After the SPEF is read the estimator had no parasitics source, so the repairs timed the nets they made or changed with no wire; a probe on the flow's small gcd design shows it (`make eco-probe`), and the ECO stage now estimates those nets from their Steiner trees. The flow also extracted both corners with the platform's nominal rules, where the sign-off uses sky130A's maximum RC rules at ss and minimum at ff; it now extracts as the sign-off does. With both, the rebuilt flow's bounded route reads -4.445 ns at ss, the ECO's repairs estimate -1.790 ns, and its route reads -4.075 ns, with 2,596 router violations and 1,728 antenna nets. The worst path crosses the die twice: the flip-syndrome logic of the row engine stands 2.2 mm from its engine's registers, which no ECO repair can mend.
 - R25: timing-driven global placement gains about 0.45 ns at the clock trees and 2.7% of area, but its global route overflows 178 edges, 150 at SRAM pin edges, past the stage's gate, so it is not in the flow.
+- R28: the global router leaves no capacity in the gcells that an SRAM's north or east edge cuts, so cells placed there overflowed the route (R24 and R25). The place stage now keeps cells out of them, and the global route of R24's floorplan has no overflow before or after its repairs; the stage allows none. The SRAM LEF copies get obstructions over the pin stubs that the kit leaves open. The LVS touches inside the 1 KB stores are the ECO route's open shorts across them, not a gap in the LEFs.
 
-Testbench and coverage figures come from commit `d47a614` (run R14), the first GDS and sign-off figures from `5cc35c6` (run R15), the first ECO's from `3a94202` (run R16), placement figures from `720af2e` (run R13, repeated exactly by R18), the new tree's from `eac7f9a` (run R18), those of the flow with registers as the RTL declares them from `2a3e014` (run R20), the ECO stage's global route and diodes from `8cdf466` (run R21), the first sign-off on an ECO route from `4b2c588` (run R22), diodes on the guides from `c1984d4` (run R23), the ECO's parasitics, the extraction rules by corner and the routed layout picture from `1c3735b` (run R24), and timing-driven placement from `a8d4921` with one changed line (run R25), all recorded in `runs/`.
+Testbench and coverage figures come from commit `d47a614` (run R14), the first GDS and sign-off figures from `5cc35c6` (run R15), the first ECO's from `3a94202` (run R16), placement figures from `720af2e` (run R13, repeated exactly by R18), the new tree's from `eac7f9a` (run R18), those of the flow with registers as the RTL declares them from `2a3e014` (run R20), the ECO stage's global route and diodes from `8cdf466` (run R21), the first sign-off on an ECO route from `4b2c588` (run R22), diodes on the guides from `c1984d4` (run R23), the ECO's parasitics, the extraction rules by corner and the routed layout picture from `1c3735b` (run R24), timing-driven placement from `a8d4921` with one changed line (run R25), and the SRAM edges from `47aa184` and `de8a233` (run R28), all recorded in `runs/`.
 
 ![Routed layout](doc/layout-routed.png)
 
@@ -110,18 +111,21 @@ The project needs the `signoff` command installed on the machine, OpenROAD-flow-
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, then side by side the function checks (lock, design record, testbench, mutants and coverage through `signoff`, the FIFO unit test, the handshake proof and the four-state reset simulation) and the flow through placement with the reset-domain check, the floorplan check, the placed timing reports and `signoff run --early` |
+| `make ci` | the test command: model tests, then side by side the function checks (lock, design record, testbench, mutants and coverage through `signoff`, the FIFO unit test, the handshake proof and the four-state reset simulation) and the flow through placement with the reset-domain check, the SRAM obstruction check, the floorplan check, the placed timing reports and `signoff run --early` |
 | `make model-test` | unit tests of the reference model |
 | `make cases` | regenerates `tests/cases/` |
 | `make bench` | `signoff run signoff/shrew_gcd.toml --only lock,design,bench,mutants,coverage` |
 | `make fifo-test` | the input FIFO's reset handshake test, at four clock ratios |
-| `make place` | synthesis, scan, floorplan, power grid, global placement, and repair with legalization into `build/flow/` |
+| `make place` | synthesis, scan, floorplan, power grid, global placement with no cells in the gcells that an SRAM's north or east edge cuts, and repair with legalization into `build/flow/` |
 | `make cts` | clock trees for both clocks with the SRAM clock pins on the register tree's leaves, far loads and clock feeds given repeaters, gated branches balanced against the free tree, then setup and hold repair at ss and ff, into `build/flow/5_cts.odb` |
 | `make clock-report` | insertion delay and skew of every clock branch at both corners, and each SRAM clock pin |
-| `make route` | global routing, which fails on any overflow except up to 100 edges on gcells cut by an SRAM's pin edge, repair of slew, setup and hold on its parasitics and a fresh global route, then detailed routing on 12 threads, stopped after six passes |
+| `make route` | global routing, which fails on any overflow, repair of slew, setup and hold on its parasitics and a fresh global route, then detailed routing on 12 threads, stopped after six passes |
 | `make eco` | extraction of that route in a session of its own, with the sign-off's rules for each corner; repair of slew, capacitance, setup and hold at ss and ff on those parasitics, with the nets that the repairs touch estimated from their Steiner trees (the stage fails if the repairs leave more drivers without parasitics), an incremental global route with one congestion iteration for the changed nets, and a second routing pass that carries the route on, stopped after twelve passes, into `build/flow/5_2_eco.odb` |
 | `make routed-paths` | the worst setup paths of the bounded route (or of `ROUTED_DB` with `ROUTED_SPEF_PREFIX`) on its extraction at each corner, and where the cells along the worst one stand |
 | `make unit-placement` | where one unit's cells stand (`UNIT_PREFIX`, a literal instance-name prefix) against the cells it shares nets of up to 16 pins with, on the placed database or `UNIT_DB` |
+| `make check-sram-obs` | the flow's SRAM LEF copies against the macros' GDS: no met1 to met4 metal may lie outside their pins and obstructions, and the kit's own LEFs, which leave the pin stubs open, must fail |
+| `make sram-edges` | global-route capacity and use by layer along each SRAM face, the cells in the gcells that a north or east edge cuts, and every overflowed gcell by layer and place, on `build/flow/5_1_grt.odb` or `SRAM_EDGES_DB` |
+| `make sram-edges-probe` | the global-route stage's first global route of `build/flow/5_cts.odb` or `SRAM_PROBE_DB`, after adding the SRAM edge blockages and legalizing (`SRAM_PROBE_BLOCKAGES=0` leaves them out), then `make sram-edges` on it |
 | `make eco-probe` | the ECO stage's parasitics probe on the flow's small gcd design: after its routed SPEF, a repair with no parasitics source must leave new nets without parasitics and fail, and with the placement source, as the ECO stage sets it, must not; it also prints the total extracted capacitance with the platform's rules and with sky130A's nominal, maximum and minimum ones |
 | `make antenna` | diodes, by `repair_antennas -allow_congestion` in one iteration, at most two rounds, each routed again, only if the ECO stage's route has no violations; otherwise the antenna count stays as it is, into `build/flow/5_3_antenna.odb` |
 | `make final` | filler and decap, the final database, DEF, netlist and a SPEF for each corner (maximum RC rules at ss, minimum at ff, as the sign-off extracts), and the GDS with the cell and SRAM layouts, which fails if a signal via layer is empty |
