@@ -33,7 +33,7 @@ ci: model-test
 
 ci-function: bench fifo-test formal reset-sim
 
-ci-flow: check-resets
+ci-flow: check-resets check-sram-obs
 	$(MAKE) PLACED_DB=$(CI_PLACED_DB) check-floorplan corner-report early
 
 # reference model
@@ -141,13 +141,46 @@ picture: $(FLOW_BUILD)/4_place.odb
 	  scripts/placement_map.tcl >$(FLOW_BUILD)/logs/placement_map.log 2>&1 || { tail -n 20 $(FLOW_BUILD)/logs/placement_map.log; exit 1; }
 	$(PYTHON) scripts/placement_map.py $(FLOW_BUILD)/placement_map.txt $(PICTURE_$(REVISION))
 
+# SRAM obstructions against the macros' GDS
+# The flow's LEF copies must cover all met1 to met4 metal, and the kit's own
+# LEFs, which leave the pin stubs open, must fail with the script's code 3.
+SRAM_MACROS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_8x1024_8
+SRAM_KIT = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+.PHONY: check-sram-obs
+check-sram-obs: $(foreach macro,$(SRAM_MACROS),build/views/$(macro).lef)
+	$(KLAYOUT_PYTHON) scripts/sram_obs.py check $(foreach macro,$(SRAM_MACROS),build/views/$(macro).lef $(SRAM_KIT)/gds/$(macro).gds)
+	status=0; $(KLAYOUT_PYTHON) scripts/sram_obs.py check \
+	  $(foreach macro,$(SRAM_MACROS),$(SRAM_KIT)/lef/$(macro).lef $(SRAM_KIT)/gds/$(macro).gds) || status=$$?; \
+	  test $$status -eq 3
+
 # picture of the routed layout, from the GDS (needs the klayout module)
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),$(PYTHON))
+
 .PHONY: layout-picture
 LAYOUT_PICTURE_a := doc/layout-routed.png
 LAYOUT_PICTURE_b := doc/layout-routed-revb.png
 layout-picture: $(FLOW_BUILD)/final.gds
 	$(KLAYOUT_PYTHON) scripts/layout_picture.py $(FLOW_BUILD)/final.gds $(LAYOUT_PICTURE_$(REVISION))
+
+# global-route use at the SRAMs' pin faces, and overflow by layer and place, of a routed database
+SRAM_EDGES_DB ?= build/flow/5_1_grt.odb
+.PHONY: sram-edges
+sram-edges:
+	EDGES_DB=$(SRAM_EDGES_DB) openroad -no_init -exit scripts/report_sram_edges.tcl >build/flow/logs/sram-edges.log 2>&1 || \
+	  { tail -n 30 build/flow/logs/sram-edges.log; exit 1; }
+	sed -n '/^cells in gcells/,/^$$/p;/^overflow by layer/,$$p' build/flow/logs/sram-edges.log
+
+# first global route of a clock-tree database, with the SRAM edge blockages added and legalized unless SRAM_PROBE_BLOCKAGES=0
+SRAM_PROBE_DB ?= build/flow/5_cts.odb
+SRAM_PROBE_BLOCKAGES ?= 1
+.PHONY: sram-edges-probe
+sram-edges-probe:
+	mkdir -p build/sram-edges
+	PROBE_DB=$(SRAM_PROBE_DB) PROBE_BLOCKAGES=$(SRAM_PROBE_BLOCKAGES) PROBE_OUT=build/sram-edges/route \
+	  openroad -no_init -threads 3 -exit scripts/sram_edges_probe.tcl >build/sram-edges/probe.log 2>&1 || \
+	  { tail -n 30 build/sram-edges/probe.log; exit 1; }
+	grep -E "blockages, |displacement|^Total  |Total wirelength" build/sram-edges/probe.log
+	$(MAKE) sram-edges SRAM_EDGES_DB=build/sram-edges/route.odb
 
 # worst setup paths of the bounded route (or of ROUTED_DB) on its extraction
 .PHONY: routed-paths

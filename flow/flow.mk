@@ -40,7 +40,7 @@ define flow_route_stage
 	  wait $$stage || { tail -n 30 $(@D)/logs/$(1).log; cat $(@D)/logs/$(1).watch.log; exit 1; }
 endef
 
-$(FLOW_VIEWS) &: scripts/sram_views.sh
+$(FLOW_VIEWS) &: scripts/sram_views.sh scripts/sram_obs.py
 	scripts/sram_views.sh build/views
 
 # synthesis
@@ -85,7 +85,8 @@ $(FLOW_BUILD)/3_pdn.odb: $(FLOW_BUILD)/pdn.hash
 	$(call flow_stage,pdn)
 
 # global placement and scan chains
-$(FLOW_BUILD)/place.hash: $(FLOW_BUILD)/3_pdn.odb flow/place.tcl flow/stitch.tcl flow/layer_rc.tcl $(FLOW_COMMON) \
+$(FLOW_BUILD)/place.hash: $(FLOW_BUILD)/3_pdn.odb flow/place.tcl flow/stitch.tcl flow/sram_edges.tcl flow/layer_rc.tcl \
+  $(FLOW_COMMON) \
   constraints/func.sdc constraints/common.sdc /opt/signoff/sdc.tcl FORCE
 	$(flow_hash)
 

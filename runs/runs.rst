@@ -314,6 +314,17 @@ One line per run that decided something. Timing is at ss_100C_1v60 with the func
      - n/a
      - 3.25 mm2 design area after the clock trees
      - chains stitched on the full placement
+   * - R28
+     - 47aa184 with the global-route gate of run R28
+     - global-route stage on R24's power grid
+     - n/a
+     - -1.942 (global-route parasitics; -0.253 after the clock trees)
+     - -14.75
+     - +0.008 at ff
+     - 0 and 0 after the repairs (R24's and R25's clock trees legalized clear of the cut gcells: 0 and 0)
+     - n/a
+     - 3.39 mm2 design area after the clock trees
+     - SRAM edges: obstructions over the pin stubs, no cells in the gcells that a north or east edge cuts
    * - R30
      - ba05631
      - repair and legalization, revision B

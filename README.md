@@ -90,12 +90,12 @@ The project needs the `signoff` command, OpenROAD-flow-scripts in `$FLOW_HOME` w
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, then side by side the function checks (lock, design record, testbench, mutants and coverage through `signoff`, the FIFO unit test, the handshake proof and the reset simulation) and the flow through global placement with the reset-domain check, the floorplan check, the corner report and `signoff run --early` on the global placement (the repair stage and the placed timing report run in `make signoff`) |
+| `make ci` | the test command: model tests, then side by side the function checks (lock, design record, testbench, mutants and coverage through `signoff`, the FIFO unit test, the handshake proof and the reset simulation) and the flow through global placement with the reset-domain check, the SRAM obstruction check, the floorplan check, the corner report and `signoff run --early` on the global placement (the repair stage and the placed timing report run in `make signoff`) |
 | `make model-test` | unit tests of the reference model |
 | `make cases` | regenerates `tests/cases/` |
 | `make bench` | `signoff run signoff/shrew_gcd.toml --only lock,design,bench,mutants,coverage` |
 | `make fifo-test` | the input FIFO's reset handshake test, at four clock ratios |
-| `make place` | synthesis, scan, floorplan, power grid, global placement, and repair with legalization |
+| `make place` | synthesis, scan, floorplan, power grid, global placement with no cells in the gcells that an SRAM's north or east edge cuts, scan chains stitched on it, and repair with legalization |
 | `make cts` | clock trees for both clocks, with the SRAM clock pins on the register tree's leaves and gated branches balanced against the free tree, then setup and hold repair at ss and ff |
 | `make clock-report` | insertion delay and skew of every clock branch at both corners, and each SRAM clock pin |
 | `make route` | global routing, which fails on any overflow, repair on its parasitics, a fresh global route with diodes on the guides, then detailed routing on the router's own schedule, which `flow/route_watch.sh` stops (and the stage fails) once the violation count has not fallen by 5% in eight passes |
@@ -106,6 +106,9 @@ The project needs the `signoff` command, OpenROAD-flow-scripts in `$FLOW_HOME` w
 | `make views` | the hand-off views of a revision (`REVISION=a` or `b`) in `build/handoff/a/` or `build/handoff/b/`: abstract LEF, Liberty for ss and ff (each from a session with only its corner loaded), netlist, a SPEF for each corner, GDS, and the SDC of both modes |
 | `make signoff` | `final` and `views`, the floorplan check, the clock tree report, the reset and scan shift simulations, then the full `signoff run` |
 | `make rc-correlation` | the global-route estimate with `flow/layer_rc.tcl` against the extraction of the bounded route, by net, layer and corner; it fails if the total or median wire capacitance is more than 5% off, or the worst setup slack more than 0.15 ns |
+| `make check-sram-obs` | the flow's SRAM LEF copies against the macros' GDS: no met1 to met4 metal may lie outside their pins and obstructions, and the kit's own LEFs, which leave the pin stubs open, must fail |
+| `make sram-edges` | global-route capacity and use by layer along each SRAM face, the cells in the gcells that a north or east edge cuts, and every overflowed gcell, on `build/flow/5_1_grt.odb` or `SRAM_EDGES_DB` |
+| `make sram-edges-probe` | the global-route stage's first global route of `build/flow/5_cts.odb` or `SRAM_PROBE_DB`, after adding the SRAM edge blockages and legalizing (`SRAM_PROBE_BLOCKAGES=0` leaves them out), then `make sram-edges` on it |
 | `make routed-paths` | the worst setup paths of the bounded route (or of `ROUTED_DB` with `ROUTED_SPEF_PREFIX`) at each corner, and where the cells along the worst one stand |
 | `make unit-placement` | where the cells of one unit (`UNIT_PREFIX`) stand against the cells they share nets of up to 16 pins with, on the placed database or `UNIT_DB` |
 | `make eco-probe` | the ECO stage's parasitics probe on the flow's small gcd design, which must fail without a parasitics source and pass with the placement source, and the extracted capacitance under each set of rules |
