@@ -140,6 +140,14 @@ unit-placement:
 	  { tail -n 20 build/flow/logs/unit-placement.log; exit 1; }
 	grep -E "^unit|connects" build/flow/logs/unit-placement.log
 
+# best slew at an SRAM address pin by driver and corner, from Liberty
+.PHONY: sram-pin-slew
+sram-pin-slew:
+	mkdir -p build/sram_pin_slew
+	sta -no_init -no_splash -exit scripts/sram_pin_slew.tcl >build/sram_pin_slew/sram_pin_slew.log 2>&1 || \
+	  { tail -n 20 build/sram_pin_slew/sram_pin_slew.log; exit 1; }
+	cat build/sram_pin_slew/sram_pin_slew.txt
+
 # probe of the ECO stage's parasitics on the flow's small gcd design
 .PHONY: eco-probe
 eco-probe:
