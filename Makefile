@@ -148,6 +148,13 @@ sram-pin-slew:
 	  { tail -n 20 build/sram_pin_slew/sram_pin_slew.log; exit 1; }
 	cat build/sram_pin_slew/sram_pin_slew.txt
 
+# registers, output loads and input slews at the SRAM pins of the placed database (or of SRAM_PINS_DB)
+.PHONY: sram-pins-report
+sram-pins-report:
+	$(FLOW_OPENROAD) scripts/report_sram_pins.tcl >build/flow/logs/sram-pins.log 2>&1 || \
+	  { tail -n 20 build/flow/logs/sram-pins.log; exit 1; }
+	grep "^u_\|^SRAM" build/flow/logs/sram-pins.log
+
 # probe of the ECO stage's parasitics on the flow's small gcd design
 .PHONY: eco-probe
 eco-probe:

@@ -77,7 +77,7 @@ $(FLOW_BUILD)/4_1_global.odb: $(FLOW_BUILD)/place.hash
 	$(call flow_stage,place)
 
 # repair and legalization, on one thread
-$(FLOW_BUILD)/repair.hash: $(FLOW_BUILD)/4_1_global.odb flow/repair.tcl flow/checks.tcl $(FLOW_COMMON) \
+$(FLOW_BUILD)/repair.hash: $(FLOW_BUILD)/4_1_global.odb flow/repair.tcl flow/sram_pins.tcl flow/checks.tcl $(FLOW_COMMON) \
   constraints/func.sdc constraints/common.sdc /opt/signoff/sdc.tcl FORCE
 	$(flow_hash)
 

@@ -14,6 +14,9 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
+# SRAM pins
+source flow/sram_pins.tcl
+
 # ports and repair
 # buffer_ports leaves out test_mode, which is held by case analysis.
 buffer_ports -inputs -outputs -buffer_cell sky130_fd_sc_hd__buf_4
