@@ -5,9 +5,10 @@ set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
 
 # slew limit
-# The SRAM views limit address and mask pins to 0.04 ns, which no driver
-# meets at the slow corner. Those pins are held to this limit instead, and
-# the flow's copy of the views holds them to 0.5 ns.
+# The SRAM views limit address and mask pins to 0.04 ns, which no single
+# cell meets at ss. The driven address pins are listed in the sign-off
+# configuration and held to this limit, since set_max_transition takes no
+# instance pin, and the flow's copy of the views holds them to 0.5 ns.
 set_max_transition 1.5 [current_design]
 
 # on-chip variation
