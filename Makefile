@@ -155,6 +155,14 @@ sram-pins-report:
 	  { tail -n 20 build/flow/logs/sram-pins.log; exit 1; }
 	grep "^u_\|^SRAM" build/flow/logs/sram-pins.log
 
+# global-route overflow of the placed database (or of PROBE_DB), without clock trees
+PROBE_DB ?= build/flow/4_place.odb
+.PHONY: route-probe
+route-probe:
+	PROBE_DB=$(PROBE_DB) PROBE_REPORT=build/flow/reports/congestion_probe.rpt $(FLOW_OPENROAD) scripts/route_probe.tcl \
+	  >build/flow/logs/route-probe.log 2>&1 || { tail -n 20 build/flow/logs/route-probe.log; exit 1; }
+	grep "^route probe" build/flow/logs/route-probe.log
+
 # probe of the ECO stage's parasitics on the flow's small gcd design
 .PHONY: eco-probe
 eco-probe:

@@ -17,15 +17,19 @@ if {[llength $limited_inverters] % 2} {
 }
 
 # distances from the macro edge (um)
-# Each kind of cell gets its own row out from the edge, nearest first the
-# drivers of the address and mask pins, which carry the views' 0.04 ns slew
-# limit, then the capture registers, the other buffers and the registers
-# that drive them. Legalization spreads each row along the edge.
+# The global route's gcell row that a macro edge cuts, 6.9 um deep, keeps
+# almost no capacity across the edge. With these cells inside it, within
+# 10 um of the edge, it overflowed on 146 edges against 57 without them
+# (run R29), so every cell stands clear of it. Nearest come the drivers of
+# the address and mask pins, which carry the views' 0.04 ns slew limit,
+# then the capture registers, the other buffers and the registers that
+# drive them. Legalization spreads each row along the edge.
 set limited_pins {addr0* addr1* wmask0*}
-set limited_standoff 1.4
-set capture_standoff 4.1
-set buffer_standoff 6.8
-set register_standoff 9.5
+set limited_standoff 9.0
+set capture_standoff 11.7
+set buffer_standoff 14.4
+set register_standoff 17.1
+set gate_register_standoff 19.8
 
 # point outside the macro edge nearest to a pin, in DBU
 proc beside_pin {iterm standoff} {
@@ -98,6 +102,24 @@ proc is_limited {iterm} {
   return 0
 }
 
+# A chain of inverters between a pin and the buffer that drives it
+proc drive_through_inverters {iterm masters} {
+  global block limited_standoff pin_drivers
+  set net [$iterm getNet]
+  set stage 0
+  foreach master $masters {
+    set inverter [odb::dbInst_create $block [[ord::get_db] findMaster $master] [pin_name $iterm inverter$stage]]
+    [$inverter findITerm A] connect $net
+    set net [odb::dbNet_create $block [pin_name $iterm inverted$stage]]
+    [$inverter findITerm Y] connect $net
+    move_to $inverter [beside_pin $iterm $limited_standoff]
+    lappend pin_drivers [$inverter findITerm Y]
+    incr stage
+  }
+  $iterm disconnect
+  $iterm connect $net
+}
+
 # SRAM instances
 set srams {}
 foreach inst [$block getInsts] {
@@ -162,23 +184,6 @@ set sta_pins {}
 foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ sky130_sram_*"]] {
   dict set sta_pins [sta::sta_to_db_pin $pin] $pin
 }
-proc drive_through_inverters {iterm masters} {
-  global block limited_standoff pin_drivers
-  set net [$iterm getNet]
-  set stage 0
-  foreach master $masters {
-    set inverter [odb::dbInst_create $block [[ord::get_db] findMaster $master] [pin_name $iterm inverter$stage]]
-    [$inverter findITerm A] connect $net
-    set net [odb::dbNet_create $block [pin_name $iterm inverted$stage]]
-    [$inverter findITerm Y] connect $net
-    move_to $inverter [beside_pin $iterm $limited_standoff]
-    lappend pin_drivers [$inverter findITerm Y]
-    incr stage
-  }
-  $iterm disconnect
-  $iterm connect $net
-}
-
 set moved 0
 set buffered 0
 set chained 0
@@ -212,7 +217,7 @@ foreach sram $srams {
         }
         set input_driver [net_driver $input_net]
         if {$input_driver ne "" && [is_register [$input_driver getInst]] && [llength [net_loads $input_net]] == 1} {
-          move_to [$input_driver getInst] [beside_pin $iterm [expr {$register_standoff + 2.7}]]
+          move_to [$input_driver getInst] [beside_pin $iterm $gate_register_standoff]
           incr moved
         }
       }
@@ -234,7 +239,9 @@ foreach sram $srams {
 }
 puts "sram pins: $moved drivers moved, $buffered pins buffered, $chained of them through [llength $limited_inverters] inverters"
 
-# Repair must neither remove nor resize the pin drivers.
+# Repair must neither remove nor resize the pin drivers. global_connect
+# skips cells marked so, so their supplies are joined first.
+global_connect
 foreach driver $pin_drivers {
   [$driver getInst] setDoNotTouch 1
 }
@@ -257,12 +264,14 @@ foreach sram $srams {
         continue
       }
       set output_net ""
+      set inputs 0
       foreach gate_pin [$inst getITerms] {
         if {[$gate_pin isOutputSignal]} {
           set output_net [$gate_pin getNet]
         }
+        incr inputs [$gate_pin isInputSignal]
       }
-      if {$output_net eq "" || $output_net eq "NULL" || [llength [$inst getITerms]] > 6} {
+      if {$output_net eq "" || $output_net eq "NULL" || $inputs > 3} {
         continue
       }
       move_to $inst [beside_pin $iterm $capture_standoff]
