@@ -151,6 +151,7 @@ sram-pin-slew:
 # registers, output loads and input slews at the SRAM pins of the placed database (or of SRAM_PINS_DB)
 .PHONY: sram-pins-report
 sram-pins-report:
+	mkdir -p build/flow/logs
 	$(FLOW_OPENROAD) scripts/report_sram_pins.tcl >build/flow/logs/sram-pins.log 2>&1 || \
 	  { tail -n 20 build/flow/logs/sram-pins.log; exit 1; }
 	grep "^u_\|^SRAM" build/flow/logs/sram-pins.log
@@ -159,6 +160,7 @@ sram-pins-report:
 PROBE_DB ?= build/flow/4_place.odb
 .PHONY: route-probe
 route-probe:
+	mkdir -p build/flow/reports build/flow/logs
 	PROBE_DB=$(PROBE_DB) PROBE_REPORT=build/flow/reports/congestion_probe.rpt $(FLOW_OPENROAD) scripts/route_probe.tcl \
 	  >build/flow/logs/route-probe.log 2>&1 || { tail -n 20 build/flow/logs/route-probe.log; exit 1; }
 	grep "^route probe" build/flow/logs/route-probe.log

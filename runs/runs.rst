@@ -292,3 +292,14 @@ One line per run that decided something. Timing is at ss_100C_1v60 with the func
      - n/a
      - 3.30 mm2 design area after the clock trees
      - timing-driven global placement
+   * - R29
+     - 26ee614 on R24's global placement
+     - repair and legalization, global-route probe without clock trees
+     - 88 tie cells, 318 pin drivers and 188 inverters added
+     - -0.28
+     - -1.36
+     - n/a
+     - 83 in the probe, all within 20 um of a macro (R24's placement 57)
+     - n/a
+     - 3.34 mm2 design area after repair
+     - SRAM drivers, capture registers and ties at the pins

@@ -27,7 +27,7 @@ lef = "build/views/sky130_sram_1kbyte_1rw1r_8x1024_8.lef"
 # SRAM address pins (run R29)
 [[timing.macro_pin]]
 name = ["u_bank*/u_sram/addr0*", "u_store*/u_sram/addr0*", "u_store*/u_sram/addr1*"]
-reason = "the SRAM views carry a 0.04 ns slew limit on their address pins, from a typical-only characterization, which no single sky130_fd_sc_hd cell meets at ss: beside the pin with 10 um of wire buf_12 gives 0.061 ns and buf_16 0.066 ns (make sram-pin-slew). Each pin is driven by a buf_16 and two clkinv_16 beside it (flow/sram_pins.tcl), which give 0.037 ns on the same wire and 0.038 to 0.040 ns after placement, at tt and ff 0.027 ns or less, with no margin at ss left for routing. The pins are held to the SDC's limit; the tied mask and port-1 address pins of the banks have tie cells beside them and stay at the view's limit"
+reason = "the SRAM views carry a 0.04 ns slew limit on their address pins, from a typical-only characterization, which no single sky130_fd_sc_hd cell meets at ss: beside the pin with 10 um of wire buf_12 gives 0.061 ns and buf_16 0.066 ns (make sram-pin-slew). Each pin is driven by a buf_16 and two clkinv_16 beside it (flow/sram_pins.tcl), which give 0.037 ns on the same wire and 0.0377 to 0.0402 ns after the repair stage (run R29), at tt and ff 0.027 ns or less, with no margin at ss left for routing. The pins are held to the SDC's limit; the tied mask and port-1 address pins of the banks have tie cells beside them and stay at the view's limit"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
