@@ -95,7 +95,7 @@ create_clock -name clock -period 10 [get_ports clock]
 foreach chain $drivers {
   set id [driver_id $chain]
   set_input_transition 0 [get_ports ideal_$id]
-  set_load $wire_cap [get_nets "launch_$id pin_$id ideal_pin_$id driver_${id}_stage* ideal_driver_${id}_stage*"]
+  set_load $wire_cap [get_nets -quiet "launch_$id pin_$id ideal_pin_$id driver_${id}_stage* ideal_driver_${id}_stage*"]
 }
 set_input_transition 0 [get_ports {clock data}]
 
