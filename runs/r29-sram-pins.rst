@@ -99,7 +99,7 @@ After the repair stage one address pin is over the limit at ss (``u_store0/u_sra
 
 Sign-off configuration. The views' limit comes from a typical-only characterization, and at ss only the three-cell driver comes near it, at 0.0377 to 0.0402 ns after repair on these estimates. Routing at the maximum RC rules is likely to take the rest of that margin. The driven address pins are therefore listed under ``[[timing.macro_pin]]`` in ``signoff/shrew_gcd.toml`` with that reason, and are held to the SDC's design-wide 1.5 ns. OpenSTA's ``set_max_transition`` takes no instance pin ("unsupported object type Pin"), so no tighter limit of their own can be set in the SDC. The tied pins are not listed and stay at the view's 0.04 ns.
 
-Chien search enable. Sign-off's worst slew at ss, 4.608 ns at ``g_engine[0].u_engine.u_chien_search/undo[31]`` DE, sits on the load enable ``accept`` of the Chien search (``undo``, ``degree``, ``row`` and the other registers loaded when a locator is taken). On R24's placed database ``accept`` (an ``inv_8``) drives 21 pins and the ``buf_16`` ``load_slew1981``, which drives 20 DE pins and two more ``buf_16``, among them ``wire1979``. Its net, ``net1971``, carries 20 DE pins of ``undo`` registers spread over 660 x 602 um, from (317, 730) to (977, 1,332) um, while the enable is made at (1,457, 730) um. Repair built this tree at placement and, by its own estimate, finished it:
+Chien search enable. Sign-off's worst slew at ss, 4.608 ns at ``g_engine[0].u_engine.u_chien_search/undo[31]`` DE, sits on the load enable ``accept`` of the Chien search (``undo``, ``degree``, ``row`` and the other registers loaded when a locator is taken). On R24's placed database ``accept`` (an ``inv_8``) drives 21 pins and the ``buf_16`` ``load_slew1981``, which drives 20 DE pins and two more ``buf_16``, among them ``wire1979``. The net of ``wire1979``, ``net1971``, carries 20 DE pins of ``undo`` registers spread over 660 x 602 um, from (317, 730) to (977, 1,332) um, while the enable is made at (1,457, 730) um. Repair built this tree at placement and, by its own estimate, finished it:
 
 .. list-table::
    :header-rows: 1
@@ -117,6 +117,6 @@ Chien search enable. Sign-off's worst slew at ss, 4.608 ns at ``g_engine[0].u_en
      - 0.194
      - 2.409
 
-So the registers are not too many for one ``buf_16``. The net is too long: its route came out at 2.85 times the capacitance of its Steiner estimate, and on a wire of that length the resistance sets the far pins' slew. The ECO stage's repair left the net as it was (its buffers keep the repair stage's names), and why was not measured. The fix belongs at the repair stage, as a bound on wire length (``repair_design -max_wire_length``) that splits such nets by location whatever their estimated slew, rather than a larger slew margin; its value (about 500 um, since the far pins' slew grows with the square of the length) and its cost in buffers are to be judged by a run. The spread itself comes from placing each ``undo`` register next to its data, as with the flip-syndrome logic of run R24.
+So the registers are not too many for one ``buf_16``. The net is too long: its route came out at 2.85 times the capacitance of its Steiner estimate, and on a wire of that length the resistance sets the far pins' slew. The ECO stage's repair left the net as it was (its buffers keep the repair stage's names), and why was not measured. The fix belongs at the repair stage, as a bound on wire length (``repair_design -max_wire_length``) that splits such nets by location whatever their estimated slew, rather than a larger slew margin; its value and its cost in buffers are to be judged by a run. This net has about 1.6 mm of estimated wire, and since the far pins' slew grows with the square of the length, a bound near 500 um would hold them well under 1.5 ns even at three times the estimate. The spread itself comes from placing each ``undo`` register next to its data, as with the flip-syndrome logic of run R24.
 
 Not checked: the clock trees, the global-route stage itself, the routed slew of the address pins and sign-off on a flow with this change. The probe routes the placed design without its clock trees, so it compares placements only. Hold in shift mode on the longer scan nets of the moved registers was not looked at.
