@@ -3,7 +3,7 @@ R29: registers, drivers and ties at the SRAM pins
 
 Question: the sign-off of run R24 found SRAM outputs driving up to 97.47 fF at tt against their 27.56 fF limit, and SRAM inputs at ff with slews up to 1.058 ns against the views' 0.04 ns (``u_bank3/u_sram/wmask0``). The plan puts every register that drives an SRAM input, and every register that captures a read, beside the macro's pins. R24 does not.
 
-Cause. Nothing in the flow places those registers. Global placement puts each one between its neighbours, so on R24's placed database (``make sram-pins-report SRAM_PINS_DB=.../4_place.odb``) the bank address registers stand 476 to 1,625 um from their pins, the write data registers up to 818 um and the read capture registers up to 488 um. Repair buffered the long read nets to 25.2 fF by its estimate, and the route then took them to 97.47 fF. The banks' port-1 address pins, their write masks and ``csb1`` hang on two shared tie cells of each bank's wrapper, which global placement put up to 989 um from the pins, and repair buffered those constant nets, so the mask pins see a buffer's slew (0.296 ns at every corner on the placed database).
+Cause. Nothing in the flow places those registers. Global placement puts each one between its neighbours, so on R24's placed database (``make sram-pins-report SRAM_PINS_DB=.../4_place.odb``) the bank address registers stand 476 to 1,625 um from their pins, the write data registers up to 818 um and the read capture registers up to 488 um. Repair buffered the long read nets to 25.2 fF by its estimate, and the route then took them to 97.47 fF. The banks' port-1 address pins, their write masks and ``csb1`` hang on two shared tie cells of each bank's wrapper, which global placement put up to 989 um from the pins, and repair buffered those constant nets, so the mask pins see a buffer's slew (0.297 ns at every corner on the placed database).
 
 The 0.04 ns limit itself. ``make sram-pin-slew`` times a tiny netlist in OpenSTA: a ``dfxtp_1`` launches into the driver under test, which drives one address pin of the 2 KB bank (6.89 fF, the same on the 1 KB store) over 10 um of met1. Worst edge, in ns:
 
