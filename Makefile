@@ -207,6 +207,31 @@ unit-placement:
 	  { tail -n 20 $(FLOW_BUILD)/logs/unit-placement.log; exit 1; }
 	grep -E "^unit|connects" $(FLOW_BUILD)/logs/unit-placement.log
 
+# best slew at an SRAM address pin by driver and corner, from Liberty
+.PHONY: sram-pin-slew
+sram-pin-slew:
+	mkdir -p build/sram_pin_slew
+	sta -no_init -no_splash -exit scripts/sram_pin_slew.tcl >build/sram_pin_slew/sram_pin_slew.log 2>&1 || \
+	  { tail -n 20 build/sram_pin_slew/sram_pin_slew.log; exit 1; }
+	cat build/sram_pin_slew/sram_pin_slew.txt
+
+# registers, output loads and input slews at the SRAM pins of the placed database (or of SRAM_PINS_DB)
+.PHONY: sram-pins-report
+sram-pins-report:
+	mkdir -p build/flow/logs
+	$(FLOW_OPENROAD) scripts/report_sram_pins.tcl >build/flow/logs/sram-pins.log 2>&1 || \
+	  { tail -n 20 build/flow/logs/sram-pins.log; exit 1; }
+	grep "^u_\|^SRAM" build/flow/logs/sram-pins.log
+
+# global-route overflow of the placed database (or of PROBE_DB), without clock trees
+PROBE_DB ?= build/flow/4_place.odb
+.PHONY: route-probe
+route-probe:
+	mkdir -p build/flow/reports build/flow/logs
+	PROBE_DB=$(PROBE_DB) PROBE_REPORT=build/flow/reports/congestion_probe.rpt $(FLOW_OPENROAD) scripts/route_probe.tcl \
+	  >build/flow/logs/route-probe.log 2>&1 || { tail -n 20 build/flow/logs/route-probe.log; exit 1; }
+	grep "^route probe" build/flow/logs/route-probe.log
+
 # probe of the ECO stage's parasitics on the flow's small gcd design
 .PHONY: eco-probe
 eco-probe:

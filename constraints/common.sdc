@@ -5,9 +5,10 @@ set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
 
 # slew limit
-# The SRAM views limit address and mask pins to 0.04 ns, which no driver
-# meets at the slow corner. Those pins are held to this limit instead, and
-# the flow's copy of the views holds them to 0.5 ns.
+# The SRAM views limit address and mask pins to 0.04 ns, which stops
+# repair_design at ss (RSZ-0090), so the flow's copy of the views holds
+# them to 0.5 ns. flow/sram_pins.tcl drives them from cells beside the
+# pins, and sign-off judges them at the views' own 0.04 ns.
 set_max_transition 1.5 [current_design]
 
 # on-chip variation
