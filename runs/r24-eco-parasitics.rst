@@ -62,3 +62,19 @@ Final stage, views and sign-off. After the diode stage (no diodes, because the E
 - The goals item that failed was the later stage's 665 cycles against the 500 of the limits then in force. The limits have set the one-engine goal of 1,000 cycles since commit ``c989fb1``.
 
 Why the flip-syndrome logic stands so far off (``make unit-placement`` with ``UNIT_PREFIX='g_engine\[0\].u_engine.u_flip_syndrome/'``, nets of up to 16 pins). After global placement its 1,416 cells have their centroid at (2,612, 174) um, in the southeast among the RS fold unit's cells, while every unit that it shares such nets with lies 1.3 to 2.1 mm west: the stage sequencer (72 pins, centroid 771, 655), the iBM solver (71 pins, 1,159, 664), the correction writer (52 pins, 1,262, 708), the chien search (15 pins, 1,260, 745) and the bank switch (9 pins, 1,087, 1,267). It has no such net to the RS decoder. After repair and legalization (1,475 cells) the picture is the same. So the global placer put a unit far from all its low-fanout neighbours; whether its high-fanout nets, the density target of 0.38 over a core that the cells fill to about a quarter, or the routability inflation push it there is not yet told apart. Timing-driven placement (run R25) moved its centroid only to (2,361, 217) um.
+
+DRC
+---
+
+The drc check ran alone on R24's GDS afterwards (``signoff run --only drc``, 46 minutes at two threads) and stayed open with 804 markers of the KLayout deck in nine rules, all at the ECO route's open shorts and spacing violations:
+
+.. code-block:: text
+
+   OPEN  drc          3 of 12 items passed, 2758 s
+           fail rule/m1.2: 527 of 'm1.2 : min. m1 spacing : 0.14um'
+           fail rule/m2.2: 137 of 'm2.2 : min. m2 spacing : 0.14um'
+           fail rule/m3.2: 59 of 'm3.2 : min. m3 spacing : 0.3um'
+           fail rule/m4.2: 33 of 'm4.2 : min. m4 spacing : 0.3um'
+           fail rule/m2.7: 21, m1.7: 14, ct.2: 7, m1.1: 5, m3.7: 1
+
+The SRAMs are black boxes to the deck, and density was not checked.

@@ -8,9 +8,9 @@ Routed layout of run R24, drawn from its GDS by `make layout-picture` (met2 red,
 
 ## Status
 
-Revision A is routed to GDS but not signed off. Its last sign-off, run R24, ended in SIGNOFF FAIL with setup, slew and capacitance, clocks, routing, antennas, LVS and the record among its misses, and left DRC out. Revision B is not routed yet.
+Revision A is routed to GDS but not signed off. Its last sign-off, run R24, ended in SIGNOFF FAIL with setup, slew and capacitance, clocks, routing, antennas, LVS and the record among its misses. Its DRC ran on its own afterwards and is open too. Revision B is not routed yet.
 
-The figures below are those of run R24: the flow of commit `1c3735b`, rebuilt from synthesis through the ECO route, the final database and the GDS, and its sign-off without DRC, recorded at commit `aeca800`. A row that names another run takes its figure from that run. The records are in `runs/`, and `runs/runs.rst` holds the table of runs and the history of every open item.
+The figures below are those of run R24: the flow of commit `1c3735b`, rebuilt from synthesis through the ECO route, the final database and the GDS, and its sign-off without DRC, recorded at commit `aeca800`, with the DRC check run alone on the same GDS. A row that names another run takes its figure from that run. The records are in `runs/`, and `runs/runs.rst` holds the table of runs and the history of every open item.
 
 | Target | Measured | Met |
 |---|---|---|
@@ -30,7 +30,7 @@ The figures below are those of run R24: the flow of commit `1c3735b`, rebuilt fr
 | clean route | 2,596 router violations on the ECO route (sign-off counts 584 shorts between nets) | no |
 | antennas | 1,728 nets over the ratio | no |
 | LVS | 65 shorts and 4,558 touching shapes at SRAM edges | no |
-| DRC | not run on R24, 228 markers of the KLayout deck on R22's ECO route (R22) | no |
+| DRC | 804 markers of the KLayout deck in nine rules, at the route's open violations | no |
 | static IR drop at most 3% per rail | 0.61% on `vccd1` (10.9 mV), 0.57% on `vssd1` (10.3 mV) | yes |
 | equivalence with the RTL | rtl check passed, all but 29 of 41,723 compare points proved and those 29 over 20,000 random cycles | yes |
 | testbench, coverage and mutants | 12 runs pass on the RTL and both netlists, 99.58% of lines and 99.23% of branches with no exclusion, 27 of 30 mutants caught | yes |
@@ -59,7 +59,7 @@ Open (every sign-off miss below has its row in `signoff/pending`):
 - Slew and capacitance, 1,006 and 82 pins at ss. The ECO's repairs estimated 477 and 51 violators from Steiner trees, and why those estimates read better than the extraction of the route is not yet measured.
 - Clocks, `core_clk` port register skew 0.538 ns and one clock pin at 158.97 ps. The cause is not yet traced on R24's tree.
 - LVS, 65 shorts (one joins `vccd1` and `vssd1` to a signal net), from the route's open violations.
-- DRC, not run on R24. R22's ECO route gave 228 markers at the route's open violations.
+- DRC, 804 markers (m1.2 527, m2.2 137 and seven other rules), at the route's open violations.
 - The sign-off record. R24's setup slack and cell area differ from R22's figures in `runs/signoff.csv`, and R24's sign-off, without DRC, wrote no record of its own.
 - Size. The design is about twice the planned 36,000 cells, mostly in the RS decoder (about 39,300 cells in run R12).
 - Revision B, not routed yet. Its limits stand in `signoff/shrew_gcd_revb.limits.toml`.
