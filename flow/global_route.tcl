@@ -91,9 +91,7 @@ check_overflow $route_log $build/reports/congestion.rpt
 
 # repair on global-route parasitics
 # Wires after global routing are longer than the placement estimate, so
-# slew, setup and hold are repaired again at both corners. An incremental
-# route prints no congestion summary, so the design is routed afresh after
-# the repairs and checked again.
+# slew, setup and hold are repaired again at both corners.
 estimate_parasitics -global_routing
 repair_design
 global_route -start_incremental
@@ -103,9 +101,6 @@ estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100 -max_iterations $setup_iterations
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
-tee -variable route_log [list global_route -congestion_iterations 30 -allow_congestion -verbose \
-  -congestion_report_file $build/reports/congestion_repair.rpt]
-check_overflow $route_log $build/reports/congestion_repair.rpt
 
 # antennas
 # Diodes go in on the guides, so that the detailed route lays their nets
@@ -120,7 +115,19 @@ check_overflow $route_log $build/reports/congestion_repair.rpt
 set cells [llength [[ord::get_db_block] getInsts]]
 repair_antennas $diode_master -iterations 1 -ratio_margin 0 -diode_only -allow_congestion
 puts "global route: [expr {[llength [[ord::get_db_block] getInsts]] - $cells}] diodes added on the guides"
+
+# last slew and capacitance repair
+# The timing repair and the diodes left 216 slew and 45 capacitance
+# violators (run R33), so slew and capacitance are repaired once more. An
+# incremental route prints no congestion summary, so the design is routed
+# afresh and checked again.
+estimate_parasitics -global_routing
+repair_design
+detailed_placement
 check_placement -verbose
+tee -variable route_log [list global_route -congestion_iterations 30 -allow_congestion -verbose \
+  -congestion_report_file $build/reports/congestion_repair.rpt]
+check_overflow $route_log $build/reports/congestion_repair.rpt
 
 # timing
 estimate_parasitics -global_routing
