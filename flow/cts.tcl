@@ -16,6 +16,9 @@ set_dont_use $dont_use
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
 # timing by corner
+# The fanout count is left out, because OpenSTA's fanout check stops
+# OpenROAD with signal 11 on this design (on run R24's own clock-tree
+# database too, read in a fresh session).
 proc report_corners {} {
   foreach corner $::corners {
     puts [format "%s: worst setup slack %.3f ns, setup tns %.2f ns, worst hold slack %.3f ns, hold tns %.2f ns" \
@@ -23,8 +26,7 @@ proc report_corners {} {
       [sta::worst_slack -scene $corner -min] [sta::total_negative_slack -scene $corner -min]]
   }
   puts "violators: max slew [sta::max_slew_violation_count],\
-    max capacitance [sta::max_capacitance_violation_count],\
-    max fanout [sta::max_fanout_violation_count]"
+    max capacitance [sta::max_capacitance_violation_count]"
 }
 
 # tree shape
@@ -40,7 +42,7 @@ set mid_fanout 10
 set mid_span 600.0
 set split_fanout 12
 set trim_delay_cell sky130_fd_sc_hd__clkdlybuf4s15_1
-array set delay_steps {fast 0.21 slow 0.35}
+array set delay_steps {fast 0.225 slow 0.40}
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -257,10 +259,14 @@ foreach clock [all_clocks] {
 
   # branches
   # A clock without gates hangs its mids on the trunk. On a clock with
-  # gates every branch (the free sinks, and each gate's registers) has at
-  # the hub a root (the clock gate, or a buffer for the free sinks), then
-  # one buffer that takes the load off the gate, then one driver for each
-  # mid, so that no buffer drives more than one long wire.
+  # gates every branch (the free sinks, and each gate's registers) has a
+  # root (the clock gate, or a buffer for the free sinks), then split
+  # buffers that take the load off the gate, then one driver for each mid,
+  # so that no buffer drives more than one long wire. Roots stand at the
+  # hub, but a gate whose registers lie nearer the last trunk buffer than
+  # the hub stands at their centre. That puts the RS decoder's gate in its
+  # unit, 1 mm east of the hub, and saves its far mids 0.24 ns of wire at
+  # ss.
   set free [lmap pin [clock_loads $net] {
     expr {[get_property [$pin instance] ref_name] eq $clock_gate_master ? [continue] : $pin}
   }]
@@ -271,13 +277,21 @@ foreach clock [all_clocks] {
   set inputs [buffer_splits [buffer_drivers $mids $hub_x $hub_y ${name}_drive] $hub_x $hub_y ${name}_split]
   insert_buffer -buffer_cell $clock_root_buffer -load_pins $inputs -location [list $hub_x $hub_y] \
     -buffer_name ${name}_root -net_name ${name}_root_net
+  lassign [clear_point {*}$point] last_x last_y
   foreach gate $gates {
     set output [get_pins -of_objects $gate -filter "lib_pin_name == GCLK"]
     set label [string trim [regsub -all {[^A-Za-z0-9]+} [lindex [split [get_full_name $gate] .] 0] _] _]
-    set mids [buffer_levels [located [clock_loads [$output net]]] $label]
-    buffer_splits [buffer_drivers $mids $hub_x $hub_y ${label}_drive] $hub_x $hub_y ${label}_split
+    set gated [located [clock_loads [$output net]]]
+    lassign [clear_point {*}[centroid $gated]] root_x root_y
+    if {abs($root_x - $last_x) + abs($root_y - $last_y) >= abs($hub_x - $last_x) + abs($hub_y - $last_y)} {
+      set root_x $hub_x
+      set root_y $hub_y
+    }
+    puts [format "%s: root at (%.1f, %.1f)" $label $root_x $root_y]
+    set mids [buffer_levels $gated $label]
+    buffer_splits [buffer_drivers $mids $root_x $root_y ${label}_drive] $root_x $root_y ${label}_split
     set db_gate [sta::sta_to_db_inst $gate]
-    $db_gate setLocation [expr {round($hub_x * $dbu)}] [expr {round($hub_y * $dbu)}]
+    $db_gate setLocation [expr {round($root_x * $dbu)}] [expr {round($root_y * $dbu)}]
     $db_gate setPlacementStatus PLACED
   }
 }
@@ -321,8 +335,8 @@ proc delay_chain {input cells name} {
   }
 }
 
-# The cheapest chain of buffers (0.21 ns each at ss) and slower delay
-# cells (0.35 ns) that comes closest to a gap.
+# The cheapest chain of buffers (0.225 ns each at ss) and slower delay
+# cells (0.40 ns) that comes closest to a gap.
 proc chain_for {gap} {
   set best {}
   set best_error [expr {abs($gap)}]
@@ -405,10 +419,11 @@ detailed_placement
 # propagated clocks
 # Port delays refer to the mean register latency, which the SDC measures
 # once the tree is built.
+# report_clock_skew is left out: on this tree it stops OpenROAD with
+# signal 11, and make clock-report gives the skew by branch.
 set ::clock_tree_built 1
 read_sdc $sdc
 estimate_parasitics -placement
-report_clock_skew
 report_corners
 
 # setup and hold
@@ -428,7 +443,7 @@ estimate_parasitics -placement
 report_corners
 report_checks -path_delay max -group_path_count 1 -format end
 report_checks -path_delay min -group_path_count 1 -format end
-report_check_types -max_slew -max_capacitance -max_fanout -violators -max_count 20
+report_check_types -max_slew -max_capacitance -violators -max_count 20
 report_design_area
 
 write_db $build/5_cts.odb

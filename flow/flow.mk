@@ -101,7 +101,7 @@ FLOW_STREAM_LEFS := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
   $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
   $(foreach macro,$(FLOW_MACROS),$(abspath build/views/$(macro).lef))
 
-.PHONY: cts route eco antenna final clock-report
+.PHONY: cts route eco antenna final clock-report clock-slew
 
 cts: $(FLOW_BUILD)/5_cts.odb
 route: $(FLOW_BUILD)/5_route.odb
@@ -194,6 +194,12 @@ clock-report: $(FLOW_BUILD)/5_cts.odb
 	$(FLOW_OPENROAD) scripts/report_clock_tree.tcl >$(FLOW_BUILD)/logs/clock-report.log 2>&1 || \
 	  { tail -n 30 $(FLOW_BUILD)/logs/clock-report.log; exit 1; }
 	sed -n '/^clock tree by branch/,$$p' $(FLOW_BUILD)/logs/clock-report.log
+
+# clock-pin slew at tt, in a session of its own
+clock-slew: $(FLOW_BUILD)/5_cts.odb
+	$(FLOW_OPENROAD_ONE) scripts/report_clock_slew.tcl >$(FLOW_BUILD)/logs/clock-slew.log 2>&1 || \
+	  { tail -n 8 $(FLOW_BUILD)/logs/clock-slew.log; exit 1; }
+	grep -A5 "^clock slew" $(FLOW_BUILD)/logs/clock-slew.log
 
 # hand-off views
 # Each corner's timing model is written in a session of its own, because
