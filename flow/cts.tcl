@@ -43,6 +43,8 @@ set mid_span 600.0
 set split_fanout 12
 set trim_delay_cell sky130_fd_sc_hd__clkdlybuf4s15_1
 array set delay_steps {fast 0.225 slow 0.40}
+set enable_reach 200.0
+set enable_buffer sky130_fd_sc_hd__buf_8
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -293,6 +295,18 @@ foreach clock [all_clocks] {
     set db_gate [sta::sta_to_db_inst $gate]
     $db_gate setLocation [expr {round($root_x * $dbu)}] [expr {round($root_y * $dbu)}]
     $db_gate setPlacementStatus PLACED
+
+    # The enable now travels to the gate's new place, up to 0.8 mm from
+    # its driver (2.15 ns of slew at ss), so a buffer beside the driver
+    # takes the long wire.
+    set enable [get_pins -of_objects $gate -filter "lib_pin_name == GATE"]
+    set source [driver_pin [$enable net]]
+    lassign [pin_location $source] source_x source_y
+    if {abs($source_x - $root_x) + abs($source_y - $root_y) > $enable_reach} {
+      set location [list [expr {$source_x + 0.1 * ($root_x - $source_x)}] [expr {$source_y + 0.1 * ($root_y - $source_y)}]]
+      insert_buffer -buffer_cell $enable_buffer -load_pins [list $enable] -location [clear_point {*}$location] \
+        -buffer_name ${label}_enable -net_name ${label}_enable_net
+    }
   }
 }
 estimate_parasitics -placement
