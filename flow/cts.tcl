@@ -41,6 +41,7 @@ set leaf_span 120.0
 set mid_fanout 10
 set mid_span 600.0
 set split_fanout 12
+set driver_ring 150.0
 set trim_delay_cell sky130_fd_sc_hd__clkdlybuf4s15_1
 array set delay_steps {fast 0.225 slow 0.40}
 set enable_reach 200.0
@@ -173,15 +174,22 @@ proc buffer_groups {items limit span name} {
   return $inputs
 }
 
+# Drivers stand on a ring round the root, each toward its mid, and come
+# back in the order of their direction, so that each split feeds one
+# sector. With every driver at the root, their wires overflowed met3 and
+# met4 round the hub (1,229 edges in the global route).
 proc buffer_drivers {items x y name} {
-  set inputs {}
+  set drivers {}
   foreach item $items {
-    set pin [lindex $item 0]
-    insert_buffer -buffer_cell $::clock_root_buffer -load_pins [list $pin] -location [list $x $y] \
+    lassign $item pin mid_x mid_y
+    set distance [expr {abs($mid_x - $x) + abs($mid_y - $y)}]
+    set share [expr {$distance > 0 ? min(1.0, $::driver_ring / $distance) : 0.0}]
+    set location [clear_point [expr {$x + $share * ($mid_x - $x)}] [expr {$y + $share * ($mid_y - $y)}]]
+    insert_buffer -buffer_cell $::clock_root_buffer -load_pins [list $pin] -location $location \
       -buffer_name $name -net_name ${name}_net
-    lappend inputs [input_pin [[driver_pin [$pin net]] instance]]
+    lappend drivers [list [input_pin [[driver_pin [$pin net]] instance]] [expr {atan2($mid_y - $y, $mid_x - $x)}]]
   }
-  return $inputs
+  return [lmap driver [lsort -real -index 1 $drivers] {lindex $driver 0}]
 }
 
 proc buffer_splits {inputs x y name} {
