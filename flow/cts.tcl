@@ -31,15 +31,18 @@ proc report_corners {} {
 
 # tree shape
 # Every branch has the same levels: leaf buffers over at most 20 sinks
-# within 120 um (half perimeter), and mid buffers over at most 10 leaves
-# within 600 um. The leaf limit keeps the clock-pin slew at tt near 110 ps
-# on placement parasitics, which leaves room for routing. The trunk from
-# the clock pin toward the hub gets a buffer every 1,000 um at most.
+# within 120 um (half perimeter), mid buffers over at most 10 leaves
+# within 600 um, and region buffers over at most 6 mids within 800 um. The
+# leaf limit keeps the clock-pin slew at tt near 110 ps on placement
+# parasitics, which leaves room for routing. The trunk from the clock pin
+# toward the hub gets a buffer every 1,000 um at most.
 set trunk_step 1000.0
 set leaf_fanout 20
 set leaf_span 120.0
 set mid_fanout 10
 set mid_span 600.0
+set region_fanout 6
+set region_span 800.0
 set split_fanout 12
 set driver_ring 150.0
 set trim_delay_cell sky130_fd_sc_hd__clkdlybuf4s15_1
@@ -174,10 +177,9 @@ proc buffer_groups {items limit span name} {
   return $inputs
 }
 
-# Drivers stand on a ring round the root, each toward its mid, and come
-# back in the order of their direction, so that each split feeds one
-# sector. With every driver at the root, their wires overflowed met3 and
-# met4 round the hub (1,229 edges in the global route).
+# Drivers stand on a ring round the root, each toward its region, and
+# come back in the order of their direction, so that each split feeds one
+# sector.
 proc buffer_drivers {items x y name} {
   set drivers {}
   foreach item $items {
@@ -216,8 +218,10 @@ proc buffer_levels {items name} {
   lappend leaves {*}[buffer_groups $registers $::leaf_fanout $::leaf_span ${name}_leaf]
   set mids [buffer_groups $leaves $::mid_fanout $::mid_span ${name}_mid]
   dict lappend ::mid_inputs $::clock_name {*}[lmap item $mids {lindex $item 0}]
-  puts [format "%s: %d sinks, %d leaves, %d mids" $name [llength $items] [llength $leaves] [llength $mids]]
-  return $mids
+  set regions [buffer_groups $mids $::region_fanout $::region_span ${name}_region]
+  puts [format "%s: %d sinks, %d leaves, %d mids, %d regions" $name [llength $items] [llength $leaves] \
+    [llength $mids] [llength $regions]]
+  return $regions
 }
 
 # trunks
@@ -268,23 +272,25 @@ foreach clock [all_clocks] {
   }
 
   # branches
-  # A clock without gates hangs its mids on the trunk. On a clock with
+  # A clock without gates hangs its regions on the trunk. On a clock with
   # gates every branch (the free sinks, and each gate's registers) has a
   # root (the clock gate, or a buffer for the free sinks), then split
-  # buffers that take the load off the gate, then one driver for each mid,
-  # so that no buffer drives more than one long wire. Roots stand at the
+  # buffers that take the load off the gate, then one driver for each
+  # region, so that no buffer drives more than one long wire. With a
+  # driver for each mid instead, the 176 long wires overflowed met3 and
+  # met4 (989 edges in the global route). Roots stand at the
   # hub, but a gate whose registers lie nearer the last trunk buffer than
   # the hub stands at their centre. That puts the RS decoder's gate in its
-  # unit, 1 mm east of the hub, and saves its far mids 0.24 ns of wire at
+  # unit, 1 mm east of the hub, and saved its far mids 0.24 ns of wire at
   # ss.
   set free [lmap pin [clock_loads $net] {
     expr {[get_property [$pin instance] ref_name] eq $clock_gate_master ? [continue] : $pin}
   }]
-  set mids [buffer_levels [located $free] $name]
+  set regions [buffer_levels [located $free] $name]
   if {[llength $gates] == 0} {
     continue
   }
-  set inputs [buffer_splits [buffer_drivers $mids $hub_x $hub_y ${name}_drive] $hub_x $hub_y ${name}_split]
+  set inputs [buffer_splits [buffer_drivers $regions $hub_x $hub_y ${name}_drive] $hub_x $hub_y ${name}_split]
   insert_buffer -buffer_cell $clock_root_buffer -load_pins $inputs -location [list $hub_x $hub_y] \
     -buffer_name ${name}_root -net_name ${name}_root_net
   lassign [clear_point {*}$point] last_x last_y
@@ -298,8 +304,8 @@ foreach clock [all_clocks] {
       set root_y $hub_y
     }
     puts [format "%s: root at (%.1f, %.1f)" $label $root_x $root_y]
-    set mids [buffer_levels $gated $label]
-    buffer_splits [buffer_drivers $mids $root_x $root_y ${label}_drive] $root_x $root_y ${label}_split
+    set regions [buffer_levels $gated $label]
+    buffer_splits [buffer_drivers $regions $root_x $root_y ${label}_drive] $root_x $root_y ${label}_split
     set db_gate [sta::sta_to_db_inst $gate]
     $db_gate setLocation [expr {round($root_x * $dbu)}] [expr {round($root_y * $dbu)}]
     $db_gate setPlacementStatus PLACED
