@@ -292,3 +292,14 @@ One line per run that decided something. Timing is at ss_100C_1v60 with the func
      - n/a
      - 3.30 mm2 design area after the clock trees
      - timing-driven global placement
+   * - R31
+     - c6910cd
+     - global route, stopped on overflow
+     - n/a
+     - -0.090 after the clock trees
+     - -0.09
+     - +0.070 at ff
+     - 240 (64 at SRAM pin edges)
+     - n/a
+     - 3.37 mm2 design area after the clock trees
+     - clock tree built from the floorplan

@@ -19,8 +19,9 @@ Since R15:
 - R23: diodes on the guides in the global-route stage; the bounded route leaves 7,471 violations and 1,717 antenna nets, against 8,023 and 3,926 on R20.
 - R24: part of the cause of R22's gap. After the SPEF is read the estimator had no parasitics source, so the repairs timed the nets they made or changed with no wire; a probe on the flow's small gcd design shows it (`make eco-probe`), and the ECO stage now estimates those nets from their Steiner trees. The flow also extracted both corners with the platform's nominal rules, where the sign-off uses sky130A's maximum RC rules at ss and minimum at ff; it now extracts as the sign-off does. With both, the rebuilt flow's bounded route reads -4.445 ns at ss, the ECO's repairs estimate -1.790 ns, and its route reads -4.075 ns, with 2,596 router violations and 1,728 antenna nets. The worst path crosses the die twice: the flip-syndrome logic of the row engine stands 2.2 mm from its engine's registers, which no ECO repair can mend.
 - R25: timing-driven global placement gains about 0.45 ns at the clock trees and 2.7% of area, but its global route overflows 178 edges, 150 at SRAM pin edges, past the stage's gate, so it is not in the flow.
+- R31: the clock-tree stage builds its own tree from the floorplan: a trunk from the clock pin to a hub at the centre of the sinks, roots, splits and one driver for each mid there, mids and leaves of bounded size, and delay cells that bring every mid to the latest. At its own stage `core_clk` registers get 4.53 ns of insertion at ss (R24 5.40 ns) with 0.305 ns of skew (0.673 ns), the port registers lie within 0.102 ns of their mean, and the worst clock-pin slew at tt is 108 ps. Its global route overflows 240 edges (R24 78), over the stage's limit of 100, so the flow stops there with this tree.
 
-Testbench and coverage figures come from commit `d47a614` (run R14), the first GDS and sign-off figures from `5cc35c6` (run R15), the first ECO's from `3a94202` (run R16), placement figures from `720af2e` (run R13, repeated exactly by R18), the new tree's from `eac7f9a` (run R18), those of the flow with registers as the RTL declares them from `2a3e014` (run R20), the ECO stage's global route and diodes from `8cdf466` (run R21), the first sign-off on an ECO route from `4b2c588` (run R22), diodes on the guides from `c1984d4` (run R23), the ECO's parasitics, the extraction rules by corner and the routed layout picture from `1c3735b` (run R24), and timing-driven placement from `a8d4921` with one changed line (run R25), all recorded in `runs/`.
+Testbench and coverage figures come from commit `d47a614` (run R14), the first GDS and sign-off figures from `5cc35c6` (run R15), the first ECO's from `3a94202` (run R16), placement figures from `720af2e` (run R13, repeated exactly by R18), the new tree's from `eac7f9a` (run R18), those of the flow with registers as the RTL declares them from `2a3e014` (run R20), the ECO stage's global route and diodes from `8cdf466` (run R21), the first sign-off on an ECO route from `4b2c588` (run R22), diodes on the guides from `c1984d4` (run R23), the ECO's parasitics, the extraction rules by corner and the routed layout picture from `1c3735b` (run R24), timing-driven placement from `a8d4921` with one changed line (run R25), and the clock tree built by the stage from `c6910cd` (run R31), all recorded in `runs/`.
 
 ![Routed layout](doc/layout-routed.png)
 
@@ -72,7 +73,7 @@ Open:
 - Routing. The bounded route leaves about 4,300 violations (4,319 in run R18) and 8,023 in run R20, 4,386 of them over the RS fold unit, which the global route did not flag. The ECO stage's second pass took R15's route to 47 (run R16) and R18's to 45, but its incremental global route detoured changed nets by millimetres. With infinite capacity in that route no changed net detours (run R21), though it lays them on met1 and met2. With 21,061 diodes placed first, R21's routing pass on R20's route went from 283,475 violations to 31,649 in its first seven passes, far slower than R18's (7,517 after four), and was stopped as not converging; whether the diodes' nets or the changed nets' guides on met1 and met2 cause that is to be told apart. No GDS has been written from an ECO's route.
 - Antennas. 3,926 nets break the ratio on R20's bounded route (3,653 of the violated layers on met3). On a detailed route each diode costs its net's whole wire: `repair_antennas` destroys it. The ECO stage now places diodes first (21,061 on R20's route, with a ratio margin of 30; a margin of 0 gave R18's route 11,320 on 3,862 nets instead of 21,625 on 5,830), and the diode stage takes what is left; neither has completed a route yet (run R21).
 - Timing after routing: sign-off measured -2.386 ns setup at ss and hold misses of 0.052 ns at tt and 0.042 ns at ff on R15. On R20's extracted bounded route the flow reads -1.884 ns at ss with hold met; R21's ECO repair estimates -0.658 ns (TNS -61.6 ns, 183 endpoints), worst at the bank switch's SRAM read capture and in the RS solver, before its routing pass. So even a clean ECO route would not meet setup. R20's worst path on the global route, in the RS solver, ends on a scan flop with an enable (`sedfxtp_1`, 0.96 ns of setup time at ss); such flops are the next thing to work on.
-- Clock tree. The rebuilt tree gives 0.687 ns of register skew at ss at its own stage (run R18), against 1.057 ns for R15's, but routed branches still differ by about 0.8 ns on the worst path. The tree's `insert_buffer` calls give each new net its buffer's name, so the SPEF's nodes on those nets (such as `clock_graft12974:28`) read as instance pins and OpenSTA dropped 1,001 of them (STA-1652). Those clock nets' parasitics are incomplete in the flow's timing, and the sign-off figures of such a tree are suspect. The flow names them apart since commit `2a3e014`, and on run R20's extracted route no node was dropped. On R20's tree the project's clock report puts the `core_clk` port registers 0.830 ns apart at ss (R18 0.195 ns): three flops behind the RS decoder's clock gate count among them, one of which now ends scan chain 6.
+- Clock tree. The rebuilt tree gives 0.687 ns of register skew at ss at its own stage (run R18), against 1.057 ns for R15's, but routed branches still differ by about 0.8 ns on the worst path. The tree's `insert_buffer` calls give each new net its buffer's name, so the SPEF's nodes on those nets (such as `clock_graft12974:28`) read as instance pins and OpenSTA dropped 1,001 of them (STA-1652). Those clock nets' parasitics are incomplete in the flow's timing, and the sign-off figures of such a tree are suspect. The flow names them apart since commit `2a3e014`, and on run R20's extracted route no node was dropped. On R20's tree the project's clock report puts the `core_clk` port registers 0.830 ns apart at ss (R18 0.195 ns): three flops behind the RS decoder's clock gate count among them, one of which now ends scan chain 6. Run R31's tree puts them 0.187 ns apart and every `core_clk` register within 0.305 ns at ss, at its own stage on placement parasitics, but its global route overflows.
 - Wire demand. The cells cover about a quarter of the free core, but the route lays 13.5 m of wire, 42% of it driven by the RS decoder, and a global route with larger reserves on met1 and met2 overflowed 24,272 edges (run R15). Routability and timing both point at the RS decoder's size.
 - Size. The design is about twice the planned 36,000 cells, mostly in the RS decoder's 64-lane arrays, though it passes the size check.
 - The repair stage takes about 40 minutes on one thread, most of a CI run, because each repaired net starts a delay update from the roots (run R7).
@@ -116,8 +117,9 @@ The project needs the `signoff` command installed on the machine, OpenROAD-flow-
 | `make bench` | `signoff run signoff/shrew_gcd.toml --only lock,design,bench,mutants,coverage` |
 | `make fifo-test` | the input FIFO's reset handshake test, at four clock ratios |
 | `make place` | synthesis, scan, floorplan, power grid, global placement, and repair with legalization into `build/flow/` |
-| `make cts` | clock trees for both clocks with the SRAM clock pins on the register tree's leaves, far loads and clock feeds given repeaters, gated branches balanced against the free tree, then setup and hold repair at ss and ff, into `build/flow/5_cts.odb` |
+| `make cts` | clock trees for both clocks, built by the stage from a trunk, a hub with the clock gates' roots, mids and leaves, with the SRAM clock pins at the registers' depth and every mid tuned with delay cells to the latest at ss, then setup and hold repair at ss and ff, into `build/flow/5_cts.odb` (`CTS_SKIP_REPAIR=1` leaves the repair out, for trials of the tree) |
 | `make clock-report` | insertion delay and skew of every clock branch at both corners, and each SRAM clock pin |
+| `make clock-slew` | slew at every register and SRAM clock pin at tt, in a session with only tt loaded; fails over 150 ps (`CLOCK_SLEW_LIMIT`) |
 | `make route` | global routing, which fails on any overflow except up to 100 edges on gcells cut by an SRAM's pin edge, repair of slew, setup and hold on its parasitics and a fresh global route, then detailed routing on 12 threads, stopped after six passes |
 | `make eco` | extraction of that route in a session of its own, with the sign-off's rules for each corner; repair of slew, capacitance, setup and hold at ss and ff on those parasitics, with the nets that the repairs touch estimated from their Steiner trees (the stage fails if the repairs leave more drivers without parasitics), an incremental global route with one congestion iteration for the changed nets, and a second routing pass that carries the route on, stopped after twelve passes, into `build/flow/5_2_eco.odb` |
 | `make routed-paths` | the worst setup paths of the bounded route (or of `ROUTED_DB` with `ROUTED_SPEF_PREFIX`) on its extraction at each corner, and where the cells along the worst one stand |
