@@ -97,7 +97,7 @@ The tree went through three shapes, each judged by the global-route stage of the
      - 4.529 (0.305)
      - 240 (60 / 157 / 23)
 
-The congestion report placed only 61 to 64 of these edges, all on gcells cut by an SRAM pin edge, as on R24. Clock nets may use only met3 and met4, and 176 long wires that leave one hub all cross the same rows and columns of gcells round it. Regions cut them to 41 and the overflow to 240, but that is still over the stage's limit of 100, so the flow stops at global route with this tree. The region level also costs about 0.5 ns of insertion delay.
+The congestion report placed only 61 to 64 of these edges, all on gcells cut by an SRAM pin edge, as on R24. Clock nets may use only met3 and met4, and 176 long wires that leave one hub all cross the same rows and columns of gcells round it. Regions cut them to 41 and the overflow to 240, but that is still over the stage's limit of 100, so the flow stops at global route with this tree. The region level also costs about 0.5 ns of insertion delay. Regions of up to 10 mids within 1,000 um (34 long wires, on a scratch copy of the stage without its repair) still overflowed 217 edges, 151 of them on met3, so the star of long wires is not the whole cause, and the clock wiring of this tree as a whole asks more of met3 than R24's did.
 
 Results
 -------
