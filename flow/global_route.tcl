@@ -91,9 +91,12 @@ check_overflow $route_log $build/reports/congestion.rpt
 
 # repair on global-route parasitics
 # Wires after global routing are longer than the placement estimate, so
-# slew, setup and hold are repaired again at both corners.
+# slew, setup and hold are repaired again at both corners. Each fresh
+# route lays some nets longer than the one before, so slew and capacitance
+# are repaired with a margin of 20%. Without it the stage ended with 170
+# slew and 38 capacitance violators (run R33), with it 30 and 10 (run R35).
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion
@@ -118,11 +121,13 @@ puts "global route: [expr {[llength [[ord::get_db_block] getInsts]] - $cells}] d
 
 # last slew and capacitance repair
 # The timing repair and the diodes left 216 slew and 45 capacitance
-# violators (run R33), so slew and capacitance are repaired once more. An
+# violators (run R33), so slew and capacitance are repaired once more, and
+# setup after it, since its buffers cost one path 0.9 ns (run R35). An
 # incremental route prints no congestion summary, so the design is routed
 # afresh and checked again.
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -repair_tns 100 -max_iterations $setup_iterations
 detailed_placement
 check_placement -verbose
 tee -variable route_log [list global_route -congestion_iterations 30 -allow_congestion -verbose \
