@@ -358,6 +358,61 @@ One line per run that decided something. Timing is at ss_100C_1v60 with the func
      - n/a
      - 3.37 mm2 design area after the clock trees
      - clock tree built from the floorplan
+   * - R32
+     - 50a16a8
+     - global route, stopped on overflow
+     - n/a
+     - +0.028 after the clock trees
+     - 0.00
+     - +0.050 at ff
+     - 36
+     - n/a
+     - 3.26 mm2 design area after the clock trees
+     - placement fix and calibrated RC
+   * - R33
+     - 0dc186e, global-route stage of 9c563d7
+     - global route; detailed route stopped after four passes (15,764 violations)
+     - n/a
+     - -0.170 (global-route parasitics)
+     - -0.55
+     - +0.045 at ff
+     - 0
+     - n/a
+     - 3.28 mm2 design area after the clock trees
+     - SRAM edges and pin cells in the flow
+   * - R34
+     - 0dc186e with the clock-tree stage of c6910cd
+     - global route
+     - n/a
+     - -0.126 (global-route parasitics)
+     - -1.07
+     - +0.053 at ff
+     - 0
+     - n/a
+     - n/a
+     - clock tree from the floorplan on the new placement
+   * - R35
+     - R33 with a 20% slew and capacitance margin
+     - global route
+     - n/a
+     - -1.047 (global-route parasitics)
+     - -1.63
+     - +0.051 at ff
+     - 0
+     - n/a
+     - n/a
+     - repair margins at global route
+   * - R36
+     - c631fde
+     - global route, then detailed route
+     - n/a
+     - -0.118 (global-route parasitics)
+     - -0.33
+     - +0.059 at ff
+     - 0
+     - n/a
+     - n/a
+     - the closure flow to global route
 
 History
 -------
