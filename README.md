@@ -10,6 +10,8 @@ Routed layout of run R24, drawn from its GDS by `make layout-picture` (met2 red,
 
 Revision A is routed to GDS but not signed off. Its last sign-off, run R24, ended in SIGNOFF FAIL with setup, slew and capacitance, clocks, routing, antennas, LVS and the record among its misses. Its DRC ran on its own afterwards and is open too. Revision B is not routed yet.
 
+The flow has changed since R24 at the causes of those misses, and its rebuilt design (run R36, commit `c631fde`) has reached global route with no overflow, -0.118 ns of setup at ss, hold met and 19 slew and 5 capacitance violators, on wire RC calibrated to the sign-off's extraction. The scan chains are stitched on the full placement, which keeps every unit beside its neighbours (run R27). Estimates use the sign-off rules' resistance and the extraction's capacitance per layer and corner (run R26). No cells stand in the gcells that an SRAM edge cuts (run R28), and the SRAM drivers, ties and capture registers stand at their pins (run R29). The clock tree is built from the floorplan, with 0.33 ns of register skew at ss (runs R31 and R34). The detailed route runs the router's own schedule under a watch that stops a route that no longer converges. R36 has not yet been through detailed routing, the ECO stage or sign-off, so the table below still gives R24's figures.
+
 The figures below are those of run R24: the flow of commit `1c3735b`, rebuilt from synthesis through the ECO route, the final database and the GDS, and its sign-off without DRC, recorded at commit `aeca800`, with the DRC check run alone on the same GDS. A row that names another run takes its figure from that run. The records are in `runs/`, and `runs/runs.rst` holds the table of runs and the history of every open item.
 
 | Target | Measured | Met |
@@ -48,21 +50,22 @@ Closed:
 - the RTL, frozen at commit `99fa601`, with the testbench, mutant check and coverage above (a change after freeze needs a reason from a report, a review or a failing test)
 - the input FIFO's reset handshake (DR-16) with its unit test and the reset-domain check, and the parser's start handshake proved with sby
 - the four-state reset simulation and the scan shift simulation, each seen to fail on a broken input (run R14), both passing on R24's final netlist
-- floorplan, power grid, placement and scan chains, with every floorplan target met
+- floorplan, power grid, placement and scan chains, with every floorplan target met, for revision A and for revision B (run R30)
+- the global route of revision A with no overflow and setup nearly met on the calibrated estimate (run R36)
 - the flow from synthesis to GDS and the hand-off views, and the rtl check on the final netlist
 - static IR drop
 
-Open (every sign-off miss below has its row in `signoff/pending`):
-- Setup, -4.085 ns at ss. The worst path runs 2.2 mm from a row engine register to the engine's flip-syndrome logic and 1.2 mm back, because global placement puts that logic 1.3 to 2.1 mm from every unit that it shares nets of up to 16 pins with. No repair in the ECO stage can shorten those nets.
-- Routing, 2,596 router violations after the ECO stage's twelve passes, most of them over the RS fold unit. The route had not converged when the pass limit stopped it.
-- Antennas, 1,728 nets. The diode stage adds diodes only on a route without violations.
-- Slew and capacitance, 1,006 and 82 pins at ss. The ECO's repairs estimated 477 and 51 violators from Steiner trees, and why those estimates read better than the extraction of the route is not yet measured.
-- Clocks, `core_clk` port register skew 0.538 ns and one clock pin at 158.97 ps. The cause is not yet traced on R24's tree.
-- LVS, 65 shorts (one joins `vccd1` and `vssd1` to a signal net), from the route's open violations.
-- DRC, 804 markers (m1.2 527, m2.2 137 and seven other rules), at the route's open violations.
-- The sign-off record. R24's setup slack and cell area differ from R22's figures in `runs/signoff.csv`, and R24's sign-off, without DRC, wrote no record of its own.
+Open (every sign-off miss below has its row in `signoff/pending`, with R24's figure):
+- Setup, -4.085 ns at ss on R24, where the flip-syndrome logic stood 2 mm from its engine. That placement came from scan chains stitched on a quick initial placement (run R27). The rebuilt flow reads -0.118 ns at global route on the calibrated estimate (run R36).
+- Routing, 2,596 router violations on R24 after twelve ECO passes. R24's route used 55% of met1 at global route, R36's 32%, and R36's detailed route is the next result.
+- Antennas, 1,728 nets on R24. The global route of R36 places 3,118 diodes on the guides, and the diode stage takes the rest once the route is clean.
+- Slew and capacitance, 1,006 and 82 pins at ss on R24, including SRAM outputs at up to 97.5 fF. R36 ends its global route with 19 and 5 violators, and its SRAM outputs drive at most 5.5 fF on placement estimates (run R29). No single cell drives an SRAM address pin to the views' 0.04 ns at ss (best 0.061 ns with buf_12), so each gets a buf_16 and two clkinv_16 beside it, which give 0.037 ns on 10 um of wire.
+- Clocks, `core_clk` port register skew 0.538 ns and one clock pin at 158.97 ps on R24's tree. The tree from the floorplan puts the port registers within 0.3 ns at ss on placement estimates (run R34).
+- LVS, 65 shorts (one joins `vccd1` and `vssd1` to a signal net) and 4,558 touching shapes inside the syndrome stores, all from R24's open route violations (run R28).
+- DRC, 804 markers on R24 (m1.2 527, m2.2 137 and seven other rules), at the route's open violations.
+- The sign-off record. R24's setup slack and cell area differ from R22's figures in `runs/signoff.csv`, and the next full sign-off writes the record.
 - Size. The design is about twice the planned 36,000 cells, mostly in the RS decoder (about 39,300 cells in run R12).
-- Revision B, not routed yet. Its limits stand in `signoff/shrew_gcd_revb.limits.toml`.
+- Revision B. Its floorplan, pin tables and floorplan check are done and it places (run R30), but it has not been routed.
 
 Some things are not checked directly. The stage cycle counts are measured from the ports, as a mean per stage and an upper bound, because stage ends cannot be seen there. The reset simulation covers the RTL only, and the scan shift simulation is two-state and without delays. At a 6:1 clock ratio the FIFO handshake can give one spurious abort during reconnection (9 of 40 seeds, no data lost), which a timing estimate rules out at 20 ns and 12 ns without proof.
 
