@@ -101,3 +101,16 @@ Not checked
 -----------
 
 The figures are the flow's estimates, not the sign-off's. R32, R34 and R35 were not routed in detail.
+
+Detailed route of R36
+---------------------
+
+The detailed route of R36 ran the router's own schedule on 12 threads beside the route watch. It reached zero violations after 21 passes in 82 minutes, with 6.87 m of wire (met1 2.70, met2 2.17, met3 1.69, met4 0.34 m) and 786,993 vias. R24's bounded route stopped after six passes at 7,471 violations on 13.4 m of wire. The counts after each pass were:
+
+.. code-block:: text
+
+   110360 70733 67473 14362 3745 2365 1563 1293 1082 960 422 223 152 106 88 47 29 29 18 5 0
+
+R33's route on the old clock tree ran alike (112,492, 72,463, 68,366 and 15,764 after four passes).
+
+The clean route left 610 nets over the antenna ratio (792 pins), against 1,728 after R24's ECO stage. The stage then placed diodes on them, which destroys those nets' wires, and routed again:
