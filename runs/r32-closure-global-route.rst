@@ -113,4 +113,27 @@ The detailed route of R36 ran the router's own schedule on 12 threads beside the
 
 R33's route on the old clock tree ran alike (112,492, 72,463, 68,366 and 15,764 after four passes).
 
-The clean route left 610 nets over the antenna ratio (792 pins), against 1,728 after R24's ECO stage. The stage then placed diodes on them, which destroys those nets' wires, and routed again:
+The clean route left 610 nets over the antenna ratio (792 pins), against 1,728 after R24's ECO stage. The stage then placed 1,567 diodes on them, which destroys those nets' wires, and routed again. That pass reached zero violations after 17 passes:
+
+.. code-block:: text
+
+   39070 10577 8387 2252 854 384 221 193 161 159 100 52 34 34 2 2 0
+
+The stage ended after 1 h 50 min with no router violation and 103 nets (143 pins) over the antenna ratio, at 45% utilization:
+
+.. code-block:: text
+
+   detailed route: 0 router violations, 103 nets with antenna violations
+
+The route watch did not act, since every run of eight passes fell by more than 5%.
+
+Extraction of R36's route
+-------------------------
+
+The extract stage (sign-off rules, maximum RC at ss) and ``make routed-paths`` on the routed database give a worst ``core_clk`` setup slack of -0.104 ns at ss, into the RS solver's ``g_state[8].psi_below[3]`` (a ``sedfxtp_1`` with 0.896 ns of setup time):
+
+.. code-block:: text
+
+   u_rs_decoder.u_solver/g_state[8].psi_below[3]$_DFFE_PP_/D (sky130_fd_sc_hd__sedfxtp_1)   14.98   15.08   -0.10 (VIOLATED)
+
+The global route estimated -0.118 ns, so the estimate and the first extraction now agree within 14 ps, where R24's read -1.784 ns against -4.445 ns. The ``ch_clk``, asynchronous and path-delay groups are met. Hold, slew and capacitance on the extraction were not read, and the ECO stage, the diode stage, the final database and sign-off were not run on this route.

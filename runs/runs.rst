@@ -404,7 +404,7 @@ One line per run that decided something. Timing is at ss_100C_1v60 with the func
      - repair margins at global route
    * - R36
      - c631fde
-     - global route, then detailed route
+     - detailed route, 0 router violations and 103 antenna nets
      - n/a
      - -0.118 (global-route parasitics)
      - -0.33

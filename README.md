@@ -10,7 +10,7 @@ Routed layout of run R24, drawn from its GDS by `make layout-picture` (met2 red,
 
 Revision A is routed to GDS but not signed off. Its last sign-off, run R24, ended in SIGNOFF FAIL with setup, slew and capacitance, clocks, routing, antennas, LVS and the record among its misses. Its DRC ran on its own afterwards and is open too. Revision B is not routed yet.
 
-The flow has changed since R24 at the causes of those misses, and its rebuilt design (run R36, commit `c631fde`) has reached global route with no overflow, -0.118 ns of setup at ss, hold met and 19 slew and 5 capacitance violators, on wire RC calibrated to the sign-off's extraction. The scan chains are stitched on the full placement, which keeps every unit beside its neighbours (run R27). Estimates use the sign-off rules' resistance and the extraction's capacitance per layer and corner (run R26). No cells stand in the gcells that an SRAM edge cuts (run R28), and the SRAM drivers, ties and capture registers stand at their pins (run R29). The clock tree is built from the floorplan, with 0.33 ns of register skew at ss (runs R31 and R34). The detailed route runs the router's own schedule under a watch that stops a route that no longer converges. R36's detailed route reached zero violations after 21 passes on 6.87 m of wire, against R24's 2,596 after its ECO passes on 13.4 m, and left 610 nets over the antenna ratio, so the stage placed 1,567 diodes and routed again. R36 has not yet been extracted, through the ECO stage or signed off, so the table below still gives R24's figures.
+The flow has changed since R24 at the causes of those misses, and its rebuilt design (run R36, commit `c631fde`) has reached global route with no overflow, -0.118 ns of setup at ss, hold met and 19 slew and 5 capacitance violators, on wire RC calibrated to the sign-off's extraction. The scan chains are stitched on the full placement, which keeps every unit beside its neighbours (run R27). Estimates use the sign-off rules' resistance and the extraction's capacitance per layer and corner (run R26). No cells stand in the gcells that an SRAM edge cuts (run R28), and the SRAM drivers, ties and capture registers stand at their pins (run R29). The clock tree is built from the floorplan, with 0.33 ns of register skew at ss (runs R31 and R34). The detailed route runs the router's own schedule under a watch that stops a route that no longer converges. R36's detailed route reached zero violations after 21 passes on 6.87 m of wire, against R24's 2,596 after its ECO passes on 13.4 m, and left 610 nets over the antenna ratio, so the stage placed 1,567 diodes and routed again, to zero violations in 17 more passes with 103 antenna nets left. Its extraction with the sign-off's rules reads -0.104 ns of setup at ss, within 14 ps of the global route's estimate. R36 has not yet been through the ECO stage or signed off, so the table below still gives R24's figures.
 
 The figures below are those of run R24: the flow of commit `1c3735b`, rebuilt from synthesis through the ECO route, the final database and the GDS, and its sign-off without DRC, recorded at commit `aeca800`, with the DRC check run alone on the same GDS. A row that names another run takes its figure from that run. The records are in `runs/`, and `runs/runs.rst` holds the table of runs and the history of every open item.
 
@@ -57,8 +57,8 @@ Closed:
 
 Open (every sign-off miss below has its row in `signoff/pending`, with R24's figure):
 - Setup, -4.085 ns at ss on R24, where the flip-syndrome logic stood 2 mm from its engine. That placement came from scan chains stitched on a quick initial placement (run R27). The rebuilt flow reads -0.118 ns at global route on the calibrated estimate (run R36).
-- Routing, 2,596 router violations on R24 after twelve ECO passes. R36's detailed route reached zero in 21 passes, before its diode round (run R36).
-- Antennas, 1,728 nets on R24. R36 places 3,118 diodes on the guides, and its clean route left 610 nets, which got 1,567 diodes and a second routing pass.
+- Routing, 2,596 router violations on R24 after twelve ECO passes. R36's detailed route stage ends with none, after its diode round (run R36).
+- Antennas, 1,728 nets on R24. R36 places 3,118 diodes on the guides, its clean route left 610 nets, and after 1,567 more diodes and a second routing pass 103 remain for the ECO and diode stages.
 - Slew and capacitance, 1,006 and 82 pins at ss on R24, including SRAM outputs at up to 97.5 fF. R36 ends its global route with 19 and 5 violators, and its SRAM outputs drive at most 5.5 fF on placement estimates (run R29). No single cell drives an SRAM address pin to the views' 0.04 ns at ss (best 0.061 ns with buf_12), so each gets a buf_16 and two clkinv_16 beside it, which give 0.037 ns on 10 um of wire.
 - Clocks, `core_clk` port register skew 0.538 ns and one clock pin at 158.97 ps on R24's tree. The tree from the floorplan puts the port registers within 0.3 ns at ss on placement estimates (run R34).
 - LVS, 65 shorts (one joins `vccd1` and `vssd1` to a signal net) and 4,558 touching shapes inside the syndrome stores, all from R24's open route violations (run R28).
