@@ -73,4 +73,4 @@ The block is full scan with eight chains. Chain 0 holds the ``ch_clk`` registers
 Status of the views
 -------------------
 
-The block is routed but not signed off: its route still has violations and it misses setup at ss (run R24), so no GDS, LEF, Liberty, netlist or SPEF is delivered in this state. ``make views`` writes them into ``build/handoff/`` from the final database: the abstract LEF, a Liberty timing model for ss and one for ff (each from a session with only its own corner loaded, and without the SDC's input driver, which would otherwise count into every arc), the netlist, a SPEF for each corner (``shrew_gcd_slow.spef`` from sky130A's maximum RC rules, ``shrew_gcd_fast.spef`` from its minimum ones) and the GDS. The outline and pin figures above come from the trial placement and will move when the design is routed.
+The block is routed but not signed off: its route still has violations and it misses setup at ss (run R24), so no GDS, LEF, Liberty, netlist or SPEF is delivered in this state. ``make views`` writes them into ``build/handoff/a/`` (``build/handoff/b/`` with ``REVISION=b``) from the final database, with the SDC of both modes: the abstract LEF, a Liberty timing model for ss and one for ff (each from a session with only its own corner loaded, and without the SDC's input driver, which would otherwise count into every arc), the netlist, a SPEF for each corner (``shrew_gcd_slow.spef`` from sky130A's maximum RC rules, ``shrew_gcd_fast.spef`` from its minimum ones) and the GDS. The outline and pin figures above come from the trial placement and will move when the design is routed.
