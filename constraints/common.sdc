@@ -16,9 +16,13 @@ set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
-# The SRAMs have a typical view only.
+# The SRAMs have a typical view only: 10% early and late on their arcs, the
+# margin of an instance with only a typical view, and the plan's budget of
+# twice the typical value on top of it for the late arcs and the setup
+# checks at their pins (Shrew-GCD plan, section Memories).
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */sky130_sram_*]
-set_timing_derate -late -cell_delay 1.10 [get_lib_cells */sky130_sram_*]
+set_timing_derate -late -cell_delay 2.20 [get_lib_cells */sky130_sram_*]
+set_timing_derate -late -cell_check 2.20 [get_lib_cells */sky130_sram_*]
 
 # clock domain crossings
 # Every crossing is bounded to one period of the receiving clock, without

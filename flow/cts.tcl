@@ -9,7 +9,7 @@ foreach corner $corners {
   }
 }
 read_db $build/4_place.odb
-source $platform/setRC.tcl
+source flow/layer_rc.tcl
 read_sdc $sdc
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use
