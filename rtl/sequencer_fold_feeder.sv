@@ -13,6 +13,7 @@ module sequencer_fold_feeder (
   input  logic [1:0] start_level,
   input  logic [6:0] start_r,
   input  logic       abort,
+  input  logic       hold,
   input  logic       solver_idle,
   input  logic       check_settled,
   output logic       busy,
@@ -31,7 +32,7 @@ module sequencer_fold_feeder (
   input  logic [2:0]  bypass_state,
   input  logic [23:0] bypass_symbols,
 
-  // store read port, never refused, driven from registers
+  // store read port, never refused, driven from registers; hold stops the scan instead
   output logic       read_request,
   output logic       read_store,
   output logic [9:0] read_address,
@@ -108,7 +109,7 @@ module sequencer_fold_feeder (
   assign bypass_write = bypass_valid & bypass_row == pointer[6:0];
   assign bypass_hit = bypass_last_valid & bypass_last_row == pointer[6:0] & part == 2'd0;
   assign in_bound = level == 2'd1 || {1'b0, pointer[6:0]} < settled_bound;
-  assign settled = state == SCAN && row_state <= FAILED && in_bound;
+  assign settled = state == SCAN && row_state <= FAILED && in_bound && !hold;
   assign row_failed = row_state == FAILED;
   assign read_issue = settled & ~row_failed & ~bypass_hit;
   assign read_store = owner;

@@ -4,7 +4,8 @@
 // are fetched later, while the fold feeder folds the passed rows into the A1 syndromes and the A2/A3 check.
 // Each later stage hands the recovered symbols' rows back to the engines and folds the next level as the rows
 // settle. The drain of a record starts when its last stage ends, or while a sector loads at an idle output,
-// held back until its last word has arrived with no row failed.
+// held back until its last word has arrived with no row failed. Such a cut-through drain sends at most
+// CUT_ROWS rows until the sector's three stage-1 checks are known to be clean.
 module stage_sequencer #(
   parameter int ENGINES = 2
 ) (
@@ -138,6 +139,9 @@ module stage_sequencer #(
 
   // longest wait for a clean A1 check before a cut-through drain stops
   localparam logic [3:0] CHECK_CYCLES = 4'd8;
+
+  // rows that a cut-through drain may send while the stage-1 checks are unknown
+  localparam logic [7:0] CUT_ROWS = 8'd20;
   localparam int ENGINE_BITS = ENGINES > 1 ? $clog2(ENGINES) : 1;
 
   // State
@@ -189,6 +193,7 @@ module stage_sequencer #(
   logic        context_stage1_failed [2];
   logic        context_a1_clean [2];
   logic        context_check_clean [2];
+  logic        context_checks_passed [2];
   logic        context_outer_failed [2];
   logic        context_skipped [2];
   logic        context_redecoded [2];
@@ -217,6 +222,10 @@ module stage_sequencer #(
   logic [39:0] direct_syn [2];
   logic        direct_head;
   logic        direct_tail;
+
+  // stage 1 rows of each store that wait in the store for a fetch, newest row
+  logic        waiting_pending [2];
+  logic [6:0]  waiting_last [2];
 
   // job builder request
   logic        request_valid;
@@ -426,11 +435,16 @@ module stage_sequencer #(
   logic        syn_clean;
   logic        direct_room;
   logic        direct_push;
+  logic        syn_waits;
 
+  // Stage 1 rows are decoded in arrival order. Once a row has had to wait in the store, every later row
+  // waits there too until the fetched job of the newest waiting row has gone to an engine, so a row in the
+  // queue is always older than every fetched one.
   assign syn_accept = syn_valid & syn_owner_valid & context_phase[syn_owner] != DEAD & ~context_dead[syn_owner];
   assign syn_clean = syn_value[15:0] == 16'd0;
-  assign direct_room = ~direct_valid[direct_tail];
+  assign direct_room = ~direct_valid[direct_tail] & ~waiting_pending[0] & ~waiting_pending[1];
   assign direct_push = syn_accept & ~syn_clean & direct_room;
+  assign syn_waits = syn_accept & ~syn_clean & ~direct_room;
   assign writer_syndrome_valid = syn_accept;
   assign writer_syndrome_mode = syn_clean ? 2'd1 : direct_room ? 2'd0 : 2'd2;
 
@@ -535,7 +549,8 @@ module stage_sequencer #(
                               & context_phase[younger] == LOAD & context_phase[older] == REDECODE
                               & context_level[older] != 2'd3));
 
-  // Job dispatch: built jobs first, then stage 1 rows from the queue while no symbol stream runs
+  // Job dispatch: later-stage jobs first, then stage 1 rows from the queue while no symbol stream runs, then
+  // fetched stage 1 rows. A fetched job waits for the queue even under a symbol stream, since it is younger.
 
   logic                        dispatch_load;
   logic                        dispatch_from_direct;
@@ -562,9 +577,9 @@ module stage_sequencer #(
     end
   end
 
-  assign dispatch_from_direct = ~built_valid & direct_valid[direct_head] & ~sol_active;
+  assign dispatch_from_direct = direct_valid[direct_head] & (built_valid ? built_kind == KIND_FETCH : ~sol_active);
   assign dispatch_load = job_valid == '0 & engine_open != '0 & (built_valid | dispatch_from_direct);
-  assign built_ready = dispatch_load & built_valid;
+  assign built_ready = dispatch_load & built_valid & ~dispatch_from_direct;
 
   assign job_fire = job_valid & job_ready;
   assign job_taken = job_fire != '0;
@@ -846,6 +861,7 @@ module stage_sequencer #(
         context_stage1_failed[store] <= 1'b0;
         context_a1_clean[store] <= 1'b0;
         context_check_clean[store] <= 1'b0;
+        context_checks_passed[store] <= 1'b0;
         context_outer_failed[store] <= 1'b0;
         context_skipped[store] <= 1'b0;
         context_redecoded[store] <= 1'b0;
@@ -967,6 +983,7 @@ module stage_sequencer #(
         if (sol_status_valid && solver_owner == 1'(store)) begin
           if (context_level[store] == 2'd1) begin
             context_a1_clean[store] <= sol_ok & sol_clean;
+            context_checks_passed[store] <= sol_ok & sol_clean & context_check_clean[store];
             context_check_wait[store] <= 4'd0;
             if (context_cut[store] && !(sol_ok && sol_clean && context_check_clean[store])) begin
               context_pause[store] <= 1'b1;
@@ -1034,6 +1051,7 @@ module stage_sequencer #(
         context_stage1_failed[start_store] <= 1'b0;
         context_a1_clean[start_store] <= 1'b0;
         context_check_clean[start_store] <= 1'b0;
+        context_checks_passed[start_store] <= 1'b0;
         context_outer_failed[start_store] <= 1'b0;
         context_skipped[start_store] <= 1'b0;
         context_redecoded[start_store] <= 1'b0;
@@ -1058,6 +1076,10 @@ module stage_sequencer #(
       direct_valid[1] <= 1'b0;
       direct_head <= 1'b0;
       direct_tail <= 1'b0;
+      waiting_pending[0] <= 1'b0;
+      waiting_pending[1] <= 1'b0;
+      waiting_last[0] <= 7'd0;
+      waiting_last[1] <= 7'd0;
       request_valid <= 1'b0;
       solver_busy <= 1'b0;
       solver_owner <= 1'b0;
@@ -1077,6 +1099,20 @@ module stage_sequencer #(
       if (direct_push) begin
         direct_valid[direct_tail] <= 1'b1;
         direct_tail <= ~direct_tail;
+      end
+
+      for (int store = 0; store < 2; store++) begin
+        if (built_ready && built_kind == KIND_FETCH && built_store == 1'(store)
+            && built_row == waiting_last[store]) begin
+          waiting_pending[store] <= 1'b0;
+        end
+        if (!context_loading[store] || context_dead[store]) begin
+          waiting_pending[store] <= 1'b0;
+        end
+        if (syn_waits && syn_owner == 1'(store)) begin
+          waiting_pending[store] <= 1'b1;
+          waiting_last[store] <= syn_row;
+        end
       end
 
       if (sol_fire ? !sol_skip : fetch_push) begin
@@ -1212,7 +1248,14 @@ module stage_sequencer #(
   end
 
   // Store read port: the fold feeder first, so that a stage ends soon after its last row settles, then jobs,
-  // then the prefetch
+  // then the prefetch. The younger sector's stage 1 fold holds off while the older sector's later stage wants
+  // a read, so that the later stage keeps its cycle budget.
+  logic feeder_hold;
+
+  assign feeder_hold = feeder_owner == younger & feeder_level == 2'd1 & context_phase[younger] == LOAD
+                       & (context_phase[older] == STATUS | context_phase[older] == REDECODE)
+                       & ((builder_read_valid & builder_read_store == older)
+                          | (prefetch_read_request & prefetch_owner == older));
 
   assign builder_read_grant = builder_read_valid & ~feeder_read_request;
   assign prefetch_read_grant = prefetch_read_request & ~feeder_read_request & ~builder_read_valid;
@@ -1321,7 +1364,13 @@ module stage_sequencer #(
     drain_r1 <= record_r1[head];
     drain_r2 <= record_r2[head];
     drain_r3 <= record_r3[head];
-    drain_limit <= record_finished[head] ? 8'd128 : context_pass_prefix[head_store];
+    if (record_finished[head]) begin
+      drain_limit <= 8'd128;
+    end else if (context_checks_passed[head_store] || context_pass_prefix[head_store] < CUT_ROWS) begin
+      drain_limit <= context_pass_prefix[head_store];
+    end else begin
+      drain_limit <= CUT_ROWS;
+    end
     status_word <= {record_failed[head], record_corrected[head], record_stage[head], record_outcome[head],
                     record_profile[head], record_tag[head]};
   end
@@ -1407,6 +1456,7 @@ module stage_sequencer #(
     .start_level       (feeder_start_level),
     .start_r           (feeder_start_r),
     .abort             (feeder_abort),
+    .hold              (feeder_hold),
     .solver_idle       (~solver_busy),
     .check_settled     (check_settled),
     .busy              (feeder_busy),
