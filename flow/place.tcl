@@ -9,9 +9,13 @@ source flow/layer_rc.tcl
 
 # constraints
 # A constraint that names nothing stops the flow.
+# The SRAM budget's derate of 2.20 draws STA-0469 (a factor above 2.0),
+# which is meant.
 tee -variable sdc_log [list read_sdc $sdc]
-if {[regexp {\[(WARNING|ERROR) STA-[0-9]+\][^\n]*} $sdc_log problem]} {
-  error "constraints: $problem"
+foreach line [split $sdc_log \n] {
+  if {[regexp {\[(WARNING|ERROR) STA-[0-9]+\]} $line] && ![string match {*STA-0469*} $line]} {
+    error "constraints: $line"
+  }
 }
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
