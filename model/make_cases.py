@@ -23,6 +23,7 @@ ODD_ROWS = range(1, sector.ROWS, 2)
 MIXED_PROFILES = [(32, 48, 48), (64, 32, 32), (48, 48, 32), (40, 44, 44)]
 LATER_PROFILES = [(64, 48, 16), (48, 64, 16), (48, 48, 32), (64, 32, 32)]
 ODD_PROFILES = [(43, 43, 42), (33, 47, 48), (45, 41, 42), (41, 44, 43)]
+STAGE1_QUEUE_SECTORS = 12
 
 # error patterns by the fate of their row at t = 2, 3, 4, 5
 PASSES_T2 = {2: CORRECTED}
@@ -181,11 +182,20 @@ def first_row_miscorrection(rng):
 
 
 def cutthrough():
-    # The first sector leaves with the output idle, so its row 0 has left when the A1 decode finds
-    # it in error. Its a2 is right and r3 = 0, so the A2 and A3 checks stay clean and the sector ends
-    # after stage 2 as a late miscorrection.
-    rng = random.Random(1013)
+    # Sectors whose 90 single-error rows keep one engine nearly busy with stage 1, back to back from reset.
+    # Rows that find the two-entry stage-1 queue full wait in the store. Every row must still be decoded in
+    # the order of arrival, so each sector that finds the output idle starts within the start limit.
+    rng = random.Random(1069)
     stream = Stream()
+    stream.add_profile(0, ODD_PROFILES[0])
+    for number in range(STAGE1_QUEUE_SECTORS):
+        masks = light_errors(rng, range(sector.ROWS), 90)
+        stream.add_sector(0, 0x4010 + number, sector_with(rng, ODD_PROFILES[0], masks))
+
+    # This sector leaves with the output idle, so its row 0 has left when the A1 decode finds it in
+    # error. Its a2 is right and r3 = 0, so the A2 and A3 checks stay clean and the sector ends after
+    # stage 2 as a late miscorrection.
+    rng = random.Random(1013)
     stream.add_profile(0, (64, 64, 0))
     masks = light_errors(rng, range(16, sector.ROWS), 10)
     masks[0] = first_row_miscorrection(rng)
@@ -205,6 +215,29 @@ def cutthrough():
     for number in range(3):
         stream.add_sector(number, 0x4003 + number, encoded(rng, MIXED_PROFILES[number]))
     stream.add_sector(3, 0x4006, sector_with(rng, MIXED_PROFILES[3], light_errors(rng, range(128), 20, 2)))
+
+    # One engine decodes every row of the first sector here long after its last word, so that sector
+    # drains as its rows finish and the checks of the sector right behind it come late. The second one
+    # passes stage 1 with row 20 moved onto a wrong row, so its output must stop before row 20 leaves,
+    # and stage 2 corrects the row.
+    rng = random.Random(1017)
+    stream.add_profile(0, ODD_PROFILES[0])
+    slow = {row: errors.random_pattern(rng, rng.randint(1, 2)) for row in range(sector.ROWS)}
+    stream.add_sector(0, 0x4008, sector_with(rng, ODD_PROFILES[0], slow))
+    masks = targeted(rng, [([20], 3, MISCORRECTS_T2)])
+    stream.add_sector(0, 0x4009, sector_with(rng, ODD_PROFILES[0], masks))
+    return stream
+
+
+def stage_priority():
+    # Stages 2, 3 and 4 each decode the same 42 rows again while two clean sectors load behind
+    rng = random.Random(1018)
+    stream = Stream()
+    stream.add_profile(0, ODD_PROFILES[0])
+    masks = targeted(rng, [(rng.sample(range(sector.ROWS), 42), 5, FAILS_T4)])
+    stream.add_sector(0, 0xB000, sector_with(rng, ODD_PROFILES[0], masks))
+    for number in range(2):
+        stream.add_sector(0, 0xB001 + number, encoded(rng, ODD_PROFILES[0]))
     return stream
 
 
@@ -372,6 +405,7 @@ CASES = {
     "stalls": stalls,
     "reset_ch": reset_ch,
     "reset_core": reset_core,
+    "stage_priority": stage_priority,
 }
 
 

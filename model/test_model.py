@@ -386,6 +386,12 @@ class CaseTest(unittest.TestCase):
         return [packet.record.result for packet in self.streams[name].packets
                 if packet.record is not None and packet.record.result is not None]
 
+    def sector_packet(self, name, tag):
+        packets = [packet for packet in self.streams[name].packets
+                   if packet.record is not None and packet.words[0] & 0xFFFF == tag]
+        self.assertEqual(len(packets), 1)
+        return packets[0]
+
     def test_generator_reproduces_committed_files(self):
         with tempfile.TemporaryDirectory() as directory:
             for name, stream in self.streams.items():
@@ -457,13 +463,13 @@ class CaseTest(unittest.TestCase):
                 if packet.flags & stream_module.FLAG_CUT_THROUGH:
                     expected = packet.record.result
                     rows = stream_module.rows_from_words(packet.words[1:])
-                    result = sector.decode_sector(rows, expected.redundancy, rows_sent=16)
+                    result = sector.decode_sector(rows, expected.redundancy, rows_sent=20)
                     self.assertEqual((result.outcome, result.last_stage, result.corrected_bits, result.rows),
                                      (expected.outcome, expected.last_stage, expected.corrected_bits, expected.rows),
                                      name)
 
     def test_cutthrough_late_first_row(self):
-        packet = self.streams["cutthrough"].packets[1]
+        packet = self.sector_packet("cutthrough", 0x4007)
         result = packet.record.result
         self.assertEqual((result.outcome, result.last_stage, result.checks), (sector.LATE_MISCORRECTION, 2,
                                                                              [False, True, True]))
@@ -471,6 +477,36 @@ class CaseTest(unittest.TestCase):
         rows = stream_module.rows_from_words(packet.words[1:])
         unsent = sector.decode_sector(rows, result.redundancy)
         self.assertEqual((unsent.outcome, unsent.last_stage), (sector.CORRECTED, 4))
+
+    def test_cutthrough_stage1_queue(self):
+        packets = [self.sector_packet("cutthrough", 0x4010 + number) for number in range(make_cases.STAGE1_QUEUE_SECTORS)]
+        self.assertEqual(self.streams["cutthrough"].packets[1], packets[0])
+        for packet in packets:
+            self.assertTrue(packet.flags & stream_module.FLAG_CUT_THROUGH)
+            self.assertEqual(packet.record.result.corrected_bits, 90)
+
+    def test_cutthrough_pause_before_row_20(self):
+        slow = self.sector_packet("cutthrough", 0x4008)
+        self.assertTrue(slow.flags & stream_module.FLAG_CUT_THROUGH)
+        rows = stream_module.rows_from_words(slow.words[1:])
+        self.assertTrue(all(row_code.syndromes(row)[:2] != (0, 0) for row in rows))
+
+        packet = self.sector_packet("cutthrough", 0x4009)
+        result = packet.record.result
+        self.assertTrue(packet.flags & stream_module.FLAG_CUT_THROUGH)
+        self.assertEqual((result.outcome, result.last_stage, result.corrected_bits, result.checks),
+                         (sector.CORRECTED, 4, 3, [False, False, False]))
+        self.assertEqual([(stage.erasures, stage.errors) for stage in result.stages], [(0, 1), (0, 0), (0, 0)])
+        rows = stream_module.rows_from_words(packet.words[1:])
+        sent = sector.decode_sector(rows, result.redundancy, rows_sent=21)
+        self.assertEqual((sent.outcome, sent.corrected_bits), (sector.LATE_MISCORRECTION, 2))
+
+    def test_stage_priority(self):
+        results = self.results("stage_priority")
+        self.assertEqual([result.outcome for result in results], [sector.CORRECTED, sector.CLEAN, sector.CLEAN])
+        self.assertEqual(len(results[0].stage1_failed), 42)
+        self.assertEqual([(stage.erasures, stage.errors, stage.passed) for stage in results[0].stages],
+                         [(42, 0, 0), (42, 0, 0), (42, 0, 42)])
 
     def test_uncorrectable(self):
         results = self.results("uncorrectable")

@@ -29,7 +29,9 @@ module shrew_gcd_tb;
   localparam real CH_PERIOD_NS = 20.0;
   localparam int STATUS_FIFO_DEPTH = 4;
   localparam int PASS_START_LIMIT = 12;
+  localparam int STAGE1_LIMIT_TWO_ENGINES = 960;
   localparam int LATER_STAGE_LIMIT_TWO_ENGINES = 500;
+  localparam int CUT_THROUGH_ROW_LIMIT = 20;
   localparam int HANG_CYCLES = 100000;
   localparam int TAIL_CYCLES = 300;
   localparam int ERROR_PRINT_LIMIT = 20;
@@ -82,6 +84,7 @@ module shrew_gcd_tb;
   int unsigned seed = 1;
   real core_period_ns = 12.0;
   int engines = 2;
+  int stage1_limit = STAGE1_LIMIT_TWO_ENGINES;
   int later_stage_limit = LATER_STAGE_LIMIT_TWO_ENGINES;
   real ch_phase_ns = 3.3;
   bit setup_done = 1'b0;
@@ -111,6 +114,7 @@ module shrew_gcd_tb;
   logic [32:0] expected_words [WORD_LIMIT];
   logic [31:0] expected_status [PACKET_LIMIT];
   logic [7:0] record_flags [PACKET_LIMIT];
+  int record_profile [PACKET_LIMIT];
   int record_start [PACKET_LIMIT + 1];
   int expected_count = 0;
   int record_count = 0;
@@ -131,6 +135,7 @@ module shrew_gcd_tb;
   longint last_in_edge [PACKET_LIMIT];
   longint first_valid_edge [PACKET_LIMIT];
   longint resume_edge [PACKET_LIMIT];
+  int resume_words [PACKET_LIMIT];
   longint status_edge [PACKET_LIMIT];
   bit idle_at_last [PACKET_LIMIT];
 
@@ -250,6 +255,7 @@ module shrew_gcd_tb;
       last_in_edge[i] = 0;
       first_valid_edge[i] = 0;
       resume_edge[i] = 0;
+      resume_words[i] = 0;
       status_edge[i] = 0;
     end
 
@@ -560,6 +566,7 @@ module shrew_gcd_tb;
         append_invalid_profile(p);
       end else if (packet_flags[p][FLAG_RECORD]) begin
         packet_record[p] = record_count;
+        record_profile[record_count] = model_profile[index];
         append_model_record(p, model_record, model_start);
       end else begin
         packet_record[p] = -1;
@@ -600,6 +607,7 @@ module shrew_gcd_tb;
     void'($value$plusargs("period_ns=%f", core_period_ns));
     // The stage limits are stated for two row engines and scale with 2 / engines.
     void'($value$plusargs("engines=%d", engines));
+    stage1_limit = STAGE1_LIMIT_TWO_ENGINES * 2 / engines;
     later_stage_limit = LATER_STAGE_LIMIT_TWO_ENGINES * 2 / engines;
 
     mixed = seed * 32'h9E37_79B9 + 32'h7F4A_7C15;
@@ -616,7 +624,7 @@ module shrew_gcd_tb;
     reset_kind = test_name == "reset_ch" ? RESET_CH : test_name == "reset_core" ? RESET_CORE : 0;
     case (test_name)
       "workload", "later48", "miscorrect", "cutthrough", "uncorrectable", "invalid", "malformed",
-      "stalls", "reset_ch", "reset_core": begin
+      "stalls", "reset_ch", "reset_core", "stage_priority": begin
         load_vectors();
         if (errors == 0) begin
           plan_resets();
@@ -964,6 +972,7 @@ module shrew_gcd_tb;
           resume_edge[out_record] = core_edges;
         end else if (!previous_out_valid) begin
           resume_edge[out_record] = core_edges;
+          resume_words[out_record] = out_index - record_start[out_record];
         end
       end
 
@@ -1019,6 +1028,32 @@ module shrew_gcd_tb;
     return 1 + int'(record_flags[record][FLAG_EXTRA_STAGES +: 2]);
   endfunction
 
+  // A sector that passes stage 1 and still runs stages 3 and 4, or ends uncorrectable or late, had a stage-1
+  // check that was not clean.
+  function automatic bit check_failed(input int record);
+    return later_stages_of(record) > 1 || outcome_of(record) == OUTCOME_UNCORRECTABLE
+           || outcome_of(record) == OUTCOME_LATE_MISCORRECTION;
+  endfunction
+
+  // Rows of a record that its first words touch, each row with its data bytes and the symbols it carries
+  function automatic int rows_in_words(input int record, input int words);
+    int bytes;
+    int row;
+
+    bytes = 4 * words;
+    row = 0;
+    while (bytes > 0 && row < 128) begin
+      bytes -= 14;
+      for (int level = 0; level < 3; level++) begin
+        if (row < 128 - ((record_profile[record] >> (8 * level)) & 8'h7F)) begin
+          bytes -= 1;
+        end
+      end
+      row++;
+    end
+    return row;
+  endfunction
+
   // Stage ends cannot be seen at the ports. A decoded record leaves, or resumes after its pause, only when
   // its last stage has ended, so the cycles from its last input handshake to the latest rise of out_valid
   // bound the time to the end of stage 1, and that bound divided by the number of later stages gives their
@@ -1036,6 +1071,9 @@ module shrew_gcd_tb;
     longint stage1;
     longint later_stage;
     longint span;
+    int rows;
+    int limit;
+    int pause_count;
     int pass_count;
     int stage1_count;
     int later_count;
@@ -1052,6 +1090,31 @@ module shrew_gcd_tb;
           fail($sformatf("record %0d is a late miscorrection, but its output never paused", r));
         end
       end
+    end
+
+    // A cut-through sector whose check then fails pauses until its last stage ends, so its latest rise of
+    // out_valid ends that pause. One that started with the output idle must have paused. Random ready
+    // stalls can hold its status word, so those runs are left out.
+    pause_count = 0;
+    if (reset_kind == 0 && !random_stalls) begin
+      for (int r = 0; r < record_count; r++) begin
+        if (record_flags[r][FLAG_DECODED] && record_flags[r][FLAG_STAGE1_PASS] && check_failed(r) && out_record > r) begin
+          if (resume_edge[r] != first_valid_edge[r]) begin
+            pause_count++;
+            rows = rows_in_words(r, resume_words[r]);
+            $display("record %0d: %0d rows (%0d words) left before its pause", r, rows, resume_words[r]);
+            if (rows > CUT_THROUGH_ROW_LIMIT) begin
+              fail($sformatf("record %0d sent %0d rows before its pause, beyond %0d", r, rows, CUT_THROUGH_ROW_LIMIT));
+            end
+          end else if (idle_at_last[r]) begin
+            fail($sformatf("record %0d started with the output idle and a failed check, but its output never paused", r));
+          end
+        end
+      end
+    end
+
+    if (test_name == "cutthrough" && pause_count == 0) begin
+      fail("no cut-through sector with a failed check paused");
     end
 
     // Cut-through start
@@ -1098,6 +1161,14 @@ module shrew_gcd_tb;
             stage1 = span;
           end
         end
+
+        // Runs that give the engine count also hold the whole span to the limits of stage 1, of each later
+        // stage and of the start.
+        limit = stage1_limit + later_stages_of(r) * later_stage_limit + PASS_START_LIMIT;
+        if (record_flags[r][FLAG_STAGE_LIMIT] && span > limit && (test_name == "later48" || test_name == "stage_priority")) begin
+          fail($sformatf("record %0d left %0d cycles after its last input word, beyond %0d for stage 1 and %0d later stages",
+                         r, span, limit, later_stages_of(r)));
+        end
         if (record_flags[r][FLAG_STAGE_LIMIT]) begin
           later_count++;
           span = (span + later_stages_of(r) - 1) / later_stages_of(r);
@@ -1129,6 +1200,9 @@ module shrew_gcd_tb;
       if (test_name == "later48" && later_stage > later_stage_limit) begin
         fail($sformatf("later stages took %0d cycles each, beyond %0d", later_stage, later_stage_limit));
       end
+    end
+    if (test_name == "stage_priority" && later_count == 0) begin
+      fail("no record with at most 48 rows in each later stage arrived with the output idle");
     end
     if (test_name == "workload" || test_name == "cutthrough") begin
       if (pass_count == 0) begin
