@@ -221,6 +221,15 @@ routed-paths:
 	  { tail -n 30 $(FLOW_BUILD)/logs/routed-paths.log; exit 1; }
 	sed -n '/^Startpoint/,$$p' $(FLOW_BUILD)/logs/routed-paths.log
 
+# SRAM read and write path slack with the SRAM budget, on the final layout's
+# extraction (or SRAM_PATHS_DB and SRAM_PATHS_SPEF_PREFIX, "global_route" for
+# the global route's estimate)
+.PHONY: sram-paths
+sram-paths:
+	$(FLOW_OPENROAD) scripts/report_sram_paths.tcl >$(FLOW_BUILD)/logs/sram-paths.log 2>&1; \
+	  status=$$?; sed -n '/^SRAM path slack/,$$p' $(FLOW_BUILD)/logs/sram-paths.log; \
+	  [ $$status -eq 0 ] || tail -n 5 $(FLOW_BUILD)/logs/sram-paths.log; exit $$status
+
 # global-route parasitic estimate against the bounded route's extraction
 # (RC_GRT_DB, RC_ROUTED_DB, RC_SPEF_PREFIX, RC_SCRIPT, RC_TOLERANCE, RC_WNS_TOLERANCE)
 .PHONY: rc-correlation

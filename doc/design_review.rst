@@ -76,7 +76,7 @@ The plan was reviewed before any design work, on the requirements and the plan a
      - The SRAMs' typical views with a 10% derate understate the slow read arc, and their data outputs allow only 27.6 fF.
      - minor
      - SRAM arcs are budgeted at twice the typical values and marked as estimates, and capture registers are placed by pin group.
-     - maximum-capacitance and slow-corner read-path reports after placement
+     - maximum-capacitance and slow-corner read-path reports after placement (``make timing-report``), and read and write path slack at ss and ff on the final layout (``make sram-paths``), both with the budget in the constraints
    * - DR-14
      - The 16 x 32 input FIFO had no bit for ``in_last``.
      - minor

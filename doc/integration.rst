@@ -297,7 +297,7 @@ The counts are those of runs R36 and R38, which agree. The west edge has ten few
 SRAM timing models
 ------------------
 
-The SRAMs have typical timing views only, and the same view is used at the slow and the fast corner. The constraints derate every cell and net by 5% (0.95 early, 1.05 late) and the SRAM cells by 10% (0.90 early, 1.10 late), the margin that sign-off asks of an instance with only a typical view. The sign-off configurations of both revisions add no derate of their own. The plan budgets the SRAM arcs at twice their typical values on top of that derate (Shrew-GCD plan, section Memories).
+The SRAMs have typical timing views only, and the same view is used at the slow and the fast corner. The constraints derate every cell and net by 5% (0.95 early, 1.05 late). The SRAM cells get 0.90 early, the 10% that sign-off asks of an instance with only a typical view, and 2.20 late on their arcs and on the setup checks at their pins, which is the plan's budget of twice the typical value on top of that 10% (Shrew-GCD plan, section Memories). The flow and sign-off read the same constraints, and the sign-off configurations of both revisions add no derate of their own. ``make sram-paths`` reports the read and write path slack of each macro at ss and ff on the final layout's extraction.
 
 Every figure that rests on the SRAM arcs is an estimate: the read capture and write setup paths at the SRAM pins, the SRAM pin slews and loads, and the block's slack wherever its worst paths pass an SRAM. Every macro input is driven from a register and every read is captured beside the macro (Shrew-GCD plan, section Memories), and the output ports come from registers, so the port budgets do not rest on an SRAM arc. ``scan_en`` and ``test_mode`` do reach the SRAM selects, but they are constant in each mode.
 
