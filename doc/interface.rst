@@ -110,6 +110,8 @@ Ports
      -
      - scan chain outputs
 
+Both clocks may run at any frequency up to their rated one, with a ratio of periods between 1:6 and 6:1. The figures in section Timing hold at the rated periods.
+
 A transfer takes place on a rising clock edge at which valid and ready are both 1. The block never makes ``out_valid`` or ``stat_valid`` depend on the ready input, and holds the data, ``out_last`` included, from the cycle valid rises until the transfer. The block does not rely on the source holding ``in_valid`` or ``in_data`` while ``in_ready`` is 0.
 
 Input stream
@@ -189,7 +191,7 @@ Status word
    * - 20:18
      - outcome
    * - 22:21
-     - last stage run, minus 1 (0 for a record that was not decoded)
+     - last stage run, minus 1
    * - 27:23
      - corrected bits, saturating at 31
    * - 31:28
@@ -209,7 +211,7 @@ Status word
      - every row passed, with at least one correction
    * - 2
      - uncorrectable
-     - a row still failed after the last stage, or an outer decode failed
+     - a row still failed after the last stage, or an outer decode failed. Uncorrectable takes precedence over late miscorrection.
    * - 3
      - invalid profile
      - the selected profile was invalid, so the sector was not decoded
@@ -223,14 +225,14 @@ Status word
      - late miscorrection
      - a later stage would have changed a row that had already been sent
 
-Corrected bits is the number of bits in which the delivered rows differ from the received rows. A row that a later stage would change after it has been sent is sent as it was and is not changed, and the record then reports a late miscorrection. This can only happen to the first rows of a sector that started to leave before its stages ended (cut-through).
+Last stage, corrected bits and rows still failed are 0 in a record that was not decoded. Corrected bits is the number of bits in which the delivered rows differ from the received rows. A row that a later stage would change after it has been sent is sent as it was and is not changed, and the record then reports a late miscorrection. This can only happen to the first rows of a sector that started to leave before its stages ended (cut-through).
 
-Every status word also enters a four-entry status FIFO that is offered on ``stat_valid``, ``stat_data`` and ``stat_ready``. When that FIFO is full, the output port holds the record's status word, and the records behind it, until an entry is taken.
+Every status word also enters a four-entry status FIFO that is offered on ``stat_valid``, ``stat_data`` and ``stat_ready``. A status word enters the status FIFO as it enters the output port's register, so the status port can be up to two status words ahead of the output port, and a core reset can discard a record whose status word has already been taken. When that FIFO is full, the output port holds the record's status word, and the records behind it, until an entry is taken.
 
 Timing
 ------
 
-The input accepts one word in every ``ch_clk`` cycle while sectors need at most one later stage. A sector that needs more can hold ``in_ready`` low while it decodes. The figures below count ``core_clk`` cycles and are stated for two row engines. The stage figures scale with 2 / ENGINES, and the block is built with one engine, so its stage limits are 1,920 and 1,000 cycles. The start limit does not scale.
+The input accepts one word in every ``ch_clk`` cycle while sectors need at most one later stage and, with one engine, fewer than 60% of each sector's rows are decoded at stage 1. Heavier sectors can hold ``in_ready`` low while they decode. Malformed packets are outside this rate. The block holds at most four records, so malformed packets can hold ``in_ready`` low until an earlier record has left. The figures below count ``core_clk`` cycles and are stated for two row engines. The stage figures scale with 2 / ENGINES, and the block is built with one engine, so its stage limits are 1,920 and 1,000 cycles. The start limit does not scale.
 
 .. list-table::
    :header-rows: 1
@@ -244,12 +246,12 @@ The input accepts one word in every ``ch_clk`` cycle while sectors need at most 
    * - First ``out_valid`` after the last input handshake of a sector whose rows all pass stage 1, with the output idle
      - 12
 
-The output is idle when every earlier record has left and ``out_ready`` is 1. A sector whose rows all pass stage 1 starts to leave as soon as its last word has arrived (cut-through). If one of its outer checks then fails, or a row that is still being decoded fails, the output pauses after the row in flight, the sector goes through its later stages, and the output resumes. A dozen rows or so can have left by then. Any other sector starts to leave when its last stage ends.
+The output is idle when every earlier record has left and ``out_ready`` is 1. A sector whose rows all pass stage 1 starts to leave as soon as its last word has arrived (cut-through). If one of its outer checks then fails, or a row that is still being decoded fails, the output pauses after the row in flight, the sector goes through its later stages, and the output resumes. At most 20 rows, the row in flight included, can have left by then. The output also waits while the sector's checks are not yet known. Any other sector starts to leave within 12 cycles of the end of its last stage when the output is idle.
 
 Resets
 ------
 
-Each reset is asserted asynchronously, released through a synchronizer in its own clock domain, and resets only the registers of that domain. The other domain learns of it through a handshake across the input FIFO, which is described in the plan (Shrew-GCD plan, section Clocks, resets and modes). ``in_ready`` falls with ``ch_rst_n``. After ``core_rst_n`` is asserted it falls on a ``ch_clk`` edge, at the latest on the fourth rising edge, and words accepted before then are discarded with the packet they belong to. After either reset ``in_ready`` rises again only when both sides have reopened the FIFO. ``out_valid`` and ``stat_valid`` are 0 while the core is in reset.
+Each reset is asserted asynchronously, released through a synchronizer in its own clock domain, and resets only the registers of that domain. The other domain learns of it through a handshake across the input FIFO, which is described in the plan (Shrew-GCD plan, section Clocks, resets and modes). ``in_ready`` falls with ``ch_rst_n``. After ``core_rst_n`` is asserted it falls on a ``ch_clk`` edge, at the latest on the fourth rising edge, and words accepted before then are discarded with the packet they belong to. After either reset ``in_ready`` rises again only when both sides have reopened the FIFO, which takes at most 20 ``ch_clk`` cycles after the later release at the rated clocks. ``out_valid`` and ``stat_valid`` are 0 while the core is in reset.
 
 .. list-table::
    :header-rows: 1
@@ -257,9 +259,9 @@ Each reset is asserted asynchronously, released through a synchronizer in its ow
    * - Reset
      - Effect
    * - ``ch_rst_n`` alone
-     - A sector whose header the block has already taken from its input FIFO is abandoned and leaves as a reset-abort record with its tag. Words still in the FIFO are discarded, so a packet that had only reached the FIFO leaves no record. A profile load that the reset cuts short leaves no record and changes no profile. Profiles, older sectors and their records are kept. The input expects a header as the next word.
+     - A sector whose header the block has already taken from its input FIFO is abandoned and leaves as a reset-abort record with its tag. Words still in the FIFO are discarded, so a packet that had only reached the FIFO leaves no record. A packet that the block has already found malformed keeps its malformed-packet record. A profile load that the reset cuts short leaves no record and changes no profile. Committed profiles, older sectors and their records are kept. A profile load accepted shortly before the reset may have been discarded, so the channel loads its profiles again. The input expects a header as the next word.
    * - ``core_rst_n`` alone
-     - Every sector in flight and every profile is discarded, and no record of them leaves. If the channel is inside a packet when ``in_ready`` falls, the input drops the words up to and including that packet's ``in_last``.
+     - Every sector in flight and every profile is discarded, and no record of them leaves. If the channel is inside a packet when ``in_ready`` falls, the input drops the words up to and including that packet's ``in_last``. The channel finishes that packet up to its ``in_last`` before it starts a new one.
    * - both
      - Everything is discarded, and the input expects a header as the next word.
 

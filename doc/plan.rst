@@ -157,25 +157,25 @@ Data flow
      - drain reader, outer-symbol syndrome unit, output byte aligner, output FIFO of eight entries with credits, status FIFO of four entries
      - ``core_clk``
 
-The number of row engines is the parameter ``ENGINES`` (1 to 3). The stage cycle limits hold for two engines and scale with 2 / ENGINES.
+The number of row engines is the parameter ``ENGINES``, 1 or 2. The stage cycle limits hold for two engines and scale with 2 / ENGINES. Three engines are not allowed, because the later-stage limit would fall to 333 cycles, below what a stage of 48 failed rows needs on the store's read port alone (the table below).
 
 Pipeline
 --------
 
-A sector lives in three phases on three rotating sector buffers: load, decode and drain. While it loads, the byte aligner writes its rows into a free buffer and the syndrome generator completes one row every 7.9 core cycles at the full input rate (19 bytes at 4 bytes per ``ch_clk`` cycle is 4.75 cycles of 20 ns, or 95 ns). A row with S1 and S3 both zero passes at once. Any other row goes from the generator to a free row engine, so stage 1 runs during the load and ends a few rows after the last word. The sequencer folds a1, a2 and a3 of each row into the syndromes of A1, A2 and A3 in row order as rows pass, so all three checks are known shortly after the last word.
+A sector lives in three phases on three rotating sector buffers: load, decode and drain. While it loads, the byte aligner writes its rows into a free buffer and the syndrome generator completes one row every 7.9 core cycles at the full input rate (19 bytes at 4 bytes per ``ch_clk`` cycle is 4.75 cycles of 20 ns, or 95 ns). A row with S1 and S3 both zero passes at once. Any other row goes from the generator to a free row engine, so stage 1 runs during the load and, unless the engines or the fold still serve an older sector, ends a few rows after the last word. The sequencer folds a1, a2 and a3 of each row into the syndromes of A1, A2 and A3 in row order as rows pass, so all three checks are known shortly after stage 1 ends.
 
-A row engine decodes a row in three overlapping steps. The solver takes t cycles, one iteration each, after the undo positions have been folded into the syndromes. Beside the locator it keeps the discrepancy sums of the current and previous locators, so an iteration is one multiply and add. The Chien search takes 11 cycles (152 positions at 16 per cycle, plus one for the root list), and the correction writer then reads and rewrites each touched row word. The engine registers read data on arrival, so they reach the writer four cycles after the grant. An engine finishes a stage-1 row every 11 cycles in steady state and a mix of later-stage rows about every 12.
+A row engine decodes a row in three overlapping steps. The solver takes t cycles, one iteration each, after the undo positions have been folded into the syndromes. Beside the locator it keeps the discrepancy sums of the current and previous locators, so an iteration is one multiply and add. The Chien search takes 11 cycles (152 positions at 16 per cycle, plus one for the root list), and the correction writer then reads and rewrites each touched row word. The engine registers read data on arrival, so they reach the writer four cycles after the grant. An engine finishes a row about every 12 cycles in steady state, at stage 1 and over a mix of later-stage rows.
 
-The number of engines was set after the first synthesis to the value whose total comes nearest the planned 36,000 cells. Unit by unit the design counts about 65,200 cells with one engine, 73,500 with two and 81,800 with three, so ``ENGINES`` is 1. One engine takes a failing row every 11 cycles, which is enough for stage 1 as long as fewer than about two rows in three fail (rows arrive every 7.9 cycles). At the design-point raw bit error rate of 1e-3 about one row in seven has an error at all, and 0.05 rows per sector fail stage 1. With one engine the stage limits are 1,920 and 1,000 cycles.
+The number of engines was set after the first synthesis to the value whose total comes nearest the planned 36,000 cells. Unit by unit the design counts about 65,200 cells with one engine, 73,500 with two and 81,800 with three, so ``ENGINES`` is 1. Rows arrive every 7.9 cycles at the full input rate, and one engine keeps that rate while fewer than 60% of each sector's rows are decoded at stage 1. With more, the input slows, to about 0.7 words a cycle when every row is decoded. At the design-point raw bit error rate of 1e-3 about one row in seven has an error at all, and 0.05 rows per sector fail stage 1. With one engine the stage limits are 1,920 and 1,000 cycles.
 
-When the last word arrives and no row has failed, the sector starts to leave at once (cut-through). ``out_valid`` waits only for a registered flag that the last word has arrived with no failure. The drain reads rows in order and does not pass a row that is not final. If one of the three checks is then not clean, or a row still in an engine fails, the drain pauses after the row it is in, the sector goes through its later stages, and the drain resumes. A row that has already left is final. A later stage that finds it in error does not decode it again, counts it as no row decoded again, and marks the sector, whose status word then reports a late miscorrection. A sector that is not cut through leaves when its last stage ends. Sectors leave in arrival order.
+When the last word arrives and no row has failed, the sector starts to leave at once (cut-through). ``out_valid`` waits only for a registered flag that the last word has arrived with no failure. The drain reads rows in order and does not pass a row that is not final. Until all three checks are known to be clean the drain sends at most 20 rows. If one of the checks is then not clean, or a row still in an engine fails, the drain pauses after the row it is in, the sector goes through its later stages, and the drain resumes. A row that has already left is final. A later stage that finds it in error does not decode it again, counts it as no row decoded again, and marks the sector, whose status word then reports a late miscorrection. A sector that is not cut through starts to leave a few cycles after its last stage ends. Sectors leave in arrival order.
 
-Later-stage rows of the older sector have priority on the engines over stage-1 rows of the loading sector, whose syndromes then wait in the store.
+Later-stage rows of the older sector have priority on the engines over stage-1 rows of the loading sector, whose syndromes then wait in the store. Stage-1 rows go to the engines in arrival order, so once a row has had to wait in the store, the rows behind it wait there too. On the store's read port the older sector's later-stage jobs and prefetch also go before the loading sector's stage-1 fold.
 
 Port schedule of a later stage
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Port 1 of the store takes every read, and port 0 every write. In a later stage with 48 failed rows, each job reads the five syndrome bytes of its row (240 reads), and the fold of the next level reads the symbol of each of the 80 rows that are not decoded again. A row decoded again hands its new symbol to the fold from the store writer, with no read. Reads are served in the order fold, job builder, prefetch, and the prefetch keeps four rows ahead, starting during the RS decoder's lead. A row that fails again costs one write, and one that passes three writes plus its flip count, so port 0 is never the bottleneck. Corrections of the row words go to both banks of the buffer, because every row spreads over both.
+Port 1 of the store takes every read, and port 0 every write. In a later stage with 48 failed rows, each job reads the five syndrome bytes of its row (240 reads), and the fold of the next level reads the symbol of each of the 80 rows that are not decoded again. A row decoded again hands its new symbol to the fold from the store writer, with no read. Reads are served in the order fold, job builder, prefetch, except that a loading sector's stage-1 fold waits while the older sector's later stage wants a read. The prefetch keeps four rows ahead, starting during the RS decoder's lead. A row that fails again costs one write, and one that passes three writes plus its flip count, so port 0 is never the bottleneck. Corrections of the row words go to both banks of the buffer, because every row spreads over both.
 
 The stage time is the RS decoder's lead to its first recovered symbol, then the longer of the engine time and the read time, then the last row's tail.
 
@@ -188,9 +188,9 @@ The stage time is the RS decoder's lead to its first recovered symbol, then the 
    * - RS lead (solve to first symbol)
      - about 118
      - about 118
-   * - engine time (48 x 11 or 48 x 11 / 2)
-     - 528
-     - 264
+   * - engine time (48 x 12 or 48 x 12 / 2)
+     - 576
+     - 288
    * - store reads (320 on port 1)
      - 320
      - 320
@@ -198,10 +198,10 @@ The stage time is the RS decoder's lead to its first recovered symbol, then the 
      - about 30
      - about 30
    * - sum
-     - about 676
+     - about 724
      - about 468
 
-The measured later stages agree with the sum (665 cycles with one engine in the testbench's later48 run of run R6, and 430 with two in run R3 on older RTL).
+The testbench's later48 run bounds the mean of each sector's three later stages at 665 cycles with one engine (run R6), and run R3 measured 430 with two engines on older RTL.
 
 Memories
 --------
