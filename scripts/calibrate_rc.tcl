@@ -209,6 +209,10 @@ if {$step eq "extraction"} {
   set sinks {}
   foreach name $sample {
     foreach pin [get_pins -of_objects [sta::find_net $name] -filter "direction == input"] {
+      # diodes of the antenna stages are not in the global route's database
+      if {[get_property [get_cells -of_objects $pin] ref_name] eq $diode_master} {
+        continue
+      }
       lappend sinks [list $name [get_full_name $pin] {*}[sink_timing [get_full_name $pin]]]
     }
   }
