@@ -2,7 +2,8 @@
 # Reads SRAM_PATHS_DB (default build/flow/final.odb) and, for each corner,
 # SRAM_PATHS_SPEF_PREFIX_CORNER.spef (default build/flow/final). With
 # SRAM_PATHS_SPEF_PREFIX set to "global_route" the parasitics are estimated
-# from the database's global route instead.
+# from the database's global route instead. SRAM_PATHS_SDC replaces the
+# functional mode's constraints.
 source flow/settings.tcl
 source flow/settings_route.tcl
 set db [expr {[info exists ::env(SRAM_PATHS_DB)] ? $::env(SRAM_PATHS_DB) : "$build/final.odb"}]
@@ -15,7 +16,7 @@ foreach corner $corners {
 }
 read_db $db
 set ::clock_tree_built 1
-read_sdc $sdc
+read_sdc [expr {[info exists ::env(SRAM_PATHS_SDC)] ? $::env(SRAM_PATHS_SDC) : $sdc}]
 if {$prefix eq "global_route"} {
   source flow/layer_rc.tcl
   estimate_parasitics -global_routing
