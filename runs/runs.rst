@@ -446,6 +446,17 @@ One line per run that decided something. Timing is at ss_100C_1v60 with the func
      - n/a
      - n/a
      - both revisions rebuilt from a clean clone
+   * - R40
+     - 8914e5c (RTL of 140f6a8), clean clone
+     - revision A from synthesis; see record for the stage reached
+     - 75,678 (synthesis)
+     - -0.050 (global-route parasitics)
+     - -0.16
+     - +0.055 at ff
+     - 0
+     - n/a
+     - n/a
+     - the mended stage sequencer with the SRAM budget in the constraints
 
 History
 -------

@@ -8,26 +8,29 @@ Routed layout of run R24, drawn from its GDS by `make layout-picture` (met2 red,
 
 ## Status
 
-Neither revision is signed off. No full sign-off with a record has been run on the current flow, and release 1.0 is not tagged.
+Neither revision is signed off, and release 1.0 is not tagged. No layout of the current RTL has been signed off.
 
-Revision A's latest sign-off run is R37 (the flow of commit `2ea6ace` from R36's route through the ECO, antenna and finish stages, with `signoff run` of the same commit). It ended before its `drc` check, with the layout clean of router violations and passing LVS, routing and clocks with 21 other checks, IR drop among them, and three items open: setup by 4 ps at ss on one endpoint, 12 scan-enable pins up to 8 ps over the slew limit, and 26 antenna nets. The flow has since gained a diode stage sized from the antenna rule and a second ECO stage after it, at a 60 ps setup margin (commits `40ecde7` and `cd4b54c`). Run R39 rebuilds both revisions with that flow from a clean clone; where it has reached is in `runs/r39-clean-clone.rst`.
+The RTL changed after its freeze at commit `99fa601`: the stage sequencer's cut-through drain, stage-1 dispatch order and store read priority were mended at commit `140f6a8`, with a test for each. The constraints now carry the plan's SRAM budget (a late derate of 2.20 on the SRAM arcs and setup checks), and the clock-tree stage uses the calibrated wire model of the other stages (commit `09d868e`). Run R40 lays out revision A from that RTL with the flow of commit `8914e5c`. It reached global route with no overflow at -0.050 ns and met the SRAM budget there (worst read setup +0.909 ns); where it stood at this commit is in `runs/r40-sequencer-mends.rst`.
 
-Revision B (3% narrower, same netlist) is placed and routed globally with no overflow (runs R38 and R39); its detailed route was started in R39 and stopped after its first pass so that revision A's stages had the cores, and it has not been routed in detail, through the ECO stages or signed off.
+Revision A's latest sign-off run is R37, on the previous RTL (the flow of commit `2ea6ace` from R36's route through the ECO, antenna and finish stages). It ended before its `drc` check, with the layout clean of router violations and passing LVS, routing and clocks with 21 other checks, IR drop among them, and three items open: setup by 4 ps at ss on one endpoint, 12 scan-enable pins up to 8 ps over the slew limit, and 26 antenna nets. Its figures stand in the table below until a layout of the current RTL is signed off.
+
+Revision B (3% narrower) has been placed and routed globally only on the previous RTL's netlist (runs R38 and R39), and has not been routed in detail, through the ECO stages or signed off. When it is built again it starts from the current netlist.
 
 ## Targets
 
-Revision A's figures are those of run R37's sign-off (`signoff run signoff/shrew_gcd.toml -j 6`, checks up to `drc`) unless a row names another run. Revision B's come from its global route in runs R38 and R39, which agree. `runs/runs.rst` holds the table of runs, and the run records hold the detail.
+Revision A's figures are those of run R37's sign-off (`signoff run signoff/shrew_gcd.toml -j 6`, checks up to `drc`) on the previous RTL unless a row names another run; R40 rows are on the current RTL. Revision B's come from its global route in runs R38 and R39, on the previous RTL. `runs/runs.rst` holds the table of runs, and the run records hold the detail.
 
 | Target | Revision A | Revision B | Met |
 |---|---|---|---|
 | `core_clk` 83.3 MHz, setup at ss, 1.60 V, 100 C, with OCV | -0.004 ns in func on 1 of 36,107 endpoints (R37 sign-off) | -0.053 ns at global route (flow estimate) | A no, B not measured |
 | `ch_clk` 50 MHz | met in both modes (R37 sign-off) | met at global route | A yes |
+| SRAM arcs at twice typical on top of the 10% derate | met at R40's global route (`make sram-paths`): read setup +0.909 ns at ss, write setup +8.556 ns, read hold +6.179 ns and write hold +0.199 ns at ff | not measured | A at global route |
 | hold in both modes at every corner | met, +0.051 ns at ff on the flow's extraction (R37) | +0.044 ns at ff at global route | A yes |
 | slew and capacitance | 12 scan-enable pins over the slew limit at ss, worst 1.508 ns against 1.5 (R37 sign-off), no capacitance violation | 100 slew and 7 capacitance violators at global route, for the ECO stage | no |
 | clocks: port register skew, clock slew | clocks check passed (R37 sign-off); `core_clk` branches within 0.333 ns at ss on placement estimates (R34) | not routed | A yes |
 | outline 1.5:1 at 42% starting utilization | 3,329.48 x 2,219.52 um, 41.97% (R36) | 3,229.20 x 2,219.52 um, 43.30% (R38) | yes |
 | keep-out, pin edges, pin tables | floorplan check passed (R36) | floorplan check against revision A's pin table passed (R38) | yes |
-| full scan with clock gates | 8 chains, shift simulation of the final netlist with no mismatch (R37) | 8 chains on the same netlist | yes |
+| full scan with clock gates | 8 chains of 641 and 7 x 1,857 flops traced by the floorplan check (CI, current RTL). The shift simulation last ran on R24's final netlist (7,808 bits through each chain, no mismatch), whose chains were stitched before R27 moved the stitching after full placement, so the current chains have not been shifted | 8 chains stitched on its own placement, traced by the floorplan check (R38), not shifted | chains yes, shift not run on the current chains |
 | signals on met1 to met4, grid on met4 and met5 | routing and grid checks passed (R37 sign-off) | not routed | A yes |
 | clean route | 0 router violations (R37 sign-off) | not routed in detail (R39 stopped after one pass) | A yes |
 | antennas | 26 nets over the ratio (R37 sign-off) | not routed | no |
@@ -35,11 +38,12 @@ Revision A's figures are those of run R37's sign-off (`signoff run signoff/shrew
 | DRC | not run on R37; 804 markers on R24's GDS, at that route's open violations | not routed | no |
 | static IR drop at most 3% per rail | ir check passed (R37 sign-off); 0.61% on `vccd1`, 0.57% on `vssd1` (R24) | not measured | A yes |
 | equivalence with the RTL | rtl and equiv checks passed (R37 sign-off) | not run | A yes |
-| testbench, coverage and mutants | bench, coverage and mutants passed (R37 sign-off): 12 runs, 99.58% of lines and 99.23% of branches, 27 of 30 mutants caught (R24) | same RTL | yes |
+| testbench, coverage and mutants | bench, coverage and mutants passed on the current RTL: 12 runs, 99.58% of lines and 99.24% of branches, 27 of 30 mutants and 15 of 20 control mutants caught; `make bench-engines` passes | same RTL | yes |
 | one input word per `ch_clk` cycle | 1.0 | same RTL | yes |
 | stage 1 within 1,920 cycles | 664, an upper bound from the ports | same RTL | yes |
 | later stage with up to 48 failed rows within 1,000 cycles | 665 | same RTL | yes |
 | cut-through start within 12 cycles | 10 | same RTL | yes |
+| cut-through pause after at most 20 rows | 15 rows at most in the bench's runs | same RTL | yes |
 | about 36,000 cells (size check: at most 108,000, buffers and ties aside) | 75,237 after synthesis, 69,899 without buffers and ties | same netlist | size check yes, plan no |
 | sign-off record | not written: R37 stopped before its end | none | no |
 
@@ -47,22 +51,30 @@ The stage goals are for one row engine. The specification states 960 and 500 cyc
 
 Closed:
 - the specification and the design review table (DR-1 to DR-17), the reference model and its vectors
-- the RTL, frozen at commit `99fa601`, with the testbench, mutant check and coverage above
+- the RTL, frozen at commit `99fa601` and changed since only by the stage sequencer's mends of commit `140f6a8`, with the testbench, mutant check and coverage above
+- the stage sequencer's mends, each with a test that fails on the RTL before it: a cut-through drain waits after 20 rows while its checks are unknown (`cutthrough` run), stage-1 rows are decoded in arrival order (`cutthrough` run, 12-cycle start), and a loading sector's stage-1 fold yields the store's read port to the older sector's later stage (`make bench-engines`)
+- the SRAM budget of the plan in the constraints that the flow and sign-off read, and `make sram-paths`, seen to fail with an inflated derate (R40)
+- the clock-tree stage on the calibrated wire model of `flow/layer_rc.tcl`
+- pending rows keyed to the items that they name, so that any other failure of the same check fails the run
 - the input FIFO's reset handshake (DR-16) with its unit test and the reset-domain check, and the parser's start handshake proved with sby
 - the four-state reset simulation and the scan shift simulation, each seen to fail on a broken input (run R14)
 - floorplans, power grids, pin tables and floorplan records of both revisions, with the floorplan check of each (runs R36 and R38)
-- revision A's route: global route with no overflow and -0.118 ns on the calibrated estimate, detailed route to zero violations on the router's own schedule, an ECO stage whose estimate agreed with its route's extraction within 70 ps, and LVS, routing and clock checks passed (runs R36 and R37)
+- revision A's route on the previous RTL: global route with no overflow and -0.118 ns on the calibrated estimate, detailed route to zero violations on the router's own schedule, an ECO stage whose estimate agreed with its route's extraction within 70 ps, and LVS, routing and clock checks passed (runs R36 and R37)
 - the hand-off view target (`make views`, both revisions; no views built on a current layout) and the integration notes (`doc/integration.rst`)
 
 Open (each sign-off miss has its row in `signoff/pending`):
+- A layout of the current RTL through the ECO, antenna and finish stages, and its sign-off, scan shift simulation and hand-off views (run R40 reached the stage given in its record).
 - Revision A's setup, 4 ps short at ss on one RS solver endpoint in R37, where the flow's extraction read 29 ps more than the sign-off's; the ECO stages now repair to a 60 ps margin.
 - Revision A's slew, 12 scan-enable pins up to 8 ps over the limit in R37; the ECO stages now repair with a 10% margin.
 - Revision A's antennas, 26 nets in R37 that `repair_antennas` skips because they already have a diode; the diode stage sizes their diodes from the rule.
-- DRC: the kit's deck has not been run on a layout with a clean route.
-- The sign-off record and a full `make signoff` from a clean clone, with release 1.0.
+- DRC: the kit's deck has not been run on a layout with a clean route, so the drc check fails until it has.
+- The sign-off record: `runs/signoff.csv` still holds R22's figures, so the record check fails until a full sign-off runs with `--record`; then a full `make signoff` from a clean clone, and release 1.0.
 - Revision B's detailed route, ECO stages and sign-off.
 - Size: the design is about twice the planned 36,000 cells, mostly in the RS decoder (about 39,300 cells in run R12).
-- `make rc-correlation` now compares the global and detailed routes with diodes and supplies left out (run R39): the estimate's wire capacitance is 11% high at ss in total and 5.6% at the median net, from the global route's length on met1 and met2, against the 5% aim; the check then stops on a diode pin in its sink sample, so it reaches no verdict and fails.
+- `make rc-correlation` compares the global and detailed routes with diodes and supplies left out (run R39): the estimate's wire capacitance is 11% high at ss in total and 5.6% at the median net, from the global route's length on met1 and met2, against the 5% aim. The check stopped on a diode pin in its sink sample, which it now leaves out; it has not run since, so it has no verdict.
+- Mutant survivors: five control mutants and three others survive, within the bars. Two are new in the stage sequencer's arrival-order logic (`syn_waits` with its row or clean-row term stuck at 1); they only send stage-1 rows through the store instead of the queue, which the ports see as timing alone, and no test catches them yet.
+- The dispatch-order test rests on one block of 12 sectors found by a seed search: the starvation is a timing race that about one sector in 600 of the issue's random traffic hits, so another defect of the same kind could pass it.
+- `make bench-engines` runs three engines, which the plan no longer allows because a 48-row later stage cannot meet the 333-cycle limit on the store's read port; the run checks only the end-to-end bound of stage 1 and three later stages, as a test of the read priority.
 
 Some things are not checked directly. The stage cycle counts are measured from the ports, as a mean per stage and an upper bound, because stage ends cannot be seen there. The reset simulation covers the RTL only, and the scan shift simulation is two-state and without delays. At a 6:1 clock ratio the FIFO handshake can give one spurious abort during reconnection (9 of 40 seeds, no data lost), which a timing estimate rules out at 20 ns and 12 ns without proof.
 
@@ -90,10 +102,11 @@ The project needs the `signoff` command, OpenROAD-flow-scripts in `$FLOW_HOME` w
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, then side by side the function checks (lock, design record, testbench, mutants and coverage through `signoff`, the FIFO unit test, the handshake proof and the reset simulation) and the flow through global placement with the reset-domain check, the SRAM obstruction check, the floorplan check, the corner report and `signoff run --early` on the global placement (the repair stage and the placed timing report run in `make signoff`) |
+| `make ci` | the test command: model tests, then side by side the function checks (lock, design record, testbench, mutants and coverage through `signoff`, the three-engine bench run, the FIFO unit test, the handshake proof and the reset simulation) and the flow through global placement with the reset-domain check, the SRAM obstruction check, the floorplan check, the corner report and `signoff run --early` on the global placement (the repair stage and the placed timing report run in `make signoff`) |
 | `make model-test` | unit tests of the reference model |
 | `make cases` | regenerates `tests/cases/` |
 | `make bench` | `signoff run signoff/shrew_gcd.toml --only lock,design,bench,mutants,coverage` |
+| `make bench-engines` | the testbench with three row engines (a copy of the top with `ENGINES = 3`, in Verilator) on the `stage_priority` case, which must leave within stage 1 and three later-stage limits |
 | `make fifo-test` | the input FIFO's reset handshake test, at four clock ratios |
 | `make place` | synthesis, scan, floorplan, power grid, global placement with no cells in the gcells that an SRAM's north or east edge cuts, scan chains stitched on it, and repair with legalization |
 | `make cts` | clock trees for both clocks, with the SRAM clock pins on the register tree's leaves and gated branches balanced against the free tree, then setup and hold repair at ss and ff |
@@ -113,6 +126,7 @@ The project needs the `signoff` command, OpenROAD-flow-scripts in `$FLOW_HOME` w
 | `make sram-edges` | global-route capacity and use by layer along each SRAM face, the cells in the gcells that a north or east edge cuts, and every overflowed gcell, on `build/flow/5_1_grt.odb` or `SRAM_EDGES_DB` |
 | `make sram-edges-probe` | the global-route stage's first global route of `build/flow/5_cts.odb` or `SRAM_PROBE_DB`, after adding the SRAM edge blockages and legalizing (`SRAM_PROBE_BLOCKAGES=0` leaves them out), then `make sram-edges` on it |
 | `make routed-paths` | the worst setup paths of the bounded route (or of `ROUTED_DB` with `ROUTED_SPEF_PREFIX`) at each corner, and where the cells along the worst one stand |
+| `make sram-paths` | read and write path setup slack at ss and hold slack at ff of each SRAM on the final layout's extraction (or `SRAM_PATHS_DB` with `SRAM_PATHS_SPEF_PREFIX`, `global_route` for the global route's estimate, and `SRAM_PATHS_SDC`); it fails on a negative slack |
 | `make unit-placement` | where the cells of one unit (`UNIT_PREFIX`) stand against the cells they share nets of up to 16 pins with, on the placed database or `UNIT_DB` |
 | `make eco-probe` | the ECO stage's parasitics probe on the flow's small gcd design, which must fail without a parasitics source and pass with the placement source, and the extracted capacitance under each set of rules |
 | `make check-resets` | every register is reset only from its own domain's reset pin (synthesized netlist) |
