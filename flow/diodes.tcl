@@ -130,10 +130,18 @@ for {set round 0} {$round < 3 && $antenna_nets > 0} {incr round} {
     puts "diodes: round $round, $count on [$net getName] beside $pin"
   }
 
-  # only the new diodes move
+  # only diodes move
+  # Earlier diodes stay free too, since repair_antennas places them without
+  # the tie cells' padding; the net of one that moves is routed again.
   set locked {}
+  set diode_places {}
   foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $new_insts $inst] < 0} {
+    if {[$inst getPlacementStatus] ne "PLACED"} {
+      continue
+    }
+    if {[[$inst getMaster] getName] eq $diode_master} {
+      lappend diode_places $inst [$inst getLocation]
+    } else {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
@@ -143,6 +151,15 @@ for {set round 0} {$round < 3 && $antenna_nets > 0} {incr round} {
     $inst setPlacementStatus PLACED
   }
   check_placement -verbose
+  foreach {inst location} $diode_places {
+    if {[lsearch -exact $new_insts $inst] < 0 && [$inst getLocation] ne $location} {
+      set net [[$inst findITerm DIODE] getNet]
+      if {$net ne "NULL" && [lsearch -exact $nets $net] < 0} {
+        lappend nets $net
+        puts "diodes: round $round, [$inst getName] moved, [$net getName] routed again"
+      }
+    }
+  }
   global_connect
 
   foreach net $nets {

@@ -144,11 +144,14 @@ report_corners "repaired, estimated"
 
 # legalization
 # Cells that the repairs left alone are locked, so that only new and
-# resized cells move.
+# resized cells move. Diodes stay free too: repair_antennas places them
+# without the tie cells' padding (run R40 had one beside a tie), and a
+# diode that moves has its net routed again below.
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name] \
+      && [[$inst getMaster] getName] ne "sky130_fd_sc_hd__diode_2" \
       && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
