@@ -292,7 +292,7 @@ The block runs on ``vccd1`` and ``vssd1``, which also supply the eight SRAMs. It
      - 71
      - 81
 
-The counts are those of runs R36 and R38, which agree. The west edge has ten fewer because no strap crosses the keep-out. The drop limit is 3% per rail, with 6 mW assumed for each SRAM. Run R24's sign-off measured a static drop of 0.61% on ``vccd1`` (10.9 mV) and 0.57% on ``vssd1`` (10.3 mV), both worst at ``u_bank4``. Later runs, revision B among them, have not been measured yet.
+The counts are those of runs R36 and R38, which agree. The west edge has ten fewer because no strap crosses the keep-out. The drop limit is 3% per rail, with 6 mW assumed for each SRAM. Run R40's sign-off measured a static drop of 0.62% on ``vccd1`` (11.2 mV) and 0.59% on ``vssd1`` (10.6 mV), both worst at ``u_bank4``. Revision B has not been measured yet.
 
 SRAM timing models
 ------------------
@@ -333,7 +333,7 @@ To time the block at chip level, the functional mode uses the two Liberty models
 Sign-off status
 ---------------
 
-No revision is signed off, and no views are delivered in this state. The table gives the figures that exist now; run R39 rebuilt both revisions from a clean clone with the current flow and had not reached sign-off when these notes were written.
+No revision is signed off, and no views are delivered in this state. The table gives the figures that exist now. Revision A's come from run R40, the current RTL laid out from synthesis with the current flow and signed off with ``signoff run`` of commit ``56ae3f4``. Revision B has been placed only on the previous RTL's netlist.
 
 .. list-table::
    :header-rows: 1
@@ -342,20 +342,17 @@ No revision is signed off, and no views are delivered in this state. The table g
      - Revision A
      - Revision B
    * - floorplan, grid, pins and scan chains
-     - floorplan check passed (runs R24 and R36)
-     - floorplan check passed (runs R30 and R38)
+     - floorplan check passed, and the scan shift through all eight chains of the final netlist (run R40)
+     - floorplan check passed (runs R30 and R38, previous RTL)
    * - placement and global route
-     - no overflow, -0.118 ns of setup at ss on the calibrated estimate (runs R36 and R39)
-     - no overflow, -0.053 ns of setup at ss on the calibrated estimate (runs R38 and R39)
-   * - detailed route and ECO stage
-     - no router violation; +0.042 ns of setup at ss and +0.051 ns of hold at ff on the extraction of the ECO route (run R39)
-     - not routed in detail yet
+     - no overflow, -0.050 ns of setup at ss on the calibrated estimate (run R40)
+     - no overflow, -0.053 ns of setup at ss on the calibrated estimate (runs R38 and R39, previous RTL)
    * - last sign-off
-     - run R37, stopped before its DRC check: LVS, routing and clocks passed with 21 other checks, IR drop among them; setup -0.004 ns at ss on one endpoint, 12 scan-enable pins up to 8 ps over the slew limit and 26 antenna nets open
+     - run R40: SIGNOFF FAIL with 24 checks passed, DRC, LVS, routing, clocks, IR drop and both timing modes among them (setup +0.070 ns at ss, hold +0.050 ns at ff). Open: 2 SRAM address pins up to 0.37 ps over their 0.04 ns slew limit, 6 antenna nets, and the rtl check, which leaves 3,827 registers unproved for a reason not yet established
      - none
    * - static IR drop
-     - ir check passed (run R37); 0.61% and 0.57% (run R24)
+     - 0.62% on ``vccd1`` and 0.59% on ``vssd1`` (run R40)
      - not measured
    * - hand-off views
-     - `make views` builds them; none built on a current layout, not delivered
+     - ``make views`` built them on R40's layout; not delivered while the sign-off is open
      - not built

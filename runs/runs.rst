@@ -447,21 +447,21 @@ One line per run that decided something. Timing is at ss_100C_1v60 with the func
      - n/a
      - both revisions rebuilt from a clean clone
    * - R40
-     - 8914e5c (RTL of 140f6a8), clean clone
-     - revision A from synthesis; see record for the stage reached
-     - 75,678 (synthesis)
-     - -0.050 (global-route parasitics)
-     - -0.16
-     - +0.055 at ff
+     - 8914e5c, from 56ae3f4 on for the ECO stage (RTL of 140f6a8), clean clone
+     - revision A to sign-off: SIGNOFF FAIL with 24 checks passed, rtl failed, 2 slew pins and 6 antenna nets open
+     - 75,670 (synthesis)
+     - +0.070 (sign-off)
+     - 0.00
+     - +0.050 at ff
      - 0
-     - n/a
-     - n/a
-     - the mended stage sequencer with the SRAM budget in the constraints
+     - 0 markers
+     - 1,086,400 um2 of cells (sign-off)
+     - the mended stage sequencer with the SRAM budget in the constraints; writes runs/signoff.csv
 
 History
 -------
 
-The README and ``signoff/pending`` give run R24's figures. The earlier figures of each item follow here by topic, oldest first, and each run's record has the detail.
+The README and ``signoff/pending`` give run R40's figures. The earlier figures of each item follow here by topic, oldest first, and each run's record has the detail.
 
 Sign-off runs
 ~~~~~~~~~~~~~

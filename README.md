@@ -2,50 +2,50 @@
 
 Shrew-GCD is the hard-decision decoder of a generalized concatenated BCH/Reed-Solomon code for 2 KB flash sectors, in sky130hd at 83.3 MHz. A sector is 128 rows of 152 bits. Each row is a shortened binary BCH word over GF(2^8), corrected at t = 2 while the sector streams in, and three Reed-Solomon outer codes on the rows' higher syndromes let failed rows be decoded again at t = 3, 4 and 5. The block takes one 32-bit word per `ch_clk` cycle (50 MHz) from the channel data path and hands the corrected payload and a status word to the host DMA on `core_clk` (83.3 MHz). It holds six 512 x 32 sector-buffer SRAMs and two 1024 x 8 syndrome-store SRAMs, and has one row engine.
 
-<img src="doc/layout-routed.png" alt="Routed layout of run R24" width="480">
+<img src="doc/layout-routed.png" alt="Routed layout of run R40" width="480">
 
-Routed layout of run R24, drawn from its GDS by `make layout-picture` (met2 red, met3 green, met4 blue, met5 straps dark grey). The sector-buffer banks stand in a north and a south row and the syndrome stores in the central band. The keep-out is the empty square at the northwest corner. The wiring is densest over the east half, where the RS decoder is placed.
+Routed layout of run R40 (revision A), drawn from its GDS by `make layout-picture` (met2 red, met3 green, met4 blue, met5 straps dark grey). The sector-buffer banks stand in a north and a south row and the syndrome stores in the central band. The keep-out is the empty square at the northwest corner. The wiring is densest over the east half, where the RS decoder is placed.
 
 ## Status
 
-Neither revision is signed off, and release 1.0 is not tagged. No layout of the current RTL has been signed off.
+Neither revision is signed off, and release 1.0 is not tagged.
 
-The RTL changed after its freeze at commit `99fa601`: the stage sequencer's cut-through drain, stage-1 dispatch order and store read priority were mended at commit `140f6a8`, with a test for each. The constraints now carry the plan's SRAM budget (a late derate of 2.20 on the SRAM arcs and setup checks), and the clock-tree stage uses the calibrated wire model of the other stages (commit `09d868e`). Run R40 lays out revision A from that RTL with the flow of commit `8914e5c`. It reached global route with no overflow at -0.050 ns and met the SRAM budget there (worst read setup +0.909 ns); where it stood at this commit is in `runs/r40-sequencer-mends.rst`.
+Revision A's latest sign-off is run R40: the current RTL (commit `140f6a8`) laid out from synthesis with the flow of commit `56ae3f4` and judged by `signoff run --record` of that commit. It passed 24 checks, DRC, LVS, routing, clocks, IR drop, the equivalence of the final and synthesized netlists, and setup and hold in both modes at every corner among them. It failed the rtl check, which leaves 3,827 of 13,603 registers unproved for a reason not yet established, and left two items open: 2 SRAM address pins up to 0.37 ps over their 0.04 ns slew limit, and 6 antenna nets. Its slack check failed only on a pending row that no longer had a miss under it, and that row is gone. `runs/r40-sequencer-mends.rst` holds the detail and `runs/signoff.csv` its figures.
 
-Revision A's latest sign-off run is R37, on the previous RTL (the flow of commit `2ea6ace` from R36's route through the ECO, antenna and finish stages). It ended before its `drc` check, with the layout clean of router violations and passing LVS, routing and clocks with 21 other checks, IR drop among them, and three items open: setup by 4 ps at ss on one endpoint, 12 scan-enable pins up to 8 ps over the slew limit, and 26 antenna nets. Its figures stand in the table below until a layout of the current RTL is signed off.
+Since the RTL freeze at commit `99fa601` the stage sequencer's cut-through drain, stage-1 dispatch order and store read priority were mended (commit `140f6a8`), with a test for each. The constraints carry the plan's SRAM budget, a late derate of 2.20 on the SRAM arcs and setup checks, and the clock-tree stage uses the calibrated wire model of the other stages (commit `09d868e`).
 
 Revision B (3% narrower) has been placed and routed globally only on the previous RTL's netlist (runs R38 and R39), and has not been routed in detail, through the ECO stages or signed off. When it is built again it starts from the current netlist.
 
 ## Targets
 
-Revision A's figures are those of run R37's sign-off (`signoff run signoff/shrew_gcd.toml -j 6`, checks up to `drc`) on the previous RTL unless a row names another run; R40 rows are on the current RTL. Revision B's come from its global route in runs R38 and R39, on the previous RTL. `runs/runs.rst` holds the table of runs, and the run records hold the detail.
+Revision A's figures are those of run R40's sign-off (`signoff run signoff/shrew_gcd.toml -j 10 --record`, commit `56ae3f4`) unless a row names another run. Revision B's come from its global route in runs R38 and R39, on the previous RTL. `runs/runs.rst` holds the table of runs, and the run records hold the detail.
 
 | Target | Revision A | Revision B | Met |
 |---|---|---|---|
-| `core_clk` 83.3 MHz, setup at ss, 1.60 V, 100 C, with OCV | -0.004 ns in func on 1 of 36,107 endpoints (R37 sign-off) | -0.053 ns at global route (flow estimate) | A no, B not measured |
-| `ch_clk` 50 MHz | met in both modes (R37 sign-off) | met at global route | A yes |
-| SRAM arcs at twice typical on top of the 10% derate | met at R40's global route (`make sram-paths`): read setup +0.909 ns at ss, write setup +8.556 ns, read hold +6.179 ns and write hold +0.199 ns at ff | not measured | A at global route |
-| hold in both modes at every corner | met, +0.051 ns at ff on the flow's extraction (R37) | +0.044 ns at ff at global route | A yes |
-| slew and capacitance | 12 scan-enable pins over the slew limit at ss, worst 1.508 ns against 1.5 (R37 sign-off), no capacitance violation | 100 slew and 7 capacitance violators at global route, for the ECO stage | no |
-| clocks: port register skew, clock slew | clocks check passed (R37 sign-off); `core_clk` branches within 0.333 ns at ss on placement estimates (R34) | not routed | A yes |
+| `core_clk` 83.3 MHz, setup at ss, 1.60 V, 100 C, with OCV | +0.070 ns in func | -0.053 ns at global route (flow estimate, previous RTL) | A yes, B not measured |
+| `ch_clk` 50 MHz | met in both modes | met at global route | A yes |
+| SRAM arcs at twice typical on top of the 10% derate | met (`make sram-paths` on the final layout): read setup +1.479 ns and write setup +8.799 ns at ss, read hold +6.148 ns and write hold +0.142 ns at ff | not measured | A yes |
+| hold in both modes at every corner | met, +0.050 ns at ff | +0.044 ns at ff at global route | A yes |
+| slew and capacitance | 2 SRAM address pins over their 0.04 ns slew limit at ss, `u_store1/u_sram/addr1[2]` at 0.04037 ns and `u_store0/u_sram/addr1[1]` at 0.04002 ns; no capacitance or fanout violation | 100 slew and 7 capacitance violators at global route, for the ECO stage | no |
+| clocks: port register skew, clock slew | clocks check passed: `core_clk` port registers within 0.237 ns of the mean at ss, clock slew 113 ps at tt | not routed | A yes |
 | outline 1.5:1 at 42% starting utilization | 3,329.48 x 2,219.52 um, 41.97% (R36) | 3,229.20 x 2,219.52 um, 43.30% (R38) | yes |
 | keep-out, pin edges, pin tables | floorplan check passed (R36) | floorplan check against revision A's pin table passed (R38) | yes |
-| full scan with clock gates | 8 chains of 641 and 7 x 1,857 flops traced by the floorplan check (CI, current RTL). The shift simulation last ran on R24's final netlist (7,808 bits through each chain, no mismatch), whose chains were stitched before R27 moved the stitching after full placement, so the current chains have not been shifted | 8 chains stitched on its own placement, traced by the floorplan check (R38), not shifted | chains yes, shift not run on the current chains |
-| signals on met1 to met4, grid on met4 and met5 | routing and grid checks passed (R37 sign-off) | not routed | A yes |
-| clean route | 0 router violations (R37 sign-off) | not routed in detail (R39 stopped after one pass) | A yes |
-| antennas | 26 nets over the ratio (R37 sign-off) | not routed | no |
-| LVS | clean (R37 sign-off) | not routed | A yes |
-| DRC | not run on R37; 804 markers on R24's GDS, at that route's open violations | not routed | no |
-| static IR drop at most 3% per rail | ir check passed (R37 sign-off); 0.61% on `vccd1`, 0.57% on `vssd1` (R24) | not measured | A yes |
-| equivalence with the RTL | rtl and equiv checks passed (R37 sign-off) | not run | A yes |
+| full scan with clock gates | 8 chains of 641 and 7 x 1,857 flops, shift simulation of the final netlist with no mismatch (7,812 bits a chain) | 8 chains stitched on its own placement, traced by the floorplan check (R38), not shifted | A yes |
+| signals on met1 to met4, grid on met4 and met5 | routing and grid checks passed | not routed | A yes |
+| clean route | 0 router violations, no open or short | not routed in detail (R39 stopped after one pass) | A yes |
+| antennas | 6 nets over the ratio, all in the bank switch | not routed | no |
+| LVS | clean, 526,449 instances and 85,369 nets compared | not routed | A yes |
+| DRC | clean: 236 rules of the kit's KLayout deck, no marker (SRAMs as black boxes, density not checked) | not routed | A yes |
+| static IR drop at most 3% per rail | 0.62% on `vccd1`, 0.59% on `vssd1` | not measured | A yes |
+| equivalence with the RTL | equiv passed (final against synthesized netlist); rtl failed with 3,827 of 13,603 registers unproved | not run | A no |
 | testbench, coverage and mutants | bench, coverage and mutants passed on the current RTL: 12 runs, 99.58% of lines and 99.24% of branches, 27 of 30 mutants and 15 of 20 control mutants caught; `make bench-engines` passes | same RTL | yes |
 | one input word per `ch_clk` cycle | 1.0 | same RTL | yes |
 | stage 1 within 1,920 cycles | 664, an upper bound from the ports | same RTL | yes |
 | later stage with up to 48 failed rows within 1,000 cycles | 665 | same RTL | yes |
 | cut-through start within 12 cycles | 10 | same RTL | yes |
 | cut-through pause after at most 20 rows | 15 rows at most in the bench's runs | same RTL | yes |
-| about 36,000 cells (size check: at most 108,000, buffers and ties aside) | 75,237 after synthesis, 69,899 without buffers and ties | same netlist | size check yes, plan no |
-| sign-off record | not written: R37 stopped before its end | none | no |
+| about 36,000 cells (size check: at most 108,000, buffers and ties aside) | 75,670 after synthesis | same RTL | size check yes, plan no |
+| sign-off record | `runs/signoff.csv` written by R40 (`--record`) | none | A yes |
 
 The stage goals are for one row engine. The specification states 960 and 500 cycles for two engines and scales them with the engine count, so the limits set 1,920 and 1,000 cycles. One engine came nearest the planned size at the first synthesis (about 65,200 cells, against 73,500 with two and 81,800 with three, run R1).
 
@@ -53,28 +53,26 @@ Closed:
 - the specification and the design review table (DR-1 to DR-17), the reference model and its vectors
 - the RTL, frozen at commit `99fa601` and changed since only by the stage sequencer's mends of commit `140f6a8`, with the testbench, mutant check and coverage above
 - the stage sequencer's mends, each with a test that fails on the RTL before it: a cut-through drain waits after 20 rows while its checks are unknown (`cutthrough` run), stage-1 rows are decoded in arrival order (`cutthrough` run, 12-cycle start), and a loading sector's stage-1 fold yields the store's read port to the older sector's later stage (`make bench-engines`)
-- the SRAM budget of the plan in the constraints that the flow and sign-off read, and `make sram-paths`, seen to fail with an inflated derate (R40)
+- the SRAM budget of the plan in the constraints that the flow and sign-off read, met on R40's final layout, and `make sram-paths`, seen to fail with an inflated derate
 - the clock-tree stage on the calibrated wire model of `flow/layer_rc.tcl`
 - pending rows keyed to the items that they name, so that any other failure of the same check fails the run
 - the input FIFO's reset handshake (DR-16) with its unit test and the reset-domain check, and the parser's start handshake proved with sby
-- the four-state reset simulation and the scan shift simulation, each seen to fail on a broken input (run R14)
-- floorplans, power grids, pin tables and floorplan records of both revisions, with the floorplan check of each (runs R36 and R38)
-- revision A's route on the previous RTL: global route with no overflow and -0.118 ns on the calibrated estimate, detailed route to zero violations on the router's own schedule, an ECO stage whose estimate agreed with its route's extraction within 70 ps, and LVS, routing and clock checks passed (runs R36 and R37)
-- the hand-off view target (`make views`, both revisions; no views built on a current layout) and the integration notes (`doc/integration.rst`)
+- the four-state reset simulation and the scan shift simulation, each seen to fail on a broken input (run R14), both passed on R40
+- floorplans, power grids, pin tables and floorplan records of both revisions, with the floorplan check of each (runs R38 and R40)
+- revision A's layout of the current RTL (R40): setup and hold met in both modes at every corner, DRC, LVS, routing, clocks and IR drop passed, and the sign-off record written
+- the hand-off view target (`make views`), built on R40's layout, and the integration notes (`doc/integration.rst`)
 
 Open (each sign-off miss has its row in `signoff/pending`):
-- A layout of the current RTL through the ECO, antenna and finish stages, and its sign-off, scan shift simulation and hand-off views (run R40 reached the stage given in its record).
-- Revision A's setup, 4 ps short at ss on one RS solver endpoint in R37, where the flow's extraction read 29 ps more than the sign-off's; the ECO stages now repair to a 60 ps margin.
-- Revision A's slew, 12 scan-enable pins up to 8 ps over the limit in R37; the ECO stages now repair with a 10% margin.
-- Revision A's antennas, 26 nets in R37 that `repair_antennas` skips because they already have a diode; the diode stage sizes their diodes from the rule.
-- DRC: the kit's deck has not been run on a layout with a clean route, so the drc check fails until it has.
-- The sign-off record: `runs/signoff.csv` still holds R22's figures, so the record check fails until a full sign-off runs with `--record`; then a full `make signoff` from a clean clone, and release 1.0.
-- Revision B's detailed route, ECO stages and sign-off.
+- The rtl check on R40: 3,827 of 13,603 registers not proved equal to the RTL. The final netlist is proved equal to the synthesized one and the bench passes on both, and the check pairs some registers that the RTL copies (such as the RS search's `advance_psi` bits) with no partner, but the cause has not been established. Until it is, revision A is not signed off.
+- Slew at 2 SRAM address pins of the syndrome stores, 0.04037 and 0.04002 ns against the views' 0.04 ns, driven by the last `clkinv_16` of their driver chains. 174 address and mask pins lie between 0.0394 ns and the limit, and the flow's copy of the views holds these pins to 0.5 ns, so no stage repairs them; an ECO on the routed database is the next step.
+- Antennas: 6 nets of the bank switch after three rounds of the diode stage, 4 on met3 and 2 on met2.
+- A full `make signoff` of both revisions from a clean clone, and release 1.0.
+- Revision B's layout of the current netlist and its sign-off.
 - Size: the design is about twice the planned 36,000 cells, mostly in the RS decoder (about 39,300 cells in run R12).
-- `make rc-correlation` compares the global and detailed routes with diodes and supplies left out (run R39): the estimate's wire capacitance is 11% high at ss in total and 5.6% at the median net, from the global route's length on met1 and met2, against the 5% aim. The check stopped on a diode pin in its sink sample, which it now leaves out; it has not run since, so it has no verdict.
+- `make rc-correlation` compared the global and detailed routes with diodes and supplies left out (run R39): the estimate's wire capacitance is 11% high at ss in total and 5.6% at the median net, from the global route's length on met1 and met2, against the 5% aim. The check stopped on a diode pin in its sink sample, which it now leaves out; it has not run since, so it has no verdict.
 - Mutant survivors: five control mutants and three others survive, within the bars. Two are new in the stage sequencer's arrival-order logic (`syn_waits` with its row or clean-row term stuck at 1); they only send stage-1 rows through the store instead of the queue, which the ports see as timing alone, and no test catches them yet.
-- The dispatch-order test rests on one block of 12 sectors found by a seed search: the starvation is a timing race that about one sector in 600 of the issue's random traffic hits, so another defect of the same kind could pass it.
-- `make bench-engines` runs three engines, which the plan no longer allows because a 48-row later stage cannot meet the 333-cycle limit on the store's read port; the run checks only the end-to-end bound of stage 1 and three later stages, as a test of the read priority.
+- The dispatch-order test rests on one block of 12 sectors found by a seed search. The starvation is a timing race that about one sector in 600 of such traffic hits, so another defect of the same kind could pass the test.
+- `make bench-engines` runs three engines, which the plan no longer allows because a 48-row later stage cannot meet the 333-cycle limit on the store's read port. The run checks only the end-to-end bound of stage 1 and three later stages, as a test of the read priority.
 
 Some things are not checked directly. The stage cycle counts are measured from the ports, as a mean per stage and an upper bound, because stage ends cannot be seen there. The reset simulation covers the RTL only, and the scan shift simulation is two-state and without delays. At a 6:1 clock ratio the FIFO handshake can give one spurious abort during reconnection (9 of 40 seeds, no data lost), which a timing estimate rules out at 20 ns and 12 ns without proof.
 
