@@ -121,6 +121,11 @@ Worst slack from the sign-off's reports: setup +0.070 ns at ss and hold +0.050 n
 - antenna: 6 nets, all in the bank switch: 4 long met3 nets (ratios 6,362 to 8,022 against 2,774 to 6,251) and 2 met2 misses (458 and 698 against 400). Why three rounds of the diode stage leave them has not been analysed.
 - rtl: 3,827 of 13,603 registers not proved equal to the RTL (31 differ, 3,796 unmatched, 467 undecided), over the stage sequencer, the RS search, the input FIFO and the output port. The check names RTL registers without a partner, such as ``u_rs_decoder.u_search.advance_psi[4]``, whose flop ``advance_psi[4]$_DFF_PN0_`` stands in the synthesized netlist, so the check's pairing is the first suspect. The final netlist was proved equal to the synthesized one (equiv), and the bench passed on both netlists (gatesim, 24 of 24). R37 passed this check on the previous RTL. The cause has not been established.
 
+SRAM address pin slew
+---------------------
+
+The flow's own extraction of the second ECO route gives the same slews as the sign-off at the two pins, 0.04037 and 0.04002 ns, and 174 address and mask pins lie between 0.0394 ns and the limit. A trial stage on the routed database moved the last inverter of the four pins above 0.0395 ns back to 9 um off the macro edge and legalized it with every other cell locked. Three of the four went back to the sites they had come from, since every nearer site was taken by the other pin drivers, and the fourth moved 25 um along the edge. The trial was stopped and is not in the flow. The miss has to be mended where the drivers are placed (``flow/sram_pins.tcl``), which changes the layout from placement on.
+
 What failed or went unchecked
 -----------------------------
 
