@@ -112,14 +112,32 @@ Sign-off (``signoff run signoff/shrew_gcd.toml -j 10 --record`` in the run's clo
 
 DRC ran the kit's 236 KLayout rules in 49 minutes with no marker (the SRAMs are black boxes, and density was not checked), and LVS compared 526,449 instances and 85,369 nets with no fault. The static IR drop was 0.62% on ``vccd1`` and 0.59% on ``vssd1``, power 159.9 mW on the workload at tt, and the clock slew 113 ps at tt. A second ``signoff run --only rtl`` on the same files gave the same 3,827 points.
 
-In the final netlist ``advance_psi[3]`` and ``advance_psi[4]`` of the RS search have the same D net, as the RTL gives every bit of that register the same next state, so the pairing of such copied registers is where the rtl check's failure should be looked for first.
+In the final netlist ``advance_psi[3]`` and ``advance_psi[4]`` of the RS search have the same D net, as the RTL gives every bit of that register the same next state, and the check reports the RTL's bits 4 to 8 without a partner.
 
 Worst slack from the sign-off's reports: setup +0.070 ns at ss and hold +0.050 ns at ff in func (setup +20.478 ns and hold +0.050 ns in shift).
 
 - slack failed only on its pending row, which no longer had a miss under it, and the row is removed.
 - electrical: 2 SRAM address pins of the syndrome stores over the views' 0.04 ns limit at ss in both modes, ``u_store1/u_sram/addr1[2]`` at 0.04037 ns and ``u_store0/u_sram/addr1[1]`` at 0.04002 ns. The first is driven by the ``clkinv_16`` that ends its pin driver chain, with 12.1 fF of load. R37 passed these pins; R40's wiring from the driver to the pin is the difference, and the flow's copy of the views, which holds these pins to 0.5 ns, does not let its repairs see the miss.
 - antenna: 6 nets, all in the bank switch: 4 long met3 nets (ratios 6,362 to 8,022 against 2,774 to 6,251) and 2 met2 misses (458 and 698 against 400). Why three rounds of the diode stage leave them has not been analysed.
-- rtl: 3,827 of 13,603 registers not proved equal to the RTL (31 differ, 3,796 unmatched, 467 undecided), over the stage sequencer, the RS search, the input FIFO and the output port. The check names RTL registers without a partner, such as ``u_rs_decoder.u_search.advance_psi[4]``, whose flop ``advance_psi[4]$_DFF_PN0_`` stands in the synthesized netlist, so the check's pairing is the first suspect. The final netlist was proved equal to the synthesized one (equiv), and the bench passed on both netlists (gatesim, 24 of 24). R37 passed this check on the previous RTL. The cause has not been established.
+- rtl: 3,827 of 13,603 registers not proved equal to the RTL (31 differ, 3,796 unmatched, 467 undecided), over the stage sequencer, the RS search, the input FIFO and the output port. The check names RTL registers without a partner, such as ``u_rs_decoder.u_search.advance_psi[4]``, whose flop ``advance_psi[4]$_DFF_PN0_`` stands in the synthesized netlist, The final netlist was proved equal to the synthesized one (equiv), and the bench passed on both netlists (gatesim, 24 of 24). The cause has not been established, but it has been narrowed with ``signoff run --only rtl`` on the scan netlist (``1_scan.odb``) of four RTL variants, each synthesized by the same flow:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - RTL
+       - rtl check
+     * - previous RTL (``7edec84``), on its global-route database
+       - PASS, 7 of 7 items
+     * - all three mends (``140f6a8``)
+       - FAIL, 3,825 of 13,603 registers
+     * - without the drain cap (mends 2 and 3)
+       - PASS, 7 of 7 items
+     * - without the arrival order (mends 1 and 3)
+       - FAIL, 3,784 of 13,582 registers
+     * - without the fold's hold (mends 1 and 2)
+       - PASS, 7 of 7 items
+
+  The check fails only where the drain cap and the fold's hold are both in the RTL, and passes with either alone. The bench passes on every variant's RTL and on R40's netlists, so whether the check has found a real difference or cannot pair the registers of this netlist is not known.
 
 SRAM address pin slew
 ---------------------

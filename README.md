@@ -63,7 +63,7 @@ Closed:
 - the hand-off view target (`make views`), built on R40's layout, and the integration notes (`doc/integration.rst`)
 
 Open (each sign-off miss has its row in `signoff/pending`):
-- The rtl check on R40: 3,827 of 13,603 registers not proved equal to the RTL. The final netlist is proved equal to the synthesized one and the bench passes on both, and the check pairs some registers that the RTL copies (such as the RS search's `advance_psi` bits) with no partner, but the cause has not been established. Until it is, revision A is not signed off.
+- The rtl check on R40: 3,827 of 13,603 registers not proved equal to the RTL. The final netlist is proved equal to the synthesized one and the bench passes on both. On scan netlists of RTL variants the check fails only where the cut-through drain cap and the stage-1 fold's hold on the store read port are both in the RTL, and passes with either alone and on the previous RTL (R40 record). Whether it has found a real difference is not established, and until it is, revision A is not signed off.
 - Slew at 2 SRAM address pins of the syndrome stores, 0.04037 and 0.04002 ns against the views' 0.04 ns, driven by the last `clkinv_16` of their driver chains. 174 address and mask pins lie between 0.0394 ns and the limit, and the flow's copy of the views holds these pins to 0.5 ns, so no stage repairs them. A trial ECO found no free site nearer the pins for their inverters (R40), so the mend belongs in the placement of the pin drivers.
 - Antennas: 6 nets of the bank switch after three rounds of the diode stage, 4 on met3 and 2 on met2.
 - A full `make signoff` of both revisions from a clean clone, and release 1.0.
