@@ -91,10 +91,14 @@ proc find_iterm {name} {
 }
 
 # rounds
+# Each round's routing pass can break nets that passed before, so the stage
+# goes on while the count falls. R40's third round ended on 6 nets that its
+# own routing pass had broken.
+set diode_rounds 5
 set added 0
 set antenna_nets [check_antennas -report_file $build/reports/antennas_diodes0.rpt]
 puts "diodes: $antenna_nets nets with antenna violations on the diode stage's route"
-for {set round 0} {$round < 3 && $antenna_nets > 0} {incr round} {
+for {set round 0} {$round < $diode_rounds && $antenna_nets > 0} {incr round} {
   # diodes needed by each net, at its worst pin
   set plan [dict create]
   foreach violation [read_violations $build/reports/antennas_diodes$round.rpt] {
@@ -131,15 +135,23 @@ for {set round 0} {$round < 3 && $antenna_nets > 0} {incr round} {
   }
 
   # only diodes move
-  # Earlier diodes stay free too, since repair_antennas places them without
-  # the tie cells' padding; the net of one that moves is routed again.
+  # In the first round the earlier diodes stay free too, since
+  # repair_antennas places them without the tie cells' padding, and the net
+  # of one that moves is routed again. Later rounds lock them, because the
+  # legalization otherwise moved about 55 legal diodes a round to make room
+  # for the new ones, and the nets routed again for them gave 3 of the 6
+  # violations that R40's last round left.
+  set fresh [dict create]
+  foreach inst $new_insts {
+    dict set fresh $inst 1
+  }
   set locked {}
   set diode_places {}
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] ne "PLACED"} {
       continue
     }
-    if {[[$inst getMaster] getName] eq $diode_master} {
+    if {[[$inst getMaster] getName] eq $diode_master && ($round == 0 || [dict exists $fresh $inst])} {
       lappend diode_places $inst [$inst getLocation]
     } else {
       $inst setPlacementStatus LOCKED
@@ -173,7 +185,7 @@ for {set round 0} {$round < 3 && $antenna_nets > 0} {incr round} {
   set antenna_nets [check_antennas -report_file $build/reports/antennas_diodes[expr {$round + 1}].rpt]
   puts "diodes: round $round placed [llength $new_insts] diodes on [llength $nets] nets,\
     $markers router violations, $antenna_nets nets with antenna violations"
-  if {$markers > 0} {
+  if {$markers > 0 || $antenna_nets >= [dict size $plan]} {
     break
   }
 }
