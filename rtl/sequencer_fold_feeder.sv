@@ -115,6 +115,9 @@ module sequencer_fold_feeder (
   assign read_store = owner;
   assign issue = settled;
 
+  // the read address already holds the row just scanned
+  assign folded_row = read_address[9:3];
+
   // A level 1 row read from the store takes a1, a2 and a3 on three cycles
   assign triple = level == 2'd1 & read_issue;
   assign row_done = issue & (~triple | part == 2'd2);
@@ -207,7 +210,6 @@ module sequencer_fold_feeder (
     bypass_last_row <= bypass_row;
     bypass_last_symbols <= bypass_symbols;
     row_folded_passed <= ~row_failed;
-    folded_row <= pointer[6:0];
 
     read_address <= {pointer[6:0], 1'b0, level == 2'd1 ? part : level - 2'd1};
 
