@@ -549,11 +549,20 @@ dict for {index site} $pin_sites {
 puts [format "sram pins: %d pin inverters held beside their pins, the farthest %.1f um away" \
   [llength $pin_inverters] [expr {$farthest / double($dbu)}]]
 
-# Repair must neither remove nor resize the pin drivers. global_connect
-# skips cells marked so, so their supplies are joined first.
+# Repair must neither remove nor resize the cells of an inverter chain.
+# global_connect skips cells marked so, so their supplies are joined first.
+# A plain pin buffer has only its output net marked, because repair_design
+# stops (RSZ-3006) where it would buffer ahead of a marked cell, as it did
+# on a write data net shared by two banks in the first placement of the
+# current RTL.
 global_connect
 foreach driver $pin_drivers {
-  [$driver getInst] setDoNotTouch 1
+  set inst [$driver getInst]
+  if {[[$inst getMaster] getName] eq $sram_pin_buffer} {
+    [$driver getNet] setDoNotTouch 1
+  } else {
+    $inst setDoNotTouch 1
+  }
 }
 
 # output pins
