@@ -47,7 +47,7 @@ cases:
 bench:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out build/signoff-function
 
-# testbench runs with three row engines, which the sign-off bench cannot set
+# testbench runs with two row engines, which the sign-off bench cannot set
 ENGINES_BUILD ?= build/engines
 ENGINES_RTL := rtl/shrew_gf_pkg.sv $(filter-out rtl/shrew_gf_pkg.sv rtl/shrew_gcd.sv,$(sort $(wildcard rtl/*.sv))) \
   $(ENGINES_BUILD)/shrew_gcd.sv
@@ -56,14 +56,14 @@ ENGINES_RUNS := stage_priority
 .PHONY: bench-engines
 bench-engines:
 	mkdir -p $(ENGINES_BUILD)
-	sed 's/^  parameter int ENGINES = 1$$/  parameter int ENGINES = 3/' rtl/shrew_gcd.sv >$(ENGINES_BUILD)/shrew_gcd.sv
+	sed 's/^  parameter int ENGINES = 1$$/  parameter int ENGINES = 2/' rtl/shrew_gcd.sv >$(ENGINES_BUILD)/shrew_gcd.sv
 	! cmp -s rtl/shrew_gcd.sv $(ENGINES_BUILD)/shrew_gcd.sv
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 4 --top-module shrew_gcd_tb \
 	  --Mdir $(ENGINES_BUILD)/obj -o bench $(ENGINES_RTL) tb/sram_models.v tb/clock_gate_models.v tb/shrew_gcd_tb.sv \
 	  >$(ENGINES_BUILD)/build.log 2>&1 || { tail -n 20 $(ENGINES_BUILD)/build.log; exit 1; }
 	status=0; for run in $(ENGINES_RUNS); do \
-	  $(ENGINES_BUILD)/obj/bench +test=$$run +engines=3 >$(ENGINES_BUILD)/$$run.log 2>&1; \
-	  grep -H "BENCH\|later stages\|left .* cycles" $(ENGINES_BUILD)/$$run.log; \
+	  $(ENGINES_BUILD)/obj/bench +test=$$run +engines=2 >$(ENGINES_BUILD)/$$run.log 2>&1; \
+	  grep -H "BENCH\|later.stage\|left .* cycles" $(ENGINES_BUILD)/$$run.log; \
 	  test "$$(grep "^BENCH" $(ENGINES_BUILD)/$$run.log | tail -n 1)" = "BENCH PASS" || status=1; \
 	done; exit $$status
 

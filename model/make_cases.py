@@ -24,6 +24,7 @@ MIXED_PROFILES = [(32, 48, 48), (64, 32, 32), (48, 48, 32), (40, 44, 44)]
 LATER_PROFILES = [(64, 48, 16), (48, 64, 16), (48, 48, 32), (64, 32, 32)]
 ODD_PROFILES = [(43, 43, 42), (33, 47, 48), (45, 41, 42), (41, 44, 43)]
 STAGE1_QUEUE_SECTORS = 12
+RATE_ROWS = 76
 
 # error patterns by the fate of their row at t = 2, 3, 4, 5
 PASSES_T2 = {2: CORRECTED}
@@ -103,6 +104,16 @@ def workload():
     load_profiles(stream, MIXED_PROFILES)
     for number, index in enumerate([0, 1, 2, 3, 1, 0, 3, 2, 2, 3, 0, 1]):
         stream.add_sector(index, 0x1000 + number, random_sector(rng, MIXED_PROFILES[index], DESIGN_RATE))
+
+    # Two sectors with 76 single-error rows, just under the 60% of rows that one engine keeps up with at the
+    # full input rate. The first has them at its end and the second at its start, so rows of the first still
+    # wait in the store while the second loads. Only if every row is decoded in arrival order does the first
+    # sector end early enough that the sector behind the pair finds a free store and the input never stops.
+    rng = random.Random(1019)
+    for number, rows in enumerate([range(sector.ROWS - RATE_ROWS, sector.ROWS), range(RATE_ROWS)]):
+        masks = {row: errors.random_pattern(rng, 1) for row in rows}
+        stream.add_sector(0, 0x100C + number, sector_with(rng, MIXED_PROFILES[0], masks))
+    stream.add_sector(1, 0x100E, random_sector(rng, MIXED_PROFILES[1], DESIGN_RATE))
     return stream
 
 

@@ -1191,18 +1191,15 @@ module shrew_gcd_tb;
         $display("FIGURE stage1_cycles %0d", stage1);
       end
     end
-    if (test_name == "workload" || test_name == "later48") begin
+    if (test_name == "workload" || test_name == "later48" || test_name == "stage_priority") begin
       if (later_count == 0) begin
         fail("no record with at most 48 rows in each later stage arrived with the output idle");
       end else begin
         $display("FIGURE later_stage_cycles %0d", later_stage);
       end
-      if (test_name == "later48" && later_stage > later_stage_limit) begin
+      if ((test_name == "later48" || test_name == "stage_priority") && later_stage > later_stage_limit) begin
         fail($sformatf("later stages took %0d cycles each, beyond %0d", later_stage, later_stage_limit));
       end
-    end
-    if (test_name == "stage_priority" && later_count == 0) begin
-      fail("no record with at most 48 rows in each later stage arrived with the output idle");
     end
     if (test_name == "workload" || test_name == "cutthrough") begin
       if (pass_count == 0) begin

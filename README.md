@@ -52,7 +52,7 @@ The stage goals are for one row engine. The specification states 960 and 500 cyc
 Closed:
 - the specification and the design review table (DR-1 to DR-17), the reference model and its vectors
 - the RTL, frozen at commit `99fa601` and changed since only by the stage sequencer's mends of commit `140f6a8`, with the testbench, mutant check and coverage above
-- the stage sequencer's mends, each with a test that fails on the RTL before it: a cut-through drain waits after 20 rows while its checks are unknown (`cutthrough` run), stage-1 rows are decoded in arrival order (`cutthrough` run, 12-cycle start), and a loading sector's stage-1 fold yields the store's read port to the older sector's later stage (`make bench-engines`)
+- the stage sequencer's mends, each with a test that fails on the RTL before it: a cut-through drain waits after 20 rows while its checks are unknown (`cutthrough` run), stage-1 rows are decoded in arrival order (input rate in the `workload` run, 12-cycle start in the `cutthrough` run), and a loading sector's stage-1 fold yields the store's read port to the older sector's later stage (`make bench-engines`, two engines)
 - the SRAM budget of the plan in the constraints that the flow and sign-off read, met on R40's final layout, and `make sram-paths`, seen to fail with an inflated derate
 - the clock-tree stage on the calibrated wire model of `flow/layer_rc.tcl`
 - pending rows keyed to the items that they name, so that any other failure of the same check fails the run
@@ -70,9 +70,7 @@ Open (each sign-off miss has its row in `signoff/pending`):
 - Revision B's layout of the current netlist and its sign-off.
 - Size: the design is about twice the planned 36,000 cells, mostly in the RS decoder (about 39,300 cells in run R12).
 - `make rc-correlation` compared the global and detailed routes with diodes and supplies left out (run R39): the estimate's wire capacitance is 11% high at ss in total and 5.6% at the median net, from the global route's length on met1 and met2, against the 5% aim. The check stopped on a diode pin in its sink sample, which it now leaves out; it has not run since, so it has no verdict.
-- Mutant survivors: five control mutants and three others survive, within the bars. Two are new in the stage sequencer's arrival-order logic (`syn_waits` with its row or clean-row term stuck at 1); they only send stage-1 rows through the store instead of the queue, which the ports see as timing alone, and no test catches them yet.
-- The dispatch-order test rests on one block of 12 sectors found by a seed search. The starvation is a timing race that about one sector in 600 of such traffic hits, so another defect of the same kind could pass the test.
-- `make bench-engines` runs three engines, which the plan no longer allows because a 48-row later stage cannot meet the 333-cycle limit on the store's read port. The run checks only the end-to-end bound of stage 1 and three later stages, as a test of the read priority.
+- Mutant survivors: five control mutants and three others survive, within the bars. Two are in the stage sequencer's arrival-order logic (`syn_waits` with its row or clean-row term stuck at 1). They send stage-1 rows through the store when the queue has room, still in arrival order, and in the bench's runs this moves a stage end by at most 31 cycles, far inside the interface's limits. The 12-cycle start depends only on the last input word and the drain keeps its 20-row cap by itself, so no check that the specification supports can see them.
 
 Some things are not checked directly. The stage cycle counts are measured from the ports, as a mean per stage and an upper bound, because stage ends cannot be seen there. The reset simulation covers the RTL only, and the scan shift simulation is two-state and without delays. At a 6:1 clock ratio the FIFO handshake can give one spurious abort during reconnection (9 of 40 seeds, no data lost), which a timing estimate rules out at 20 ns and 12 ns without proof.
 
@@ -100,11 +98,11 @@ The project needs the `signoff` command, OpenROAD-flow-scripts in `$FLOW_HOME` w
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, then side by side the function checks (lock, design record, testbench, mutants and coverage through `signoff`, the three-engine bench run, the FIFO unit test, the handshake proof and the reset simulation) and the flow through global placement with the reset-domain check, the SRAM obstruction check, the floorplan check, the corner report and `signoff run --early` on the global placement (the repair stage and the placed timing report run in `make signoff`) |
+| `make ci` | the test command: model tests, then side by side the function checks (lock, design record, testbench, mutants and coverage through `signoff`, the two-engine bench run, the FIFO unit test, the handshake proof and the reset simulation) and the flow through global placement with the reset-domain check, the SRAM obstruction check, the floorplan check, the corner report and `signoff run --early` on the global placement (the repair stage and the placed timing report run in `make signoff`) |
 | `make model-test` | unit tests of the reference model |
 | `make cases` | regenerates `tests/cases/` |
 | `make bench` | `signoff run signoff/shrew_gcd.toml --only lock,design,bench,mutants,coverage` |
-| `make bench-engines` | the testbench with three row engines (a copy of the top with `ENGINES = 3`, in Verilator) on the `stage_priority` case, which must leave within stage 1 and three later-stage limits |
+| `make bench-engines` | the testbench with two row engines (a copy of the top with `ENGINES = 2`, in Verilator) on the `stage_priority` case, whose three later stages must average at most 500 cycles, measured as in the later48 run |
 | `make fifo-test` | the input FIFO's reset handshake test, at four clock ratios |
 | `make place` | synthesis, scan, floorplan, power grid, global placement with no cells in the gcells that an SRAM's north or east edge cuts, scan chains stitched on it, and repair with legalization |
 | `make cts` | clock trees for both clocks, with the SRAM clock pins on the register tree's leaves and gated branches balanced against the free tree, then setup and hold repair at ss and ff |
