@@ -69,7 +69,7 @@ Open (each sign-off miss has its row in `signoff/pending`):
 - A full `make signoff` of both revisions from a clean clone, and release 1.0.
 - Revision B's layout of the current netlist and its sign-off.
 - Size: the design is about twice the planned 36,000 cells, mostly in the RS decoder (about 39,300 cells in run R12).
-- `make rc-correlation` compared the global and detailed routes with diodes and supplies left out (run R39): the estimate's wire capacitance is 11% high at ss in total and 5.6% at the median net, from the global route's length on met1 and met2, against the 5% aim. The check stopped on a diode pin in its sink sample, which it now leaves out; it has not run since, so it has no verdict.
+- `make rc-correlation` fails on R40's routes: the global-route estimate's wire capacitance is 10.9% high at ss in total and 5.2% at the median net of 10 fF or more, against the 5% aim, because the global route is 31% longer than the detailed route on met1 and met2. The slow corner's worst setup slack agrees within 0.035 ns (-0.050 against -0.015 ns); the fast corner's differs by 0.55 ns on a path with 3.7 ns of slack. The wire model is unchanged.
 - Mutant survivors: five control mutants and three others survive, within the bars. Two are in the stage sequencer's arrival-order logic (`syn_waits` with its row or clean-row term stuck at 1). They send stage-1 rows through the store when the queue has room, still in arrival order, and in the bench's runs this moves a stage end by at most 31 cycles, far inside the interface's limits. The 12-cycle start depends only on the last input word and the drain keeps its 20-row cap by itself, so no check that the specification supports can see them.
 
 Some things are not checked directly. The stage cycle counts are measured from the ports, as a mean per stage and an upper bound, because stage ends cannot be seen there. The reset simulation covers the RTL only, and the scan shift simulation is two-state and without delays. At a 6:1 clock ratio the FIFO handshake can give one spurious abort during reconnection (9 of 40 seeds, no data lost), which a timing estimate rules out at 20 ns and 12 ns without proof.
@@ -110,7 +110,7 @@ The project needs the `signoff` command, OpenROAD-flow-scripts in `$FLOW_HOME` w
 | `make route` | global routing, which fails on any overflow, repair on its parasitics, a fresh global route with diodes on the guides, then detailed routing on the router's own schedule, which `flow/route_watch.sh` stops (and the stage fails) once the violation count has not fallen by 5% in eight passes |
 | `make eco` | extraction of that route with the sign-off's rules for each corner, repair of slew, capacitance, setup and hold at ss and ff on those parasitics with the repaired nets estimated from their Steiner trees, an incremental global route, and a second routing pass to zero violations under the same watch. It fails if the repairs leave more drivers without parasitics |
 | `make antenna` | one round of `repair_antennas` diodes, routed again, only if the ECO route has no violations |
-| `make diodes` | extra diodes on the nets that `make antenna` leaves (its repair skips a net that has a diode), sized from the side-area rule of the technology LEF with 15% margin and placed beside the violating pin, then routed again, in up to three rounds |
+| `make diodes` | extra diodes on the nets that `make antenna` leaves (its repair skips a net that has a diode), sized from the side-area rule of the technology LEF with 15% margin and placed beside the violating pin, then routed again, in up to five rounds while the count falls; after the first round the earlier diodes stay in place |
 | `make eco-final` | the ECO stage again, on the extraction of the route with every diode in place |
 | `make route-watch-test` | the route watch on a made-up stalled log, which it must stop, and on a converging one, which it must leave running |
 | `make final` | filler and decap, the final database, DEF, netlist, a SPEF for each corner and the GDS, which fails if a signal via layer is empty |
