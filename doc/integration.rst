@@ -292,7 +292,7 @@ The block runs on ``vccd1`` and ``vssd1``, which also supply the eight SRAMs. It
      - 71
      - 81
 
-The counts are those of runs R36 and R38, which agree. The west edge has ten fewer because no strap crosses the keep-out. The drop limit is 3% per rail, with 6 mW assumed for each SRAM. Run R40's sign-off measured a static drop of 0.62% on ``vccd1`` (11.2 mV) and 0.59% on ``vssd1`` (10.6 mV), both worst at ``u_bank4``. Revision B has not been measured yet.
+The counts are those of runs R36 and R38, which agree. The west edge has ten fewer because no strap crosses the keep-out. The drop limit is 3% per rail, with 6 mW assumed for each SRAM. Run R41's sign-off measured a static drop of 0.63% on ``vccd1`` (11.3 mV) and 0.59% on ``vssd1`` (10.7 mV), both worst at ``u_bank4``. Revision B has not been measured yet.
 
 SRAM timing models
 ------------------
@@ -333,7 +333,7 @@ To time the block at chip level, the functional mode uses the two Liberty models
 Sign-off status
 ---------------
 
-No revision is signed off, and no views are delivered in this state. The table gives the figures that exist now. Revision A's come from run R40, the current RTL laid out from synthesis with the current flow and signed off with ``signoff run`` of commit ``56ae3f4``. Revision B has been placed only on the previous RTL's netlist.
+No revision is signed off, and no views are delivered in this state. The table gives the figures that exist now. Revision A's come from run R41, the current RTL laid out from synthesis with the current flow and signed off with ``signoff run`` of commit ``de03482``. Revision B has been placed and routed globally on the current netlist (run R42).
 
 .. list-table::
    :header-rows: 1
@@ -342,17 +342,17 @@ No revision is signed off, and no views are delivered in this state. The table g
      - Revision A
      - Revision B
    * - floorplan, grid, pins and scan chains
-     - floorplan check passed, and the scan shift through all eight chains of the final netlist (run R40)
+     - floorplan check passed, and the scan shift through all eight chains of the final netlist (run R41)
      - floorplan check passed (runs R30 and R38, previous RTL)
    * - placement and global route
-     - no overflow, -0.050 ns of setup at ss on the calibrated estimate (run R40)
-     - no overflow, -0.053 ns of setup at ss on the calibrated estimate (runs R38 and R39, previous RTL)
+     - no overflow, -0.044 ns of setup at ss on the calibrated estimate (run R41)
+     - no overflow, -0.049 ns of setup at ss on the calibrated estimate (run R42)
    * - last sign-off
-     - run R40: SIGNOFF FAIL with 24 checks passed, DRC, LVS, routing, clocks, IR drop and both timing modes among them (setup +0.070 ns at ss, hold +0.050 ns at ff). Open: 2 SRAM address pins up to 0.37 ps over their 0.04 ns slew limit, 6 antenna nets, and the rtl check, which leaves 3,827 registers unproved for a reason not yet established
+     - run R41: 25 checks passed, rtl, DRC, LVS, routing, antennas, clocks, IR drop and both timing modes among them (setup +0.130 ns at ss, hold +0.051 ns at ff). Open: two nets over their capacitance limit, ``u_bank1/u_sram/dout0[9]`` at 51.45 fF against 27.56 fF and ``u_stage_sequencer/_5233_/Y`` at 158 fF against 154.7 fF, the second also 0.022 ns over its 1.5 ns slew limit
      - none
    * - static IR drop
-     - 0.62% on ``vccd1`` and 0.59% on ``vssd1`` (run R40)
+     - 0.63% on ``vccd1`` and 0.59% on ``vssd1`` (run R41)
      - not measured
    * - hand-off views
-     - ``make views`` built them on R40's layout; not delivered while the sign-off is open
+     - ``make views`` built them on R41's layout; not delivered while the sign-off is open
      - not built

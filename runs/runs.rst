@@ -457,11 +457,33 @@ One line per run that decided something. Timing is at ss_100C_1v60 with the func
      - 0 markers
      - 1,086,400 um2 of cells (sign-off)
      - the mended stage sequencer with the SRAM budget in the constraints; writes runs/signoff.csv
+   * - R41
+     - c4dbd99 (RTL of 5c8ec4b), sign-off at de03482, clean clone
+     - revision A to sign-off: 25 checks passed, rtl and antenna met, 2 nets over their capacitance limit (one also over its slew limit) open
+     - 75,664 (synthesis)
+     - +0.130 (sign-off)
+     - 0.00
+     - +0.051 at ff
+     - 0
+     - 0 markers
+     - 1,082,400 um2 of cells (sign-off)
+     - the folded row without its own register, the SRAM pin inverters held beside their pins, the diode stage's held rounds; writes runs/signoff.csv; record runs/r41-rtl-pins-diodes.rst
+   * - R42
+     - c4dbd99, revision B, in R41's clone
+     - global route; detailed route stopped after one pass (106,711 violations)
+     - n/a
+     - -0.049 (global-route parasitics)
+     - -0.11
+     - +0.054 at ff
+     - 0
+     - n/a
+     - n/a
+     - revision B on the current netlist; record in runs/r41-rtl-pins-diodes.rst
 
 History
 -------
 
-The README and ``signoff/pending`` give run R40's figures. The earlier figures of each item follow here by topic, oldest first, and each run's record has the detail.
+The README and ``signoff/pending`` give run R41's figures. The earlier figures of each item follow here by topic, oldest first, and each run's record has the detail.
 
 Sign-off runs
 ~~~~~~~~~~~~~

@@ -2,75 +2,78 @@
 
 Shrew-GCD is the hard-decision decoder of a generalized concatenated BCH/Reed-Solomon code for 2 KB flash sectors, in sky130hd at 83.3 MHz. A sector is 128 rows of 152 bits. Each row is a shortened binary BCH word over GF(2^8), corrected at t = 2 while the sector streams in, and three Reed-Solomon outer codes on the rows' higher syndromes let failed rows be decoded again at t = 3, 4 and 5. The block takes one 32-bit word per `ch_clk` cycle (50 MHz) from the channel data path and hands the corrected payload and a status word to the host DMA on `core_clk` (83.3 MHz). It holds six 512 x 32 sector-buffer SRAMs and two 1024 x 8 syndrome-store SRAMs, and has one row engine.
 
-<img src="doc/layout-routed.png" alt="Routed layout of run R40" width="480">
+<img src="doc/layout-routed.png" alt="Routed layout of run R41" width="480">
 
-Routed layout of run R40 (revision A), drawn from its GDS by `make layout-picture` (met2 red, met3 green, met4 blue, met5 straps dark grey). The sector-buffer banks stand in a north and a south row and the syndrome stores in the central band. The keep-out is the empty square at the northwest corner. The wiring is densest over the east half, where the RS decoder is placed.
+Routed layout of run R41 (revision A), drawn from its GDS by `make layout-picture` (met2 red, met3 green, met4 blue, met5 straps dark grey). The sector-buffer banks stand in a north and a south row and the syndrome stores in the central band. The keep-out is the empty square at the northwest corner. The wiring is densest over the east half, where the RS decoder is placed.
 
 ## Status
 
 Neither revision is signed off, and release 1.0 is not tagged.
 
-Revision A's latest sign-off is run R40: the current RTL (commit `140f6a8`) laid out from synthesis with the flow of commit `56ae3f4` and judged by `signoff run --record` of that commit. It passed 24 checks, DRC, LVS, routing, clocks, IR drop, the equivalence of the final and synthesized netlists, and setup and hold in both modes at every corner among them. It failed the rtl check, which leaves 3,827 of 13,603 registers unproved for a reason not yet established, and left two items open: 2 SRAM address pins up to 0.37 ps over their 0.04 ns slew limit, and 6 antenna nets. Its slack check failed only on a pending row that no longer had a miss under it, and that row is gone. `runs/r40-sequencer-mends.rst` holds the detail and `runs/signoff.csv` its figures.
+Revision A's latest sign-off is run R41: the RTL of commit `5c8ec4b` laid out from synthesis with the flow of commit `c4dbd99` and judged by `signoff run --record` of commit `de03482`, whose flow is the same. It passed 25 checks, the rtl check, DRC, LVS, routing, clocks, IR drop, and setup and hold in both modes at every corner among them, and no antenna net is left. Two nets stay over their limits, and they are the only open items of the run: an SRAM read data pin, `u_bank1/u_sram/dout0[9]`, carries 51.45 fF against 27.56 fF, and the net of `u_stage_sequencer/_5233_/Y` carries 158 fF against 154.7 fF with a slew of 1.522 ns against 1.5 ns at ss. The run's verdict was FAIL because its rtl and antenna pending rows no longer had a miss under them; those rows are gone, and a keyed run (`--only electrical,antenna`) on the same layout gave antenna PASS and electrical OPEN under the rows that now name the two nets. `runs/r41-rtl-pins-diodes.rst` holds the detail and `runs/signoff.csv` its figures.
 
-Since the RTL freeze at commit `99fa601` the stage sequencer's cut-through drain, stage-1 dispatch order and store read priority were mended (commit `140f6a8`), with a test for each. The constraints carry the plan's SRAM budget, a late derate of 2.20 on the SRAM arcs and setup checks, and the clock-tree stage uses the calibrated wire model of the other stages (commit `09d868e`).
+The rtl check of R40 failed because synthesis had merged the fold feeder's folded row with the row bits of its read address, which hold the same value. The folded row is now taken from the read address (commit `5c8ec4b`), and the check proves the final layout. The SRAM address pin drivers are placed anew (commits `75c2630` and `c4dbd99`), and every address pin is within its 0.04 ns slew limit. The diode stage holds earlier diodes in its later rounds (commit `78c29cd`) and ended at zero antenna nets.
 
-Revision B (3% narrower) has been placed and routed globally only on the previous RTL's netlist (runs R38 and R39), and has not been routed in detail, through the ECO stages or signed off. When it is built again it starts from the current netlist.
+Revision B (3% narrower) has been placed and routed globally on the current netlist (run R42: no overflow, -0.049 ns of setup at ss), and its detailed route was stopped after one pass. It has not been through the ECO stages or signed off.
 
 ## Targets
 
-Revision A's figures are those of run R40's sign-off (`signoff run signoff/shrew_gcd.toml -j 10 --record`, commit `56ae3f4`) unless a row names another run. Revision B's come from its global route in runs R38 and R39, on the previous RTL. `runs/runs.rst` holds the table of runs, and the run records hold the detail.
+Revision A's figures are those of run R41's sign-off (`signoff run signoff/shrew_gcd.toml -j 14 --record`, commit `de03482`) unless a row names another run. Revision B's come from its global route in run R42, on the current netlist, unless a row names another run. `runs/runs.rst` holds the table of runs, and the run records hold the detail.
 
 | Target | Revision A | Revision B | Met |
 |---|---|---|---|
-| `core_clk` 83.3 MHz, setup at ss, 1.60 V, 100 C, with OCV | +0.070 ns in func | -0.053 ns at global route (flow estimate, previous RTL) | A yes, B not measured |
+| `core_clk` 83.3 MHz, setup at ss, 1.60 V, 100 C, with OCV | +0.130 ns in func | -0.049 ns at global route (flow estimate, R42) | A yes, B not measured |
 | `ch_clk` 50 MHz | met in both modes | met at global route | A yes |
-| SRAM arcs at twice typical on top of the 10% derate | met (`make sram-paths` on the final layout): read setup +1.479 ns and write setup +8.799 ns at ss, read hold +6.148 ns and write hold +0.142 ns at ff | not measured | A yes |
-| hold in both modes at every corner | met, +0.050 ns at ff | +0.044 ns at ff at global route | A yes |
-| slew and capacitance | 2 SRAM address pins over their 0.04 ns slew limit at ss, `u_store1/u_sram/addr1[2]` at 0.04037 ns and `u_store0/u_sram/addr1[1]` at 0.04002 ns; no capacitance or fanout violation | 100 slew and 7 capacitance violators at global route, for the ECO stage | no |
-| clocks: port register skew, clock slew | clocks check passed: `core_clk` port registers within 0.237 ns of the mean at ss, clock slew 113 ps at tt | not routed | A yes |
+| SRAM arcs at twice typical on top of the 10% derate | met (`make sram-paths` on the final layout): read setup +0.769 ns and write setup +8.360 ns at ss, read hold +6.165 ns and write hold +0.189 ns at ff | not measured | A yes |
+| hold in both modes at every corner | met, +0.051 ns at ff | +0.054 ns at ff at global route | A yes |
+| slew and capacitance | every SRAM address pin within 0.04 ns; 2 pins over their capacitance limit, `u_bank1/u_sram/dout0[9]` at 51.45 fF against 27.56 fF and `u_stage_sequencer/_5233_/Y` at 158 fF against 154.7 fF, whose net's 5 pins are at 1.522 ns against 1.5 ns at ss | 108 slew and 11 capacitance violators at global route, for the ECO stage | no |
+| clocks: port register skew, clock slew | clocks check passed: `core_clk` port registers within 0.150 ns of the mean at ss, clock slew 119 ps at tt | not routed | A yes |
 | outline 1.5:1 at 42% starting utilization | 3,329.48 x 2,219.52 um, 41.97% (R36) | 3,229.20 x 2,219.52 um, 43.30% (R38) | yes |
 | keep-out, pin edges, pin tables | floorplan check passed (R36) | floorplan check against revision A's pin table passed (R38) | yes |
 | full scan with clock gates | 8 chains of 641 and 7 x 1,857 flops, shift simulation of the final netlist with no mismatch (7,812 bits a chain) | 8 chains stitched on its own placement, traced by the floorplan check (R38), not shifted | A yes |
 | signals on met1 to met4, grid on met4 and met5 | routing and grid checks passed | not routed | A yes |
-| clean route | 0 router violations, no open or short | not routed in detail (R39 stopped after one pass) | A yes |
-| antennas | 6 nets over the ratio, all in the bank switch | not routed | no |
-| LVS | clean, 526,449 instances and 85,369 nets compared | not routed | A yes |
+| clean route | 0 router violations, no open or short | not routed in detail (R42 stopped after one pass) | A yes |
+| antennas | none | not routed | A yes |
+| LVS | clean | not routed | A yes |
 | DRC | clean: 236 rules of the kit's KLayout deck, no marker (SRAMs as black boxes, density not checked) | not routed | A yes |
-| static IR drop at most 3% per rail | 0.62% on `vccd1`, 0.59% on `vssd1` | not measured | A yes |
-| equivalence with the RTL | equiv passed (final against synthesized netlist); rtl failed with 3,827 of 13,603 registers unproved | not run | A no |
+| static IR drop at most 3% per rail | 0.63% on `vccd1`, 0.59% on `vssd1` | not measured | A yes |
+| equivalence with the RTL | equiv (final against synthesized netlist) and rtl passed; 23 of 41,756 compare points rest on the rtl check's random runs | not run | A yes |
 | testbench, coverage and mutants | bench, coverage and mutants passed on the current RTL: 12 runs, 99.58% of lines and 99.24% of branches, 27 of 30 mutants and 15 of 20 control mutants caught; `make bench-engines` passes | same RTL | yes |
 | one input word per `ch_clk` cycle | 1.0 | same RTL | yes |
 | stage 1 within 1,920 cycles | 664, an upper bound from the ports | same RTL | yes |
 | later stage with up to 48 failed rows within 1,000 cycles | 665 | same RTL | yes |
 | cut-through start within 12 cycles | 10 | same RTL | yes |
 | cut-through pause after at most 20 rows | 15 rows at most in the bench's runs | same RTL | yes |
-| about 36,000 cells (size check: at most 108,000, buffers and ties aside) | 75,670 after synthesis | same RTL | size check yes, plan no |
-| sign-off record | `runs/signoff.csv` written by R40 (`--record`) | none | A yes |
+| about 36,000 cells (size check: at most 108,000, buffers and ties aside) | 75,664 after synthesis | same RTL | size check yes, plan no |
+| sign-off record | `runs/signoff.csv` written by R41 (`--record`) | none | A yes |
 
 The stage goals are for one row engine. The specification states 960 and 500 cycles for two engines and scales them with the engine count, so the limits set 1,920 and 1,000 cycles. One engine came nearest the planned size at the first synthesis (about 65,200 cells, against 73,500 with two and 81,800 with three, run R1).
 
 Closed:
 - the specification and the design review table (DR-1 to DR-17), the reference model and its vectors
-- the RTL, frozen at commit `99fa601` and changed since only by the stage sequencer's mends of commit `140f6a8`, with the testbench, mutant check and coverage above
+- the RTL, frozen at commit `99fa601` and changed since only by the stage sequencer's mends of commit `140f6a8` and the fold feeder's folded row of commit `5c8ec4b`, with the testbench, mutant check and coverage above
 - the stage sequencer's mends, each with a test that fails on the RTL before it: a cut-through drain waits after 20 rows while its checks are unknown (`cutthrough` run), stage-1 rows are decoded in arrival order (input rate in the `workload` run, 12-cycle start in the `cutthrough` run), and a loading sector's stage-1 fold yields the store's read port to the older sector's later stage (`make bench-engines`, two engines)
-- the SRAM budget of the plan in the constraints that the flow and sign-off read, met on R40's final layout, and `make sram-paths`, seen to fail with an inflated derate
+- the rtl check, which proves R41's final netlist against the RTL since the folded row no longer has a register of its own (R41 record)
+- the SRAM address pin slew: the last inverter of each pin's driver chain is placed on the nearest free site and held there, and no address pin is over 0.04 ns on R41
+- antennas: the diode stage's later rounds hold the earlier diodes, and R41 ended with none
+- the SRAM budget of the plan in the constraints that the flow and sign-off read, met on R41's final layout, and `make sram-paths`, seen to fail with an inflated derate
 - the clock-tree stage on the calibrated wire model of `flow/layer_rc.tcl`
 - pending rows keyed to the items that they name, so that any other failure of the same check fails the run
 - the input FIFO's reset handshake (DR-16) with its unit test and the reset-domain check, and the parser's start handshake proved with sby
-- the four-state reset simulation and the scan shift simulation, each seen to fail on a broken input (run R14), both passed on R40
-- floorplans, power grids, pin tables and floorplan records of both revisions, with the floorplan check of each (runs R38 and R40)
-- revision A's layout of the current RTL (R40): setup and hold met in both modes at every corner, DRC, LVS, routing, clocks and IR drop passed, and the sign-off record written
-- the hand-off view target (`make views`), built on R40's layout, and the integration notes (`doc/integration.rst`)
+- the four-state reset simulation and the scan shift simulation, each seen to fail on a broken input (run R14), both passed on R41
+- floorplans, power grids, pin tables and floorplan records of both revisions, with the floorplan check of each (runs R38 and R41)
+- revision A's layout of the current RTL (R41): setup and hold met in both modes at every corner, rtl, DRC, LVS, routing, antennas, clocks and IR drop passed, and the sign-off record written
+- the hand-off view target (`make views`), built on R41's layout, and the integration notes (`doc/integration.rst`)
 
 Open (each sign-off miss has its row in `signoff/pending`):
-- The rtl check on R40: 3,827 of 13,603 registers not proved equal to the RTL. The final netlist is proved equal to the synthesized one and the bench passes on both. On scan netlists of RTL variants the check fails only where the cut-through drain cap and the stage-1 fold's hold on the store read port are both in the RTL, and passes with either alone and on the previous RTL (R40 record). Whether it has found a real difference is not established, and until it is, revision A is not signed off.
-- Slew at 2 SRAM address pins of the syndrome stores, 0.04037 and 0.04002 ns against the views' 0.04 ns, driven by the last `clkinv_16` of their driver chains. 174 address and mask pins lie between 0.0394 ns and the limit, and the flow's copy of the views holds these pins to 0.5 ns, so no stage repairs them. A trial ECO found no free site nearer the pins for their inverters (R40), so the mend belongs in the placement of the pin drivers.
-- Antennas: 6 nets of the bank switch after three rounds of the diode stage, 4 on met3 and 2 on met2.
+- Two nets of R41 over their limits, which the final ECO stage found and did not clear: `u_bank1/u_sram/dout0[9]` (net `bank_read_data[41]`, one diode, one `clkbuf_2` load) at 51.45 fF against the SRAM view's 27.56 fF, and `u_stage_sequencer/_5233_/Y` (a `nor2b_4` driving two loads about 450 um apart, two diodes) at 158 fF against 154.7 fF and 1.522 ns against 1.5 ns. Neither was over on R40. Until they are mended revision A is not signed off.
 - A full `make signoff` of both revisions from a clean clone, and release 1.0.
-- Revision B's layout of the current netlist and its sign-off.
+- Revision B's detailed route, ECO stages and sign-off on the current netlist.
 - Size: the design is about twice the planned 36,000 cells, mostly in the RS decoder (about 39,300 cells in run R12).
 - `make rc-correlation` fails on R40's routes: the global-route estimate's wire capacitance is 10.9% high at ss in total and 5.2% at the median net of 10 fF or more, against the 5% aim, because the global route is 31% longer than the detailed route on met1 and met2. The slow corner's worst setup slack agrees within 0.035 ns (-0.050 against -0.015 ns); the fast corner's differs by 0.55 ns on a path with 3.7 ns of slack. The wire model is unchanged.
 - Mutant survivors: five control mutants and three others survive, within the bars. Two are in the stage sequencer's arrival-order logic (`syn_waits` with its row or clean-row term stuck at 1). They send stage-1 rows through the store when the queue has room, still in arrival order, and in the bench's runs this moves a stage end by at most 31 cycles, far inside the interface's limits. The 12-cycle start depends only on the last input word and the drain keeps its 20-row cap by itself, so no check that the specification supports can see them.
+- The diode stage can still end above zero: on a copy of R40's route it went from 45 to 15, 6, 4 and 4 nets, since each round's routing breaks a few nets that had passed. R41's ended at zero.
+- The rtl check could not pair the merged registers of R40's netlist although its notes say that it handles merged registers. The cause inside the check is not known; the RTL change removed the merge.
 
 Some things are not checked directly. The stage cycle counts are measured from the ports, as a mean per stage and an upper bound, because stage ends cannot be seen there. The reset simulation covers the RTL only, and the scan shift simulation is two-state and without delays. At a 6:1 clock ratio the FIFO handshake can give one spurious abort during reconnection (9 of 40 seeds, no data lost), which a timing estimate rules out at 20 ns and 12 ns without proof.
 
