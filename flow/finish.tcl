@@ -2,7 +2,7 @@
 source flow/settings.tcl
 source flow/settings_route.tcl
 
-read_db $build/5_5_eco.odb
+read_db $build/5_6_limits.odb
 
 # filler
 # Decap goes first and plain fill closes the gaps. Both hold only li1 and

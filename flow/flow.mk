@@ -143,7 +143,7 @@ FLOW_STREAM_LEFS := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
   $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
   $(foreach macro,$(FLOW_MACROS),$(abspath build/views/$(macro).lef))
 
-.PHONY: cts route eco antenna diodes eco-final final clock-report clock-slew
+.PHONY: cts route eco antenna diodes eco-final limits final clock-report clock-slew
 
 cts: $(FLOW_BUILD)/5_cts.odb
 route: $(FLOW_BUILD)/5_route.odb
@@ -151,6 +151,7 @@ eco: $(FLOW_BUILD)/5_2_eco.odb
 antenna: $(FLOW_BUILD)/5_3_antenna.odb
 diodes: $(FLOW_BUILD)/5_4_diodes.odb
 eco-final: $(FLOW_BUILD)/5_5_eco.odb
+limits: $(FLOW_BUILD)/5_6_limits.odb
 final: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.gds
 
 # clock trees and timing repair
@@ -229,8 +230,16 @@ $(FLOW_BUILD)/5_5_eco.odb: $(FLOW_BUILD)/eco_final.hash
 	ECO_STAGE=eco_final ROUTE_THREADS=$(FLOW_ROUTE_THREADS) \
 	  $(call flow_route_stage,eco,$(FLOW_OPENROAD_ONE),$(FLOW_BUILD)/logs/route_*.log,eco_final)
 
+# slew and capacitance on the final ECO's route
+$(FLOW_BUILD)/limits.hash: $(FLOW_BUILD)/5_5_eco.odb flow/limits.tcl \
+  flow/route_procs.tcl flow/route_watch.sh flow/rcx.tcl $(FLOW_TIMED) FORCE
+	$(flow_hash)
+
+$(FLOW_BUILD)/5_6_limits.odb: $(FLOW_BUILD)/limits.hash
+	ROUTE_THREADS=$(FLOW_ROUTE_THREADS) $(call flow_route_stage,limits,$(FLOW_OPENROAD_ONE),$(FLOW_BUILD)/logs/route_*.log)
+
 # filler and final database
-$(FLOW_BUILD)/finish.hash: $(FLOW_BUILD)/5_5_eco.odb flow/finish.tcl flow/rcx.tcl $(FLOW_ROUTE_COMMON) FORCE
+$(FLOW_BUILD)/finish.hash: $(FLOW_BUILD)/5_6_limits.odb flow/finish.tcl flow/rcx.tcl $(FLOW_ROUTE_COMMON) FORCE
 	$(flow_hash)
 
 $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.v $(FLOW_FINAL_SPEF) &: $(FLOW_BUILD)/finish.hash

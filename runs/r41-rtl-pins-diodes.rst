@@ -191,3 +191,52 @@ What failed or went unchecked
 - The two electrical misses are open, with their cause not established.
 - The diode stage's trial on R40's route ended at 4 nets, and only R41's own run ended at zero.
 - Revision B was not routed in detail, and ``make rc-correlation`` was run on R40's routes, not R41's.
+
+Mend of the electrical misses
+-----------------------------
+
+Both nets grew in the diode stage's routing. Wire capacitance at ss from the stages' extractions:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - ``bank_read_data[41]``
+     - ``u_stage_sequencer/_2360_``
+   * - detailed route
+     - 11.1 fF
+     - 100 fF
+   * - ECO stage (no violator)
+     - 10.9 fF
+     - 100 fF
+   * - diode stage and final
+     - 48.2 fF
+     - 151 fF
+
+``_2360_`` gained the diode ``ANTENNA_ECO_12`` and was routed again at 667 um in place of 463 um. On the SRAM net, the legalization of the first diode round moved ``ANTENNA_61`` 27 um, and the net was routed again at 226 um in place of 50 um. ``repair_design`` in the final ECO stage did flag both nets, but it places buffers on each net's estimated Steiner tree, which was 279 um (0.092 pF) and 78 um (18 fF) long, found no buffer needed, and the ``nor2b_4`` is the largest of its kind and the SRAM pin cannot be sized. Its two buffers went to two other nets. The capture register of ``dout0[9]`` had been placed 5 um from the pin, and the global-route stage's repair put three ``clkbuf_2`` repeaters on that connection, which also makes it bank 1's worst read path (2.43 ns of slack against 3.2 to 3.9 ns on the other banks). Why that repair buffered a 5 um connection was not established.
+
+A stage after the final ECO (``flow/limits.tcl``, ``make limits``) now puts a buffer beside the driver of each net still over its slew or capacitance limit on that stage's extraction, taking all the net's loads and diodes, routes those nets again and extracts the design. It fails if a violator remains, the router reports a violation or the antenna count rises. On a copy of R41's ECO database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - R41's final layout
+     - after the stage
+   * - slew / capacitance violators
+     - 5 / 2
+     - 0 / 0
+   * - ``dout0[9]`` load
+     - 51 fF
+     - 5.2 fF (a ``buf_2``, which drives 22.8 fF)
+   * - ``_5233_/Y`` load
+     - 0.158 pF
+     - 3.3 fF (a ``buf_4``, which drives 0.130 pF)
+   * - worst setup at ss / hold at ff
+     - +0.130 / +0.051 ns
+     - +0.130 / +0.051 ns
+   * - router violations / antenna nets
+     - 0 / 0
+     - 0 / 0
+
+A copy of the stage forced to use ``buf_1`` ended with 5 slew and 1 capacitance violators and failed, as it should. The stage has not been run in a full flow, and no sign-off has judged its result.

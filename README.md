@@ -66,7 +66,7 @@ Closed:
 - the hand-off view target (`make views`), built on R41's layout, and the integration notes (`doc/integration.rst`)
 
 Open (each sign-off miss has its row in `signoff/pending`):
-- Two nets of R41 over their limits, which the final ECO stage found and did not clear: `u_bank1/u_sram/dout0[9]` (net `bank_read_data[41]`, one diode, one `clkbuf_2` load) at 51.45 fF against the SRAM view's 27.56 fF, and `u_stage_sequencer/_5233_/Y` (a `nor2b_4` driving two loads about 450 um apart, two diodes) at 158 fF against 154.7 fF and 1.522 ns against 1.5 ns. Neither was over on R40. Until they are mended revision A is not signed off.
+- Two nets of R41 over their limits, which the final ECO stage found and did not clear: `u_bank1/u_sram/dout0[9]` (net `bank_read_data[41]`, one diode, one `clkbuf_2` load) at 51.45 fF against the SRAM view's 27.56 fF, and `u_stage_sequencer/_5233_/Y` (a `nor2b_4` driving two loads about 450 um apart, two diodes) at 158 fF against 154.7 fF and 1.522 ns against 1.5 ns. Neither was over on R40. Both come from the diode stage's routing, which made the nets longer (226 um against 50 um for the SRAM pin), and the final ECO stage's repair judges a net by its estimated tree, which is far shorter than the route, so it left them. The new `make limits` stage after the final ECO buffers such nets; on a copy of R41's ECO database it cleared both with setup, hold, router and antenna results unchanged, but it has not been run in a full flow or signed off. Until then revision A is not signed off.
 - A full `make signoff` of both revisions from a clean clone, and release 1.0.
 - Revision B's detailed route, ECO stages and sign-off on the current netlist.
 - Size: the design is about twice the planned 36,000 cells, mostly in the RS decoder (about 39,300 cells in run R12).
@@ -115,6 +115,7 @@ The project needs the `signoff` command, OpenROAD-flow-scripts in `$FLOW_HOME` w
 | `make antenna` | one round of `repair_antennas` diodes, routed again, only if the ECO route has no violations |
 | `make diodes` | extra diodes on the nets that `make antenna` leaves (its repair skips a net that has a diode), sized from the side-area rule of the technology LEF with 15% margin and placed beside the violating pin, then routed again, in up to five rounds while the count falls; after the first round the earlier diodes stay in place |
 | `make eco-final` | the ECO stage again, on the extraction of the route with every diode in place |
+| `make limits` | a buffer beside the driver of every net still over its slew or capacitance limit on the final ECO's extraction (11.7 um out from the edge at an SRAM pin), taking all of the net's loads, then those nets routed again and extracted; it fails if a violator remains, the router reports a violation or antenna nets rise |
 | `make route-watch-test` | the route watch on a made-up stalled log, which it must stop, and on a converging one, which it must leave running |
 | `make final` | filler and decap, the final database, DEF, netlist, a SPEF for each corner and the GDS, which fails if a signal via layer is empty |
 | `make views` | the hand-off views of a revision (`REVISION=a` or `b`) in `build/handoff/a/` or `build/handoff/b/`: abstract LEF, Liberty for ss and ff (each from a session with only its corner loaded), netlist, a SPEF for each corner, GDS, and the SDC of both modes |
