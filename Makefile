@@ -291,27 +291,43 @@ SIGNOFF_CONFIG_b := signoff/shrew_gcd_revb.toml
 SIGNOFF_ROUTE_THREADS_a := 14
 SIGNOFF_ROUTE_THREADS_b := 12
 
-# Both revisions are signed off even where the first fails, and the target
-# fails if either does. SIGNOFF_FLAGS=--record writes runs/signoff.csv.
+# Each revision whose layout stands is signed off, even where the other
+# revision's layout or sign-off fails, and the target fails if any layout
+# or sign-off does. A layout phase marks each revision that came through it
+# (build/signoff-*.done), and a revision that failed a phase is not laid out
+# again in the next one. SIGNOFF_FLAGS=--record writes runs/signoff.csv.
 SIGNOFF_FLAGS ?=
+SIGNOFF_MARK = build/signoff-$(1)-$(2).done
 
 .PHONY: signoff signoff-revision signoff-first signoff-second signoff-route-a signoff-grt-b signoff-layout-a signoff-layout-b
 signoff:
+	rm -f build/signoff-*.done
 	$(MAKE) scan
-	$(MAKE) -j 2 signoff-first
-	$(MAKE) -j 2 signoff-second
-	status=0; for revision in $(SIGNOFF_REVISIONS); do \
-	  $(MAKE) REVISION=$$revision signoff-revision || status=1; done; exit $$status
+	status=0; \
+	$(MAKE) -k -j 2 signoff-first || status=1; \
+	$(MAKE) -k -j 2 signoff-second || status=1; \
+	for revision in $(SIGNOFF_REVISIONS); do \
+	  if [ -f build/signoff-layout-$$revision.done ]; then \
+	    $(MAKE) REVISION=$$revision signoff-revision || status=1; \
+	  else \
+	    echo "signoff: revision $$revision has no final layout and is not signed off" >&2; status=1; \
+	  fi; \
+	done; exit $$status
 
 signoff-first: signoff-route-a signoff-grt-b
 signoff-second: signoff-layout-a signoff-layout-b
 
 signoff-route-a:
 	$(MAKE) REVISION=a FLOW_ROUTE_THREADS=$(SIGNOFF_ROUTE_THREADS_a) route
+	touch $(call SIGNOFF_MARK,first,a)
 signoff-grt-b:
 	$(MAKE) REVISION=b $(FLOW_BUILD_b)/5_1_grt.odb
+	touch $(call SIGNOFF_MARK,first,b)
 signoff-layout-a signoff-layout-b: signoff-layout-%:
+	@test -f $(call SIGNOFF_MARK,first,$*) || \
+	  { echo "signoff: revision $* failed its first layout phase" >&2; exit 1; }
 	$(MAKE) REVISION=$* FLOW_ROUTE_THREADS=$(SIGNOFF_ROUTE_THREADS_$*) final views
+	touch $(call SIGNOFF_MARK,layout,$*)
 
 signoff-revision: final views
 	$(MAKE) check-floorplan timing-report clock-report reset-sim scan-sim SCAN_DB=$(FLOW_BUILD)/final.odb

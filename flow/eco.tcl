@@ -112,17 +112,13 @@ foreach net [$block getNets] {
 # the repair stage. Slew and capacitance keep a 10% margin, since run R37's sign-off
 # found 12 scan-enable pins 8 ps over the slew limit that the flow's own
 # extraction passed.
-# The global router counts the first pass's wires against its capacity,
-# which left it 38 to 68% of the routing stage's resources on met1 to met4
-# (run R18), and the changed nets then went round the full edges: R18's
-# ECO laid a two-pin net of 314 um half-perimeter over the whole die. With
-# one congestion iteration instead of the default, the 2,594 nets of R18's
-# ECO took 789 mm of global wire for 489 mm of half-perimeter, 4 of them
-# over three times their own, against 1,626 mm and 295 nets with the
-# default, and spread over met1 to met4. Infinite capacity gave 689 mm but
-# laid them on met1 and met2 only (run R21). The options count only here,
-# at the start of the incremental route.
-global_route -start_incremental -allow_congestion -congestion_iterations 1
+# The global router counts the routed wires against its capacity, and the
+# incremental route takes its options from this call. It runs the router's
+# default congestion iterations, which remove the changed nets' overflow:
+# a guide left overflowing can cross an SRAM on a layer where the macro
+# leaves no track, and the detailed router then keeps a short across the
+# macro that no later pass removes.
+global_route -start_incremental -allow_congestion
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports {scan_en test_mode}]

@@ -129,7 +129,9 @@ proc buffer_point {driver} {
   }
 }
 
-global_route -start_incremental -allow_congestion -congestion_iterations 1
+# The incremental route runs the router's default congestion iterations,
+# as in the ECO stages, so that no new guide overflows across a macro.
+global_route -start_incremental -allow_congestion
 set changed {}
 dict for {name driver} $drivers {
   set net [$block findNet $name]
