@@ -70,10 +70,8 @@ set antenna_nets_before [check_antennas]
 # nets over their limits
 # repair_design in the ECO stages sees a violation on the extracted
 # parasitics but places its buffers on the net's Steiner tree, which can be
-# far shorter than the routed wire, so it may insert nothing. Run R41 kept
-# a nor2b_4 net with 667 um of wire at 1.52 ns and 0.16 pF, and a read data
-# net at 51 fF against the SRAM pin's 27.6 fF, both from the diode stage's
-# reroute.
+# far shorter than the routed wire, so it may insert nothing, and such a
+# net leaves the final ECO over its limit.
 set drivers [dict create]
 foreach pin [violating_pins] {
   set net [[find_iterm $pin] getNet]

@@ -111,7 +111,7 @@ The project needs the `signoff` command, OpenROAD-flow-scripts in `$FLOW_HOME` w
 | `make cts` | clock trees for both clocks, with the SRAM clock pins on the register tree's leaves and gated branches balanced against the free tree, then setup and hold repair at ss and ff |
 | `make clock-report` | insertion delay and skew of every clock branch at both corners, and each SRAM clock pin |
 | `make route` | global routing, which fails on any overflow, repair on its parasitics, a fresh global route with diodes on the guides, then detailed routing on the router's own schedule, which `flow/route_watch.sh` stops (and the stage fails) once the violation count has not fallen by 5% in eight passes |
-| `make eco` | extraction of that route with the sign-off's rules for each corner, repair of slew, capacitance, setup and hold at ss and ff on those parasitics with the repaired nets estimated from their Steiner trees, an incremental global route, and a second routing pass to zero violations under the same watch. It fails if the repairs leave more drivers without parasitics |
+| `make eco` | extraction of that route with the sign-off's rules for each corner, repair of slew, capacitance, setup and hold at ss and ff on those parasitics with the repaired nets estimated from their Steiner trees, an incremental global route with the router's default congestion iterations, and a second routing pass to zero violations under the same watch. It fails if the repairs leave more drivers without parasitics |
 | `make antenna` | one round of `repair_antennas` diodes, routed again, only if the ECO route has no violations |
 | `make diodes` | extra diodes on the nets that `make antenna` leaves (its repair skips a net that has a diode), sized from the side-area rule of the technology LEF with 15% margin and placed beside the violating pin, then routed again, in up to five rounds while the count falls; after the first round the earlier diodes stay in place |
 | `make eco-final` | the ECO stage again, on the extraction of the route with every diode in place |
@@ -119,7 +119,7 @@ The project needs the `signoff` command, OpenROAD-flow-scripts in `$FLOW_HOME` w
 | `make route-watch-test` | the route watch on a made-up stalled log, which it must stop, and on a converging one, which it must leave running |
 | `make final` | filler and decap, the final database, DEF, netlist, a SPEF for each corner and the GDS, which fails if a signal via layer is empty |
 | `make views` | the hand-off views of a revision (`REVISION=a` or `b`) in `build/handoff/a/` or `build/handoff/b/`: abstract LEF, Liberty for ss and ff (each from a session with only its corner loaded), netlist, a SPEF for each corner, GDS, and the SDC of both modes |
-| `make signoff` | both revisions: the scan netlist, then revision A's detailed route (14 router threads) beside revision B's placement and global route, then both layouts' later stages side by side (B's router on 12 threads), `final` and `views`, and for each revision in turn the floorplan check, the clock tree report, the reset and scan shift simulations and the full `signoff run`; `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv` |
+| `make signoff` | both revisions: the scan netlist, then revision A's detailed route (14 router threads) beside revision B's placement and global route, then both layouts' later stages side by side (B's router on 12 threads), `final` and `views`, and for each revision in turn the floorplan check, the clock tree report, the reset and scan shift simulations and the full `signoff run`. A revision whose layout stage fails is not signed off, and the other revision is still laid out and signed off; the target fails if any layout stage or sign-off fails. `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv` |
 | `make floorplan-record` | die, core, keep-out, macros, utilization, power grid and feed points of a revision from its power-grid database into `doc/floorplan-a.csv` or `doc/floorplan-b.csv` (`RECORD_RUN` names the run) |
 | `make rc-correlation` | the global-route estimate with `flow/layer_rc.tcl` against the extraction of the detailed route, by net, layer and corner, diodes left out of both; it fails if the nets differ, if more than 1% of the other cells moved, if the total or median wire capacitance is more than 5% off, or the worst setup slack more than 0.15 ns |
 | `make check-sram-obs` | the flow's SRAM LEF copies against the macros' GDS: no met1 to met4 metal may lie outside their pins and obstructions, and the kit's own LEFs, which leave the pin stubs open, must fail |
