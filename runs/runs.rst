@@ -479,11 +479,22 @@ One line per run that decided something. Timing is at ss_100C_1v60 with the func
      - n/a
      - n/a
      - revision B on the current netlist; record in runs/r41-rtl-pins-diodes.rst
+   * - R43
+     - 3dbd107 to the detailed route, 5539fb3 from the ECO stage on, empty build folder
+     - both revisions to the final layout and keyed sign-off runs: B 22 checks passed, antenna failed (3 nets); A electrical and slack passed, antenna failed (2 nets)
+     - 75,664 (synthesis)
+     - +0.119 (B), +0.141 (A) (sign-off)
+     - 0.00
+     - +0.051 at ss (B), +0.056 at ff (A)
+     - 0
+     - 0 markers (B)
+     - 1,083,900 um2 of cells (B, sign-off)
+     - the ECO stages' incremental route with the router's default congestion iterations, make signoff past a failed layout, the limits stage in a full flow; record runs/r43-incremental-route.rst
 
 History
 -------
 
-The README and ``signoff/pending`` give run R41's figures. The earlier figures of each item follow here by topic, oldest first, and each run's record has the detail.
+The README gives run R41's figures for revision A and run R43's for revision B. The earlier figures of each item follow here by topic, oldest first, and each run's record has the detail.
 
 Sign-off runs
 ~~~~~~~~~~~~~

@@ -10,34 +10,34 @@ Routed layout of run R41 (revision A), drawn from its GDS by `make layout-pictur
 
 Neither revision is signed off, and release 1.0 is not tagged.
 
-Revision A's latest sign-off is run R41: the RTL of commit `5c8ec4b` laid out from synthesis with the flow of commit `c4dbd99` and judged by `signoff run --record` of commit `de03482`, whose flow is the same. It passed 25 checks, the rtl check, DRC, LVS, routing, clocks, IR drop, and setup and hold in both modes at every corner among them, and no antenna net is left. Two nets stay over their limits, and they are the only open items of the run: an SRAM read data pin, `u_bank1/u_sram/dout0[9]`, carries 51.45 fF against 27.56 fF, and the net of `u_stage_sequencer/_5233_/Y` carries 158 fF against 154.7 fF with a slew of 1.522 ns against 1.5 ns at ss. The run's verdict was FAIL because its rtl and antenna pending rows no longer had a miss under them; those rows are gone, and a keyed run (`--only electrical,antenna`) on the same layout gave antenna PASS and electrical OPEN under the rows that now name the two nets. `runs/r41-rtl-pins-diodes.rst` holds the detail and `runs/signoff.csv` its figures.
+Revision A's latest sign-off is run R41: the RTL of commit `5c8ec4b` laid out from synthesis with the flow of commit `c4dbd99` and judged by `signoff run --record` of commit `de03482`, whose flow is the same. It passed 25 checks, the rtl check, DRC, LVS, routing, clocks, IR drop, and setup and hold in both modes at every corner among them, and no antenna net is left. Two nets stay over their limits, and they are the only open items of the run: an SRAM read data pin, `u_bank1/u_sram/dout0[9]`, carries 51.45 fF against 27.56 fF, and the net of `u_stage_sequencer/_5233_/Y` carries 158 fF against 154.7 fF with a slew of 1.522 ns against 1.5 ns at ss. The run's verdict was FAIL because its rtl and antenna pending rows no longer had a miss under them; a keyed run (`--only electrical,antenna`) on the same layout gave antenna PASS and electrical OPEN under rows that named the two nets. R43's layout of revision A clears both nets, and `signoff/pending` is now empty. `runs/r41-rtl-pins-diodes.rst` holds the detail and `runs/signoff.csv` its figures.
 
-The rtl check of R40 failed because synthesis had merged the fold feeder's folded row with the row bits of its read address, which hold the same value. The folded row is now taken from the read address (commit `5c8ec4b`), and the check proves the final layout. The SRAM address pin drivers are placed anew (commits `75c2630` and `c4dbd99`), and every address pin is within its 0.04 ns slew limit. The diode stage holds earlier diodes in its later rounds (commit `78c29cd`) and ended at zero antenna nets.
+The rtl check of R40 failed because synthesis had merged the fold feeder's folded row with the row bits of its read address, which hold the same value. The folded row is now taken from the read address (commit `5c8ec4b`), and the check proves the final layout. The SRAM address pin drivers are placed anew (commits `75c2630` and `c4dbd99`), and every address pin is within its 0.04 ns slew limit. The diode stage holds earlier diodes in its later rounds (commit `78c29cd`) and ended at zero antenna nets on R41.
 
-Revision B (3% narrower) has been placed and routed globally on the current netlist (run R42: no overflow, -0.049 ns of setup at ss), and its detailed route was stopped after one pass. It has not been through the ECO stages or signed off.
+Run R43 laid out both revisions from an empty build folder, with the flow of commit `5539fb3` from the ECO stage on, and judged each final layout by a keyed sign-off (`--only`, which leaves the other checks out; both verdicts were FAIL, on antenna). Revision B (3% narrower) passed every check it ran but antenna: size, structure, crossings, equiv, rtl, placement, macros, grid, routing, power, IR drop, LVS, DRC (the kit's deck, no marker), corners, parasitics, slack (setup +0.119 ns at ss, hold +0.051 ns at ss), clocks, electrical, sdc, constrained and exceptions. Three nets break the antenna rule. Revision A's new layout passed electrical, parasitics, clocks and slack (setup +0.141 ns at ss, hold +0.056 ns at ff), so the `make limits` stage cleared the net that R41 left over its limits, and two nets break the antenna rule. Neither R43 layout has had a full sign-off. `runs/r43-incremental-route.rst` holds the detail.
 
 ## Targets
 
-Revision A's figures are those of run R41's sign-off (`signoff run signoff/shrew_gcd.toml -j 14 --record`, commit `de03482`) unless a row names another run. Revision B's come from its global route in run R42, on the current netlist, unless a row names another run. `runs/runs.rst` holds the table of runs, and the run records hold the detail.
+Revision A's figures are those of run R41's sign-off (`signoff run signoff/shrew_gcd.toml -j 14 --record`, commit `de03482`) unless a row names another run. Revision B's come from run R43's keyed sign-off of its final layout (`signoff run signoff/shrew_gcd_revb.toml --only ...`, commit `5539fb3`) unless a row names another run. `runs/runs.rst` holds the table of runs, and the run records hold the detail.
 
 | Target | Revision A | Revision B | Met |
 |---|---|---|---|
-| `core_clk` 83.3 MHz, setup at ss, 1.60 V, 100 C, with OCV | +0.130 ns in func | -0.049 ns at global route (flow estimate, R42) | A yes, B not measured |
-| `ch_clk` 50 MHz | met in both modes | met at global route | A yes |
+| `core_clk` 83.3 MHz, setup at ss, 1.60 V, 100 C, with OCV | +0.130 ns in func | +0.119 ns in func | yes |
+| `ch_clk` 50 MHz | met in both modes | met in both modes | yes |
 | SRAM arcs at twice typical on top of the 10% derate | met (`make sram-paths` on the final layout): read setup +0.769 ns and write setup +8.360 ns at ss, read hold +6.165 ns and write hold +0.189 ns at ff | not measured | A yes |
-| hold in both modes at every corner | met, +0.051 ns at ff | +0.054 ns at ff at global route | A yes |
-| slew and capacitance | every SRAM address pin within 0.04 ns; 2 pins over their capacitance limit, `u_bank1/u_sram/dout0[9]` at 51.45 fF against 27.56 fF and `u_stage_sequencer/_5233_/Y` at 158 fF against 154.7 fF, whose net's 5 pins are at 1.522 ns against 1.5 ns at ss | 108 slew and 11 capacitance violators at global route, for the ECO stage | no |
-| clocks: port register skew, clock slew | clocks check passed: `core_clk` port registers within 0.150 ns of the mean at ss, clock slew 119 ps at tt | not routed | A yes |
+| hold in both modes at every corner | met, +0.051 ns at ff | met, +0.051 ns at ss | yes |
+| slew and capacitance | every SRAM address pin within 0.04 ns; 2 pins over their capacitance limit, `u_bank1/u_sram/dout0[9]` at 51.45 fF against 27.56 fF and `u_stage_sequencer/_5233_/Y` at 158 fF against 154.7 fF, whose net's 5 pins are at 1.522 ns against 1.5 ns at ss | electrical check passed, every SRAM address pin within 0.04 ns | A no on R41 (R43's new layout of A passed electrical), B yes |
+| clocks: port register skew, clock slew | clocks check passed: `core_clk` port registers within 0.150 ns of the mean at ss, clock slew 119 ps at tt | clocks check passed | yes |
 | outline 1.5:1 at 42% starting utilization | 3,329.48 x 2,219.52 um, 41.97% (R36) | 3,229.20 x 2,219.52 um, 43.30% (R38) | yes |
 | keep-out, pin edges, pin tables | floorplan check passed (R36) | floorplan check against revision A's pin table passed (R38) | yes |
 | full scan with clock gates | 8 chains of 641 and 7 x 1,857 flops, shift simulation of the final netlist with no mismatch (7,812 bits a chain) | 8 chains stitched on its own placement, traced by the floorplan check (R38), not shifted | A yes |
-| signals on met1 to met4, grid on met4 and met5 | routing and grid checks passed | not routed | A yes |
-| clean route | 0 router violations, no open or short | not routed in detail (R42 stopped after one pass) | A yes |
-| antennas | none | not routed | A yes |
-| LVS | clean | not routed | A yes |
-| DRC | clean: 236 rules of the kit's KLayout deck, no marker (SRAMs as black boxes, density not checked) | not routed | A yes |
-| static IR drop at most 3% per rail | 0.63% on `vccd1`, 0.59% on `vssd1` | not measured | A yes |
-| equivalence with the RTL | equiv (final against synthesized netlist) and rtl passed; 23 of 41,756 compare points rest on the rtl check's random runs | not run | A yes |
+| signals on met1 to met4, grid on met4 and met5 | routing and grid checks passed | routing and grid checks passed | yes |
+| clean route | 0 router violations, no open or short | 0 router violations, no open or short | yes |
+| antennas | none on R41; 2 nets on R43's new layout of A | 3 nets break the rule (`u_bank_switch/net5271`, `net5288` and `net5291` on met3) | A yes on R41, no on R43; B no |
+| LVS | clean | clean | yes |
+| DRC | clean: 236 rules of the kit's KLayout deck, no marker (SRAMs as black boxes, density not checked) | clean, no marker | yes |
+| static IR drop at most 3% per rail | 0.63% on `vccd1`, 0.59% on `vssd1` | IR check passed | yes |
+| equivalence with the RTL | equiv (final against synthesized netlist) and rtl passed; 23 of 41,756 compare points rest on the rtl check's random runs | equiv and rtl passed; 19 of 41,756 compare points rest on the random runs | yes |
 | testbench, coverage and mutants | bench, coverage and mutants passed on the current RTL: 12 runs, 99.58% of lines and 99.24% of branches, 27 of 30 mutants and 15 of 20 control mutants caught; `make bench-engines` passes | same RTL | yes |
 | one input word per `ch_clk` cycle | 1.0 | same RTL | yes |
 | stage 1 within 1,920 cycles | 664, an upper bound from the ports | same RTL | yes |
@@ -64,15 +64,18 @@ Closed:
 - floorplans, power grids, pin tables and floorplan records of both revisions, with the floorplan check of each (runs R38 and R41)
 - revision A's layout of the current RTL (R41): setup and hold met in both modes at every corner, rtl, DRC, LVS, routing, antennas, clocks and IR drop passed, and the sign-off record written
 - the hand-off view target (`make views`), built on R41's layout, and the integration notes (`doc/integration.rst`)
+- slew and capacitance: the `make limits` stage buffered the one net that R43's layout of revision A had left over its limits after the final ECO, and the electrical check passed on both R43 layouts, so `signoff/pending` has no row
+- routes after an ECO: the ECO and limits stages' incremental global route runs the router's default congestion iterations, and revision B's ECO route ended with no violation in R43
+- `make signoff` signs off each revision whose layout stands, and fails if any layout stage or sign-off fails
 
-Open (each sign-off miss has its row in `signoff/pending`):
-- Two nets of R41 over their limits, which the final ECO stage found and did not clear: `u_bank1/u_sram/dout0[9]` (net `bank_read_data[41]`, one diode, one `clkbuf_2` load) at 51.45 fF against the SRAM view's 27.56 fF, and `u_stage_sequencer/_5233_/Y` (a `nor2b_4` driving two loads about 450 um apart, two diodes) at 158 fF against 154.7 fF and 1.522 ns against 1.5 ns. Neither was over on R40. Both come from the diode stage's routing, which made the nets longer (226 um against 50 um for the SRAM pin), and the final ECO stage's repair judges a net by its estimated tree, which is far shorter than the route, so it left them. The new `make limits` stage after the final ECO buffers such nets; on a copy of R41's ECO database it cleared both with setup, hold, router and antenna results unchanged, but it has not been run in a full flow or signed off. Until then revision A is not signed off.
-- A full `make signoff` of both revisions from a clean clone, and release 1.0.
-- Revision B's detailed route, ECO stages and sign-off on the current netlist.
+Open:
+- Antennas after the final ECO: its reroutes leave a few nets over the antenna rule that the diode stage had cleared or not reached. R43's layout of revision A has 2 (`u_bank_switch/g_bank[0].access_data[5]` and `u_bank_switch/net5098`, met3, ratios 3,337 and 3,432 against 2,778 and 2,774), and revision B's has 3 (`u_bank_switch/net5271`, `net5288` and `net5291`, met3, up to 6,974 against 4,199). No pending row covers them, so a full sign-off of either layout fails on antenna.
+- A full `make signoff` of both revisions from a clean clone, and release 1.0. R43 ran the stages in another order and judged the layouts by keyed runs; `make signoff` itself has not run to its end on the current flow.
+- Revision B's scan shift simulation, SRAM path report and frozen check on its final layout have not run.
 - Size: the design is about twice the planned 36,000 cells, mostly in the RS decoder (about 39,300 cells in run R12).
 - `make rc-correlation` fails on R40's routes: the global-route estimate's wire capacitance is 10.9% high at ss in total and 5.2% at the median net of 10 fF or more, against the 5% aim, because the global route is 31% longer than the detailed route on met1 and met2. The slow corner's worst setup slack agrees within 0.035 ns (-0.050 against -0.015 ns); the fast corner's differs by 0.55 ns on a path with 3.7 ns of slack. The wire model is unchanged.
 - Mutant survivors: five control mutants and three others survive, within the bars. Two are in the stage sequencer's arrival-order logic (`syn_waits` with its row or clean-row term stuck at 1). They send stage-1 rows through the store when the queue has room, still in arrival order, and in the bench's runs this moves a stage end by at most 31 cycles, far inside the interface's limits. The 12-cycle start depends only on the last input word and the drain keeps its 20-row cap by itself, so no check that the specification supports can see them.
-- The diode stage can still end above zero: on a copy of R40's route it went from 45 to 15, 6, 4 and 4 nets, since each round's routing breaks a few nets that had passed. R41's ended at zero.
+- The diode stage can still end above zero, since each round's routing breaks a few nets that had passed: revision B's went from 39 to 17, 1 and 2 nets in R43, and revision A's ended at zero.
 - The rtl check could not pair the merged registers of R40's netlist although its notes say that it handles merged registers. The cause inside the check is not known; the RTL change removed the merge.
 
 Some things are not checked directly. The stage cycle counts are measured from the ports, as a mean per stage and an upper bound, because stage ends cannot be seen there. The reset simulation covers the RTL only, and the scan shift simulation is two-state and without delays. At a 6:1 clock ratio the FIFO handshake can give one spurious abort during reconnection (9 of 40 seeds, no data lost), which a timing estimate rules out at 20 ns and 12 ns without proof.
