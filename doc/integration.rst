@@ -333,7 +333,7 @@ To time the block at chip level, the functional mode uses the two Liberty models
 Sign-off status
 ---------------
 
-No revision is signed off, and no views are delivered in this state. The table gives the figures that exist now. Revision A's come from run R41, the current RTL laid out from synthesis with the current flow and signed off with ``signoff run`` of commit ``de03482``. Revision B has been placed and routed globally on the current netlist (run R42).
+No revision is signed off, and no views are delivered in this state. The table gives the figures that exist now. Revision A's come from run R41, the current RTL laid out from synthesis with the current flow and signed off with ``signoff run`` of commit ``de03482``. Revision B's come from run R43, the current RTL laid out from synthesis with the current flow and judged by a keyed ``signoff run`` that left out the function checks, gatesim and the frozen check. Run R43 also laid out revision A again with the current flow and judged it by a keyed run.
 
 .. list-table::
    :header-rows: 1
@@ -346,13 +346,13 @@ No revision is signed off, and no views are delivered in this state. The table g
      - floorplan check passed (runs R30 and R38, previous RTL)
    * - placement and global route
      - no overflow, -0.044 ns of setup at ss on the calibrated estimate (run R41)
-     - no overflow, -0.049 ns of setup at ss on the calibrated estimate (run R42)
+     - no overflow, -0.049 ns of setup at ss on the calibrated estimate (run R43)
    * - last sign-off
      - run R41: 25 checks passed, rtl, DRC, LVS, routing, antennas, clocks, IR drop and both timing modes among them (setup +0.130 ns at ss, hold +0.051 ns at ff). Open: two nets over their capacitance limit, ``u_bank1/u_sram/dout0[9]`` at 51.45 fF against 27.56 fF and ``u_stage_sequencer/_5233_/Y`` at 158 fF against 154.7 fF, the second also 0.022 ns over its 1.5 ns slew limit
-     - none
+     - run R43 (keyed): 22 checks passed, rtl, DRC, LVS, routing, electrical, clocks, IR drop and both timing modes among them (setup +0.119 ns at ss, hold +0.051 ns at ss). Failed: antenna, on three met3 nets of the bank switch. R43's layout of revision A passed routing, electrical, clocks and slack and failed antenna on two nets
    * - static IR drop
      - 0.63% on ``vccd1`` and 0.59% on ``vssd1`` (run R41)
-     - not measured
+     - 0.61% on ``vccd1`` and 0.57% on ``vssd1`` (run R43)
    * - hand-off views
      - ``make views`` built them on R41's layout; not delivered while the sign-off is open
-     - not built
+     - ``make views`` built them on R43's layout; not delivered while the sign-off is open

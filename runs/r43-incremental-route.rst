@@ -94,7 +94,14 @@ Revision A's detailed route ran from 19:10 to 20:41 and ended at zero violations
    limits: 0 router violations, 2 nets with antenna violations, 2 before
    after the buffers: violators: max slew 0, max capacitance 0
 
-The limits stage buffered the net that R41 had left over its slew and capacitance limits. The final database was written at 21:52. A keyed run, ``signoff run signoff/shrew_gcd.toml --only electrical,antenna,slack,routing,parasitics,clocks -j 6``, gave setup +0.141 ns at ss and hold +0.056 ns at ff. Every electrical item passed, and the run failed the four electrical pending rows because nothing failed under them, so those rows were removed. Antenna failed on two met3 nets: ``u_bank_switch/g_bank[0].access_data[5]`` (ratio 3,337.46 against 2,778.20) and ``u_bank_switch/net5098`` (3,431.70 against 2,773.88). Both passed at the end of the diode stage and were broken by the final ECO's reroute. Parasitics and clocks passed. ASIGN_REST
+The limits stage buffered the net that R41 had left over its slew and capacitance limits. The final database was written at 21:52. A keyed run, ``signoff run signoff/shrew_gcd.toml --only electrical,antenna,slack,routing,parasitics,clocks -j 6``, gave setup +0.141 ns at ss and hold +0.056 ns at ff. Every electrical item passed, and the run failed the four electrical pending rows because nothing failed under them, so those rows were removed. Antenna failed on two met3 nets: ``u_bank_switch/g_bank[0].access_data[5]`` (ratio 3,337.46 against 2,778.20) and ``u_bank_switch/net5098`` (3,431.70 against 2,773.88). Both passed at the end of the diode stage and were broken by the final ECO's reroute. Routing, parasitics and clocks passed:
+
+.. code-block:: text
+
+   figures: wire_length_um=6.9212e+06 period_ns=12 setup_slack_ns=0.14059 hold_slack_ns=0.056364
+   SIGNOFF FAIL shrew_gcd (not signed off): 4 passed; failed: antenna, electrical; not run: lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, frozen, placement, macros, grid, power, ir, drc, lvs, corners, sdc, constrained, exceptions, rebuilt, levels, goals, faults, record
+
+The electrical failure there is only the four pending rows with nothing under them.
 
 Open after R43
 --------------

@@ -14,7 +14,7 @@ Revision A's latest sign-off is run R41: the RTL of commit `5c8ec4b` laid out fr
 
 The rtl check of R40 failed because synthesis had merged the fold feeder's folded row with the row bits of its read address, which hold the same value. The folded row is now taken from the read address (commit `5c8ec4b`), and the check proves the final layout. The SRAM address pin drivers are placed anew (commits `75c2630` and `c4dbd99`), and every address pin is within its 0.04 ns slew limit. The diode stage holds earlier diodes in its later rounds (commit `78c29cd`) and ended at zero antenna nets on R41.
 
-Run R43 laid out both revisions from an empty build folder, with the flow of commit `5539fb3` from the ECO stage on, and judged each final layout by a keyed sign-off (`--only`, which leaves the other checks out; both verdicts were FAIL, on antenna). Revision B (3% narrower) passed every check it ran but antenna: size, structure, crossings, equiv, rtl, placement, macros, grid, routing, power, IR drop, LVS, DRC (the kit's deck, no marker), corners, parasitics, slack (setup +0.119 ns at ss, hold +0.051 ns at ss), clocks, electrical, sdc, constrained and exceptions. Three nets break the antenna rule. Revision A's new layout passed electrical, parasitics, clocks and slack (setup +0.141 ns at ss, hold +0.056 ns at ff), so the `make limits` stage cleared the net that R41 left over its limits, and two nets break the antenna rule. Neither R43 layout has had a full sign-off. `runs/r43-incremental-route.rst` holds the detail.
+Run R43 laid out both revisions from an empty build folder, with the flow of commit `5539fb3` from the ECO stage on, and judged each final layout by a keyed sign-off (`--only`, which leaves the other checks out; both verdicts were FAIL, on antenna). Revision B (3% narrower) passed every check it ran but antenna: size, structure, crossings, equiv, rtl, placement, macros, grid, routing, power, IR drop, LVS, DRC (the kit's deck, no marker), corners, parasitics, slack (setup +0.119 ns at ss, hold +0.051 ns at ss), clocks, electrical, sdc, constrained and exceptions. Three nets break the antenna rule. Revision A's new layout passed routing, electrical, parasitics, clocks and slack (setup +0.141 ns at ss, hold +0.056 ns at ff), so the `make limits` stage cleared the net that R41 left over its limits, and two nets break the antenna rule. Neither R43 layout has had a full sign-off. `runs/r43-incremental-route.rst` holds the detail.
 
 ## Targets
 
@@ -27,7 +27,7 @@ Revision A's figures are those of run R41's sign-off (`signoff run signoff/shrew
 | SRAM arcs at twice typical on top of the 10% derate | met (`make sram-paths` on the final layout): read setup +0.769 ns and write setup +8.360 ns at ss, read hold +6.165 ns and write hold +0.189 ns at ff | not measured | A yes |
 | hold in both modes at every corner | met, +0.051 ns at ff | met, +0.051 ns at ss | yes |
 | slew and capacitance | every SRAM address pin within 0.04 ns; 2 pins over their capacitance limit, `u_bank1/u_sram/dout0[9]` at 51.45 fF against 27.56 fF and `u_stage_sequencer/_5233_/Y` at 158 fF against 154.7 fF, whose net's 5 pins are at 1.522 ns against 1.5 ns at ss | electrical check passed, every SRAM address pin within 0.04 ns | A no on R41 (R43's new layout of A passed electrical), B yes |
-| clocks: port register skew, clock slew | clocks check passed: `core_clk` port registers within 0.150 ns of the mean at ss, clock slew 119 ps at tt | clocks check passed | yes |
+| clocks: port register skew, clock slew | clocks check passed: `core_clk` port registers within 0.150 ns of the mean at ss, clock slew 119 ps at tt | clocks check passed: `core_clk` port registers within 0.315 ns of the mean at ss, clock slew 115 ps at tt | yes |
 | outline 1.5:1 at 42% starting utilization | 3,329.48 x 2,219.52 um, 41.97% (R36) | 3,229.20 x 2,219.52 um, 43.30% (R38) | yes |
 | keep-out, pin edges, pin tables | floorplan check passed (R36) | floorplan check against revision A's pin table passed (R38) | yes |
 | full scan with clock gates | 8 chains of 641 and 7 x 1,857 flops, shift simulation of the final netlist with no mismatch (7,812 bits a chain) | 8 chains stitched on its own placement, traced by the floorplan check (R38), not shifted | A yes |
@@ -36,7 +36,7 @@ Revision A's figures are those of run R41's sign-off (`signoff run signoff/shrew
 | antennas | none on R41; 2 nets on R43's new layout of A | 3 nets break the rule (`u_bank_switch/net5271`, `net5288` and `net5291` on met3) | A yes on R41, no on R43; B no |
 | LVS | clean | clean | yes |
 | DRC | clean: 236 rules of the kit's KLayout deck, no marker (SRAMs as black boxes, density not checked) | clean, no marker | yes |
-| static IR drop at most 3% per rail | 0.63% on `vccd1`, 0.59% on `vssd1` | IR check passed | yes |
+| static IR drop at most 3% per rail | 0.63% on `vccd1`, 0.59% on `vssd1` | 0.61% on `vccd1`, 0.57% on `vssd1` | yes |
 | equivalence with the RTL | equiv (final against synthesized netlist) and rtl passed; 23 of 41,756 compare points rest on the rtl check's random runs | equiv and rtl passed; 19 of 41,756 compare points rest on the random runs | yes |
 | testbench, coverage and mutants | bench, coverage and mutants passed on the current RTL: 12 runs, 99.58% of lines and 99.24% of branches, 27 of 30 mutants and 15 of 20 control mutants caught; `make bench-engines` passes | same RTL | yes |
 | one input word per `ch_clk` cycle | 1.0 | same RTL | yes |
@@ -72,6 +72,7 @@ Open:
 - Antennas after the final ECO: its reroutes leave a few nets over the antenna rule that the diode stage had cleared or not reached. R43's layout of revision A has 2 (`u_bank_switch/g_bank[0].access_data[5]` and `u_bank_switch/net5098`, met3, ratios 3,337 and 3,432 against 2,778 and 2,774), and revision B's has 3 (`u_bank_switch/net5271`, `net5288` and `net5291`, met3, up to 6,974 against 4,199). No pending row covers them, so a full sign-off of either layout fails on antenna.
 - A full `make signoff` of both revisions from a clean clone, and release 1.0. R43 ran the stages in another order and judged the layouts by keyed runs; `make signoff` itself has not run to its end on the current flow.
 - Revision B's scan shift simulation, SRAM path report and frozen check on its final layout have not run.
+- `runs/signoff.csv` holds R41's figures, and the record check compares a run with them, so the next full sign-off of revision A's new layout must write it again (`SIGNOFF_FLAGS=--record`).
 - Size: the design is about twice the planned 36,000 cells, mostly in the RS decoder (about 39,300 cells in run R12).
 - `make rc-correlation` fails on R40's routes: the global-route estimate's wire capacitance is 10.9% high at ss in total and 5.2% at the median net of 10 fF or more, against the 5% aim, because the global route is 31% longer than the detailed route on met1 and met2. The slow corner's worst setup slack agrees within 0.035 ns (-0.050 against -0.015 ns); the fast corner's differs by 0.55 ns on a path with 3.7 ns of slack. The wire model is unchanged.
 - Mutant survivors: five control mutants and three others survive, within the bars. Two are in the stage sequencer's arrival-order logic (`syn_waits` with its row or clean-row term stuck at 1). They send stage-1 rows through the store when the queue has room, still in arrival order, and in the bench's runs this moves a stage end by at most 31 cycles, far inside the interface's limits. The 12-cycle start depends only on the last input word and the drain keeps its 20-row cap by itself, so no check that the specification supports can see them.
